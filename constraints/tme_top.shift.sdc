@@ -1,0 +1,56 @@
+# ============================================================================
+# tme_top.shift.sdc : top constraints, scan shift mode
+# ============================================================================
+
+set_units -time ps -capacitance fF
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: both clock multiplexers pass scan_clk, the resets are held off,
+# and every scan flop takes SI.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM models have a typical view only, so their delays carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ports, against the mean clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set shift [at_mean_arrival scan_clk]
+
+# Every data, reset and chain port is timed against the scan clock, with
+# 2.5 ns outside the block.
+set shift_in [get_ports -filter "direction == input" {s_axis_* m_axi_* ahb_* core_rst_n fab_rst_n scan_in*}]
+
+set_input_delay  {*}$shift -max 2500 $shift_in
+set_input_delay  {*}$shift -min 0    $shift_in
+set_output_delay {*}$shift -max 2500 [all_outputs]
+set_output_delay {*}$shift -min 0    [all_outputs]

@@ -1,0 +1,1012 @@
+.. ============================================================================
+.. plan.rst : Cottontail-TME specification, floorplan and clocking
+.. ============================================================================
+
+==============================
+Cottontail-TME Specification
+==============================
+
+1 Design
+========
+
+Cottontail-TME is the page deduplication and tier-migration engine of a CXL
+memory expander. It takes demoted 4 KB pages from the CXL controller, removes
+zero and duplicate 64-byte lines, codes the remaining lines against a per-page
+dictionary and writes a finished page record to memory. The engine is built in
+ASAP7 as one top level with four identical hardened slices and runs at 850 MHz.
+
+1.1 Data flow
+-------------
+
+A page arrives as 128 beats of 256 bits on an AXI4-Stream port. The ingest
+computes a CRC-32C fingerprint and a zero flag for every line. The fingerprint
+chooses a slice, a bucket in that slice and a 22-bit tag. Zero lines go to no
+slice.
+
+The slice stages the line in one of its 64 slots and looks up the bucket. A tag
+hit is verified by a full 64-byte compare, either with the candidate line read
+back from the shared store or with the staged copy of a line still in flight in
+the same slice. An equal line becomes a duplicate and the way's reference count
+is incremented. A miss, or a hit that turns out to differ, replaces the least
+recently used way that no line in flight holds, and the line is written to the
+shared store.
+
+Lines retire in page order. A unique line is read once from staging, and that
+read feeds both the shared-store write and the compressor. The compressor codes
+unique lines into the page buffer, and the store port writes every full row of
+the record as soon as it fills. Descriptors follow the same path, and the page
+header is written last, after the write responses of everything before it.
+
+1.2 Levels, clocks and modes
+----------------------------
+
+The level, clock and mode names below are fixed, because the sign-off
+configuration refers to them.
+
+=====================  ==========================================================
+Item                   Name
+=====================  ==========================================================
+top level              module ``tme_top``, signoff/tme_top.toml, designs/tme_top.json
+partition              module ``tme_slice``, instances u_slice0 to u_slice3,
+                       signoff/tme_slice.toml, designs/tme_slice.json
+modes                  ``func`` (main) and ``shift``
+sizing parameter       ``VERIFY_ENTRIES`` in tme_slice_pkg, 32 (24 to 48 accepted)
+=====================  ==========================================================
+
+The three clocks are asynchronous to each other. The func constraints define
+core_clk and fab_clk, and the shift constraints define scan_clk alone.
+
+==========  ===========  =========  ============================================
+SDC clock   Period (ns)  Frequency  Ports
+==========  ===========  =========  ============================================
+core_clk    1.176        850 MHz    core_clk at the top, clk at the slice
+fab_clk     2.500        400 MHz    fab_clk, top only
+scan_clk    10.000       100 MHz    scan_clk at the top, clk at the slice (shift)
+==========  ===========  =========  ============================================
+
+A clock multiplexer (tme_clock_mux) in each domain selects scan_clk when
+scan_mode is 1. In that mode both domain resets are held inactive and scan_en
+is the shift enable. Each reset passes its own tme_reset_sync, which asserts at
+once and releases on the second clock edge after its input rises. Every other
+flop has a synchronous active-low reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+1.3 Interfaces
+--------------
+
+The ports are grouped by interface, and each group has a fixed prefix and edge.
+The Interface Specification lists every port and register.
+
+==========================  ===========  ========  ======  ======
+Interface                   Prefix       Clock     Edge    Pins
+==========================  ===========  ========  ======  ======
+ingest, AXI4-Stream slave   s_axis\_     core_clk  north   286
+store port, AXI4 master     m_axi\_      core_clk  south   612
+control, AHB-Lite slave     ahb\_        fab_clk   west    81
+interrupt                   irq          fab_clk   west    1
+clocks and resets                                  west    5
+test                        scan\_       scan_clk  west    42
+slice ports                 (per slice)  clk       south   952
+==========================  ===========  ========  ======  ======
+
+Every top port and every slice port is driven by a flop or captured in a flop
+next to its pin. Clocks, resets and scan ports are outside that rule. A ready
+input (awready, wready, arready) may also steer the load enable of the output
+register beside its pin, so each AXI channel can carry a beat every cycle.
+
+2 Targets
+=========
+
+The specification's targets are listed below. Measured figures are given in
+the README, each with the run that produced it.
+
+=========================  =====================================================
+Target                     Value
+=========================  =====================================================
+core clock                 850 MHz at SS, 0.63 V, 100 C, 5% OCV
+hold                       checked at SS and FF
+clock uncertainty          30 ps setup, 8 ps hold
+ingest port budget         470 ps external delay (s_axis\_)
+AXI4 port budget           530 ps external delay (m_axi\_)
+AHB-Lite port budget       1,250 ps external delay (ahb\_, irq)
+throughput                 one line per two cycles on the workload mix
+decision latency           8 cycles at most (Section 14)
+SLVT cells                 at most 35% of cells at each level
+routing layers             slices M1 to M6, top M1 to M7, M8 and M9 power
+static IR drop             3% per rail in total, 1% in a slice, 2% at the top
+scan                       full scan, 4 chains per slice and 4 at the top
+clock gating               ICG cells, test enable on scan_en, open in reset
+outline                    about 4:1, near 600 um by 150 um (Section 15)
+slice utilization          46%
+=========================  =====================================================
+
+Input ports are driven by BUFx2_ASAP7_75t_R in the constraints, so RVT stays
+among the cell flavours.
+
+3 Lines and fingerprints
+========================
+
+A line is 64 bytes carried as two beats of 256 bits. Beat 0 holds bytes 0 to
+31 and beat 1 bytes 32 to 63. Byte k of a beat is bits [8k+7:8k]. Word k (32
+bits, k = 0 to 15) is bytes 4k to 4k+3, little-endian, so beat 0 holds words 0
+to 7 (word k at bits [32k+31:32k]) and beat 1 holds words 8 to 15. A page is 64
+lines, or 128 beats.
+
+The fingerprint is the CRC-32C (Castagnoli) of the 64 bytes in byte order 0 to
+63, with the reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF and final
+XOR 0xFFFFFFFF. The check value CRC-32C("123456789") is 0xE3069283. A zero line
+(all 64 bytes zero) goes to no slice, so its fingerprint is not used.
+
+The fingerprint f is split as follows.
+
+==========  ========  ==========================================
+Field       Bits      Use
+==========  ========  ==========================================
+slice       f[1:0]    selects u_slice0 to u_slice3
+bucket      f[9:2]    row of the slice's bucket table
+tag         f[31:10]  22 bits stored in the way and compared
+==========  ========  ==========================================
+
+4 Memories
+==========
+
+The engine holds 19 SRAM macros, all behind wrappers. A wrapper presents the
+address in cycle c and returns the data in cycle c+1. A read in a cycle that
+writes the same row returns the old word.
+
+========================  ==================  =====  ==============================
+Memory                    Macro (wrapper)     Count  Organization
+========================  ==================  =====  ==============================
+bucket table              fakeram_256x128     2 per  256 buckets, ways 0 and 1 in
+                          (tme_sram_256x128)  slice  macro A, ways 2 and 3 in B
+staging                   fakeram7_64x256     2 per  64 slots, beat 0 in the low
+                          (tme_sram_64x256)   slice  macro, beat 1 in the high
+page buffer               fakeram7_64x256     2      64 rows of 512 bits, beat 0
+                          (tme_sram_64x256)          in the low macro
+free list                 fakeram7_256x32     1      256 extents of 32 bits
+                          (tme_sram_256x32)
+========================  ==================  =====  ==============================
+
+The bucket macros are always accessed together, so a bucket is one 256-bit row
+and a way occupies 64 bits of it. Way 0 is bits [63:0] and way 1 bits [127:64]
+of macro A, and ways 2 and 3 take the same places in macro B.
+
+===========  ========  ======================================================
+Way field    Bits      Meaning
+===========  ========  ======================================================
+tag          [21:0]    fingerprint bits [31:10]
+pointer      [45:22]   shared-store line index
+count        [61:46]   reference count, 0 means the way is empty
+rank         [63:62]   LRU rank, 0 most recently used, 3 least
+===========  ========  ======================================================
+
+A free-list entry is {length[7:0], base[23:0]}. A page-buffer row is two beats
+of coded data, beat 0 in the low macro. The macro models OR a write into the old
+word, so the RTL writes a row only where it writes the whole row.
+
+5 Ingest and dispatch
+=====================
+
+5.1 Ingest
+----------
+
+The ingest is the AXI4-Stream slave. s_axis_tready is a flop, and a two-entry
+skid buffer takes the beat that can arrive in the cycle after tready falls. An
+accepted beat enters the ingest input register. A CRC-32C unit folds each beat
+into the line's remainder, and the fingerprint register holds the line's final
+CRC one cycle after beat 1 is in the input register. The zero check ANDs the
+two beats' zero flags.
+
+The ingest counts beats 0 to 127 of each page. s_axis_tuser carries the record
+base address bits [39:13] and is sampled with beat 0 of a page. tlast must be
+high on beat 127 only. A tlast on another beat, or a missing tlast on beat 127,
+raises the framing-error event and marks the page, and the page boundary still
+follows the beat count.
+
+5.2 Dispatch
+------------
+
+The dispatch numbers lines 0 to 255 (modulo 256) in stream order. At most 256
+lines are in flight between dispatch and retire, and the dispatch stalls while
+the next line id is still in flight. A line for a slice is sent only when the
+dispatch holds a slot credit for that slice. The dispatch register puts beat 0
+with the header (id, bucket, tag) on the line bus, and beat 1 follows in the
+next cycle. The dispatch tells the retire unit each line's slice, or that it is
+zero, in order.
+
+The dispatch also grants extents from the free list to any slice that holds
+fewer than 2, round robin, and runs purges. A purge stops new lines, waits
+until the engine is idle (retire empty, no write outstanding), sends the purge
+extent to all four slices, waits for result_swept from each and then resumes.
+
+6 Slice
+=======
+
+The slice holds 256 buckets of four ways, 64 staging slots and VERIFY_ENTRIES
+verify entries. All slice ports are on its south edge.
+
+6.1 Pipeline
+------------
+
+The stages of a lookup, counted in the same cycles as the latency plan
+(Section 14), are listed below.
+
+=====  ==========================================================================
+Cycle  Stage
+=====  ==========================================================================
+3      slice input register holds beat 0 and the header. Beat 0 is written to the
+       low staging macro at the line's slot. The bucket address goes to the
+       bucket macros.
+4      beat 1 in the input register is written to the high staging macro. The
+       bucket row leaves the macros, the four tags are compared, pinned ways and
+       owners are applied, the victim is chosen and an insert writes its row.
+5      hit register holds the outcome, and a verify entry is taken if needed.
+6      the candidate request output register raises cand_valid.
+=====  ==========================================================================
+
+6.2 Slots
+---------
+
+Each line takes the slot at the slice's allocation pointer, which runs through
+slots 0 to 63 in circular order. Per slot the slice keeps the line id (8 bits),
+bucket (8), tag (22), state, outcome and pin. A slot is released when all of
+these hold:
+
+* the line has retired,
+* for an inserted line, its shared-store write has been acknowledged
+  (retire_ack_valid for the slot),
+* no verify entry of a waiting line names the slot as its owner.
+
+Release frees the pin too. Credits return in circular order, so a released slot
+behind an unreleased one waits. After the reset sweep the slice returns 64
+credits, one a cycle.
+
+6.3 Lookup
+----------
+
+Lookups run in arrival order with one bucket read each. A way hits when its
+count is not 0 and its tag is equal. With several hits the way of lowest rank
+is taken. The outcomes are listed below, in order of precedence.
+
+====  ====================================  ========================================
+Case  Condition                             Result
+====  ====================================  ========================================
+1     hit on way w, count = 65,535          The line is unique and not
+                                            inserted. The row is unchanged and
+                                            nothing is pinned.
+2     hit on w, w has an owner o            The line becomes a waiter of o with
+                                            a local verify entry and pins w. It
+                                            issues no read.
+3     hit on w, w has no owner              Remote verify. The line takes an
+                                            entry, owns and pins w, and issues a
+                                            candidate read.
+4     miss, an unpinned way exists and the  Insert. The victim gets {tag, new
+      slice holds a free pointer            pointer, count 1, rank 0}, and the
+                                            line owns and pins it.
+5     miss, all ways pinned or no pointer   The line is unique and not
+                                            inserted. The row is unchanged.
+====  ====================================  ========================================
+
+The victim is an empty unpinned way if there is one (the highest rank among
+them), else the unpinned way of highest rank. Ways whose rank was below the
+victim's old rank move up by one. The lookup stage may wait while no verify
+entry is free, even for a line that would not need one.
+
+6.4 Pins and owners
+-------------------
+
+A way is pinned while a line in flight in the slice holds it. A line holds one
+way at a time, from its lookup (cases 2, 3 and 4) until its slot is released.
+A collision moves the pin to the line's new way, or drops it when the line is
+not inserted. A pinned way is not chosen as a victim, so an update always finds
+its entry.
+
+The owner of a way is the line that holds it by a remote verify or by an
+insert. A way has one owner at most. An inserted line stays the owner until its
+slot is released, which is after its write acknowledge and after every waiter
+has compared with its staged copy. A candidate read therefore never targets a
+line whose write is still outstanding.
+
+6.5 Verify entries and compare
+------------------------------
+
+A remote entry holds the bucket, way, pointer, slot, a beat count and an equal
+flag. The candidate read returns beat 0, which is compared with the low staging
+macro of the line's slot, and then beat 1, which is compared with the high
+macro. Beats of different entries may interleave, and each entry counts its
+own. An error response counts as not equal and raises the AXI error event.
+
+A local entry (a waiter) compares its own staged line with the owner's, both
+halves, and then waits until the owner's outcome is final. The staging macros
+serve these compare reads in the cycles that line writes and retire reads leave
+free.
+
+The results are listed below.
+
+=================  ===========================================================
+Compare            Result
+=================  ===========================================================
+remote, equal      update op on w. At count 65,535 the way is unchanged and the
+                   line is unique, not inserted. Otherwise count + 1, rank 0,
+                   and the line is a duplicate of w's pointer.
+remote, differ     collision. The line releases w and takes a replacement op,
+                   which follows case 4 or 5 of Section 6.3 with the same
+                   bucket and tag.
+local, equal       the owner's outcome. An owner that is a duplicate or was
+                   inserted at way w2 with pointer p2 gives an update op on w2
+                   (same saturation rule), and the line is a duplicate of p2. An
+                   owner that is unique and not inserted makes the line unique,
+                   not inserted.
+local, differ      collision, replacement op as for remote.
+=================  ===========================================================
+
+An update op checks that the way still holds the entry's tag and pointer, and
+treats the line as unique and not inserted if it does not. Because the way is
+pinned this check always passes. When a line's outcome is final the slice
+pulses result_valid with its line id, and result_collision for a collision.
+
+6.6 Bucket port
+---------------
+
+The bucket macros form one single-port pair. The operations are listed below
+with their priority, highest first.
+
+===================  ========  ================================================
+Operation            Priority  Accesses
+===================  ========  ================================================
+reset sweep          1         write, one row a cycle
+update, replacement  2         read, then write in the next cycle
+purge                2         read, then write in the next cycle
+lookup               3         read, then write in the next cycle if it inserts
+===================  ========  ================================================
+
+A write is presented in the cycle after its read, before any other read, so no
+read returns a row that an older operation is about to write. The row comes
+from the macro output and the new row goes to the macro input in the same cycle.
+This one-cycle read-modify-write (way compare, select, saturating increment and
+rank update) is the slice's critical path.
+
+6.7 Purge
+---------
+
+A pointer_valid with pointer_purge set makes the slice read every row and clear
+the count of every way whose pointer lies in [base, base + length). Ranks are
+kept. The purge takes 512 cycles (256 reads and 256 writes). The top starts a
+purge only on an idle engine, so no way is pinned. result_swept pulses when the
+last row is written, and also at the end of the reset sweep.
+
+6.8 Pointers
+------------
+
+The slice holds two extents at most, the current one and the next. An extent
+is {pointer_base[23:0], pointer_length[7:0]} with a length of 1 to 255 lines.
+An insert takes the current extent's next pointer (base, base + 1, and so on).
+When an extent is used up the slice pulses result_extent_free. A miss in a
+slice with no pointer left is unique and not inserted, and its bucket is
+unchanged.
+
+6.9 Retire and staging port
+---------------------------
+
+retire_valid retires the slice's oldest unretired line. The staging macros are
+single-port. A line writes beat 0 to the low macro in the cycle it sits in the
+input register and beat 1 to the high macro in the next. A retire reads the low
+macro in the cycle the request sits in the input register and the high macro in
+the next. The retire rules of the Interface Specification, Section 5.2, keep
+these two from meeting. The staged beats leave on the store bus, beat 0 with the
+outcome, then beat 1.
+
+6.10 Candidate path
+-------------------
+
+A candidate request carries the entry number and the pointer. The slice has at
+most 2 requests not yet credited. Read beats enter a 4-beat candidate FIFO,
+which releases a credit to the top for every beat taken out. Each beat is
+compared with the staging half that matches its beat number.
+
+7 Retire and compression
+========================
+
+7.1 Retire
+----------
+
+The retire unit keeps an order FIFO of 256 entries {zero, slice[1:0]} and a
+resolved bit per line id. It retires in page order. A zero line needs no slice.
+For other lines it sends retire_valid when the line's result has arrived, and
+only when the compressor and the store port can take the line's two beats,
+counting retires still in flight. The store beats of unique lines go to the
+compressor, and those of inserted lines also go to the store port as a
+shared-store write with their slice and slot. The retire unit builds the
+descriptors (kinds 2 and 3 wait for the compressor's result) and the header
+counts, and hands descriptor beats and headers to the store port.
+
+7.2 Compressor
+--------------
+
+The compressor takes one beat (8 words) a cycle, and only unique lines pass it,
+in page order. It keeps a dictionary of 16 words of 32 bits per page, cleared
+(all entries invalid) before the page's first unique line, with a replacement
+pointer that starts at 0. A line is coded as two groups of 8 words, beat 0 and
+then beat 1. Each group is matched against the dictionary as it stood before
+the group. Each word takes the first code that applies.
+
+=====  ========================================  =====  ======================
+Order  Condition                                 Bits   Code
+=====  ========================================  =====  ======================
+1      word = 0                                  2      2'b00
+2      a valid entry equals the word             6      2'b01, index[3:0]
+3      a valid entry equals bits [31:8]          14     2'b10, index[3:0],
+                                                        byte[7:0]
+4      otherwise (literal)                       34     2'b11, word[31:0]
+=====  ========================================  =====  ======================
+
+The lowest matching index wins in rules 2 and 3. After a group, its literal
+words are written into the dictionary in word order at the replacement pointer,
+which advances by one (modulo 16) per literal.
+
+Codes are packed LSB first. Word 0's code takes the lowest bits, and within a
+code the 2-bit type is lowest, then the index, then the byte or word, each LSB
+first. The line's code is padded with zero bits to a whole byte, giving a coded
+length L = ceil(bits / 8). When L exceeds 64 the line is stored raw (its 64
+bytes in order, kind 3, length 64). The dictionary is updated in either case.
+The coded or raw bytes of a page's unique lines are appended to the page's data
+area, and a line's offset is the position of its first byte there.
+
+The compressor's interfaces are listed below.
+
+==================  ===  =======================================================
+Signal              Dir  Meaning
+==================  ===  =======================================================
+in_valid            in   beat valid
+in_data[255:0]      in   beat
+in_last             in   beat 1 of the line
+in_page_first       in   first unique line of a page (with beat 0), clears the
+                         dictionary
+in_free[3:0]        out  free places in the input FIFO
+flush_valid         in   end of page, after its last unique line or alone
+res_valid           out  per line, in order, with res_offset[12:0],
+                         res_length[6:0] and res_raw
+page_valid          out  per flushed page, after all its results, with
+                         page_bytes[12:0]
+==================  ===  =======================================================
+
+7.3 Page buffer
+---------------
+
+The page buffer is a circular buffer of 64 rows of 512 bits in two
+fakeram7_64x256 macros. The compressor writes full rows and the page's last
+partial row, padded with zero bytes. The store port reads each row as two beats
+together with its row index in the page's data area. A page with no data bytes
+writes no row, and its page_valid with page_bytes = 0 tells the store port not
+to wait for rows.
+
+==================  ===  =======================================================
+Signal              Dir  Meaning
+==================  ===  =======================================================
+wr_valid            in   row write from the compressor
+wr_row[511:0]       in   row, beat 0 in bits [255:0]
+wr_last             in   last row of the page
+wr_free[6:0]        out  free rows
+out_valid           out  beat to the store port
+out_data[255:0]     out  beat
+out_beat            out  0 or 1
+out_row[5:0]        out  row index in the page's data area
+out_page_last       out  with both beats of the page's last row
+out_ready           in   beat taken
+==================  ===  =======================================================
+
+8 Store port and free list
+==========================
+
+8.1 Reads
+---------
+
+The store port is the AXI4 master. Each slice has a request FIFO of depth 2,
+served round robin. A candidate becomes two single-beat reads, beat 0 first,
+with ARID = {slice[1:0], entry[5:0]} and the address {STORE_BASE[9:0],
+pointer[23:0], beat, 5'b0}. The slice gets cand_credit when the first of the
+two is issued. Read beats go to the slice named by ARID[7:6]. The top holds 4
+credits per slice, and m_axi_rready is a flop that is high only while every
+slice has at least 2 credits.
+
+8.2 Writes
+----------
+
+Every write is one beat with ID 0, so write responses return in issue order. The
+sources are shared-store line writes (2 beats), record rows from the page buffer
+(2 beats), descriptor beats and headers. A tag FIFO in issue order tells which
+write each response completes. The response to the second beat of a
+shared-store write sends retire_ack to its slice and slot. The address and data
+of a write leave their own output registers, in the same cycle when both readies
+allow. A page header is held until the count of write responses equals the
+count of writes issued before it. Later pages' writes continue meanwhile.
+
+8.3 Free list
+-------------
+
+The free list is a FIFO of up to 256 extents in the 256x32 macro. FREE_PUSH
+fills it through the register crossing, and the dispatch takes extents from it.
+It reports empty, full and a 9-bit level.
+
+9 Page record
+=============
+
+9.1 Layout
+----------
+
+A page record starts at B = {s_axis_tuser, 13'b0}, so records are 8 KB aligned.
+Its regions are listed below.
+
+=======  ============  ========================================================
+Offset   Size          Content
+=======  ============  ========================================================
+0x000    32 B          header, one beat, written last
+0x040    512 B         64 descriptors of 8 bytes, line i at 0x040 + 8i, written
+                       4 at a time as one beat (beat k at 0x040 + 32k)
+0x400    up to 4096 B  data area, coded bytes of unique lines in page order,
+                       row r at 0x400 + 64r, each row as 2 beats
+=======  ============  ========================================================
+
+Within a descriptor beat, line 4k + j takes bits [64j+63:64j]. A row is written
+as soon as it is full. The last partial row is written after the page's last
+line, padded with zero bytes. A record therefore holds ceil(data_bytes / 64)
+rows.
+
+9.2 Header
+----------
+
+The header fields are little-endian.
+
+=======  ================  ====================================================
+Bytes    Field             Content
+=======  ================  ====================================================
+0-1      data_bytes        bytes in the data area (0 to 4096)
+2        zero_lines        lines of kind 0
+3        duplicate_lines   lines of kind 1
+4        coded_lines       lines of kind 2
+5        raw_lines         lines of kind 3
+6        inserted_lines    lines with the inserted bit
+7        collision_lines   lines with the collision bit
+8-11     page_number       pages since the core reset, from 0
+12       flags             bit 0 framing error seen in this page, others 0
+13-31    0
+=======  ================  ====================================================
+
+9.3 Descriptor
+--------------
+
+A descriptor is 64 bits.
+
+=======  =========  ==========================================================
+Bits     Field      Content
+=======  =========  ==========================================================
+[1:0]    kind       0 zero, 1 duplicate, 2 coded, 3 raw
+[2]      inserted   the line was written to the shared store
+[3]      collision  a candidate differed
+[27:4]   pointer    the matched pointer of a duplicate, the new pointer of an
+                    inserted line, otherwise 0
+[40:28]  offset     bytes into the data area, 0 for kinds 0 and 1
+[47:41]  length     bytes, 0 for kinds 0 and 1
+[63:48]  0
+=======  =========  ==========================================================
+
+9.4 Shared store
+----------------
+
+The line with pointer p is stored at {STORE_BASE[9:0], p[23:0], 6'b0}, beat 0 at
+offset 0 and beat 1 at offset 32. Pointers address 64-byte lines in a 1 GB
+shared store. The engine writes a pointer only when an insert takes it from an
+extent, and it never reuses a pointer on its own. Pointers return to the free
+list only by FREE_PUSH.
+
+10 Registers and crossings
+==========================
+
+The register block (tme_regs) is an AHB-Lite slave on fab_clk. The register map
+and the rules seen at the port are in the Interface Specification, Section 4.
+Three kinds of crossing join it to the core domain.
+
+=========================================  ==========  ========================
+Signal                                     Direction   Method
+=========================================  ==========  ========================
+FREE_PUSH, PURGE, STORE_BASE, PAGES read   fab > core  four-phase request and
+                                                       acknowledge
+core_ready, purge_busy, free_empty,        core > fab  tme_sync level
+free_full
+purge done, framing error, AXI error       core > fab  toggle, tme_sync, edge
+                                                       detect
+=========================================  ==========  ========================
+
+For a command the fabric side holds the payload stable and raises a request
+level, which passes a tme_sync into the core domain. The core side acts on the
+rising edge, holds its answer (accepted or refused, and the PAGES value) stable
+and raises the acknowledge level, which passes a tme_sync back. The fabric side
+then completes the AHB data phase and drops the request, and the core side drops
+the acknowledge when it sees the request low. A new request waits until the
+fabric side sees the acknowledge low. STORE_BASE is held in the core domain, and
+the fabric copy serves reads.
+
+An event toggle that a core reset returns to 0 would look like a new event. To
+avoid this the toggles pass one more fabric flop than core_ready, and the edge
+detectors ignore changes while the synchronized core_ready is low and for four
+fabric cycles after the fabric domain leaves reset.
+
+11 Resets
+=========
+
+core_rst_n and fab_rst_n are active low and asserted asynchronously. During its
+domain's reset a port accepts no transfer, from the first clock edge at which
+the reset is low. The table below gives what a reset of one domain alone does.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+core alone  The whole core domain, slices included, returns to its reset
+            state. The free list and the bucket tables are emptied, STORE_BASE
+            in the core domain returns to 0 and a page in progress is lost.
+            core_rst_n is ARESETn of both AXI interfaces, so the partners
+            reset with it. After release each slice sweeps its 256 rows before
+            s_axis_tready rises. The fabric domain keeps running, and a command
+            in its handshake ends with ERROR.
+fab alone   Registers return to their reset values (IRQ_ENABLE 0, the fabric
+            copy of STORE_BASE 0), sticky bits clear and irq is low. The core
+            domain keeps running and keeps its STORE_BASE. The request level
+            drops, so the core side never takes a command from a reset.
+==========  ==================================================================
+
+The minimum lengths cover every clock, pipeline and handshake that a reset must
+clear. Each synchronous reset needs one edge. The longer need comes from the
+other domain's synchronizer, which must see the reset (three cycles of its clock
+at most) and drop or answer its side of the handshake before the reset ends.
+
+==========  ========  ============  ==========  ===============================
+Reset       Minimum   Core cycles   Fab cycles  Ready after release
+            low
+==========  ========  ============  ==========  ===============================
+core_rst_n  20 ns     17            8           300 core cycles at most
+                                                (256-row sweep and 64 credits)
+fab_rst_n   20 ns     17            8           2 fabric cycles (an access is
+                                                held, Interface Specification,
+                                                Section 7)
+==========  ========  ============  ==========  ===============================
+
+A core reset therefore takes at least 317 core cycles (373 ns) from assertion to
+STATUS.core_ready, counting the sweep. The sweep writes every way with count 0,
+tag 0, pointer 0 and the rank of way i equal to i, so the first lookup finds a
+defined row and a victim.
+
+12 Error responses
+==================
+
+The engine has no error that stops it. The table below lists what each error
+does.
+
+========================  ====================================================
+Error                     Response
+========================  ====================================================
+framing (tlast)           STATUS.framing_error set, header flag bit 0 of the
+                          page set, page boundary kept by the beat count
+read response not OKAY    the candidate counts as not equal (collision), the
+                          line is handled as a miss, STATUS.axi_error set
+write response not OKAY   the write counts as complete for ordering and
+                          retire_ack, STATUS.axi_error set, no retry
+AHB access refused        ERROR response, no effect (Interface Specification,
+                          Section 4.4)
+========================  ====================================================
+
+13 Rate bounds
+==============
+
+The rate is one line per two cycles, set by the ingest (two beats a line). It
+holds on the workload mix while candidate reads return within 250 cycles and
+each slice's hits held at one time stay within VERIFY_ENTRIES. At full rate a
+slice receives a line every 8 cycles, so 32 entries cover 256 cycles of read
+latency, and the tolerated latency scales with VERIFY_ENTRIES. The 64 slots let
+a line hold its slot for 512 cycles at full rate, and the 256 line ids cover the
+same time.
+
+Of the shared resources the write channel comes closest to its limit. Its cost
+per line is listed below, with 8-byte
+descriptors (a quarter beat a line) and a header beat per page (1/64 a line).
+
+===============================  ==========================================  =====
+Line                             Write beats                                 Total
+===============================  ==========================================  =====
+zero                             descriptor                                  0.27
+duplicate                        descriptor                                  0.27
+unique, small integer words      2 shared store + 28 B coded (0.875) +       3.14
+(inserted)                       descriptor
+unique, uncodable (inserted)     2 shared store + 2 raw + descriptor         4.27
+===============================  ==========================================  =====
+
+A small integer word matches a dictionary entry in bits [31:8] and costs 14
+bits, so such a line codes to 28 bytes (the page's first line costs more). The
+mixes then give the following bounds.
+
+=================================  ==============  ==============================
+Mix                                Beats a line    Bound
+=================================  ==============  ==============================
+workload: 1/4 zero, 1/4            about 1.7       one line per 2 cycles (write
+duplicate, 1/2 unique small                        channel at 85%)
+integer words
+share u of unique codable lines,   0.27 + 2.875u   one line per 2 cycles while u
+the rest zero or duplicate                         is at most about 0.60
+unique uncodable only              about 4.3       one line per 4.3 cycles, held
+                                                   back by s_axis_tready
+one repeated line per page         about 0.3       one slice does all the work
+                                                   (see below)
+=================================  ==============  ==============================
+
+The limit in the second row is u = (2 - 0.27) / 2.875 = 0.60. A random line codes to
+16 literals (68 bytes) and is stored raw. On the workload the read channel
+carries 2 beats per remote verify, about 0.25 beats a cycle.
+
+A page of one repeated line sends every line to one slice, and after the first
+every line waits on the first line's way. Each waiter needs 3 bucket-port
+accesses (lookup read, update read, update write), so the bucket port limits
+the page to one line per 3 cycles. Each staging macro also serves 4 accesses
+per waiter (the line write, the retire read and the compare reads of the
+waiter's and the owner's copy), which can hold the page nearer one line per 4
+cycles. The README gives the measured cycles with the repeated run, and the
+measured rate of the workload with the workload run.
+
+14 Latency plan
+===============
+
+Decision latency is measured on an idle engine from the cycle in which a
+line's last beat is accepted to the cycle in which its candidate read raises
+m_axi_arvalid. Cycle n is the cycle in which the named register holds the
+value.
+
+=====  ======================================================================
+Cycle  Stage
+=====  ======================================================================
+-1     last beat accepted at the pins (tvalid and tready)
+0      last beat in the ingest input register
+1      fingerprint register
+2      dispatch register at the slice row (header and beat 0 on the line bus)
+3      slice input register, bucket address to the macros
+4      bucket row out of the macros, tag compare
+5      hit register
+6      slice candidate request output register (cand_valid)
+7      m_axi_ar output register (m_axi_arvalid high)
+=====  ======================================================================
+
+The decision latency is therefore 8 cycles. The README gives the measured
+figure with the latency run.
+
+15 Floorplan
+============
+
+The sizes below are estimates derived from the macros, the pin counts and a
+cell budget. The outline is set at RTL freeze from the placed cell area, and
+the README gives the placed figures.
+
+15.1 Die and slice row
+----------------------
+
+The die is about 600 um wide and 150 um high (4:1), between the CXL controller
+to the north and the memory controller to the south. The four slices stand in
+a row along the north edge and the shared strip runs along the south edge.
+
+===============================  ==============================================
+Item                             Derivation
+===============================  ==============================================
+slice row width                  4 x 136 um + 3 channels x 12 um = 580 um
+die width                        580 um + about 10 um at each end = 600 um
+die height                       95 um slices + 50 um strip + about 2.5 um at
+                                 the north and south edges = 150 um
+channels between slices          12 um at most
+===============================  ==============================================
+
+15.2 Slice
+----------
+
+A slice is about 136 um by 95 um. The bucket macros stand at its west and east
+edges and the staging pair stands back to back at the north centre. All
+macro pins are on the left edge on M4 in the library orientation, so the
+orientations below turn each pin edge toward the slice's centre channels.
+
+==========================  ============  ============  ===============
+Macro                       Size (um)     Place         Orientation
+==========================  ============  ============  ===============
+bucket A (ways 0, 1)        16.72 x 84.0  west edge     MY, pins east
+staging low (bytes 0-31)    33.25 x 46.8  north centre  R0, pins west
+staging high (bytes 32-63)  33.25 x 46.8  north centre  MY, pins east
+bucket B (ways 2, 3)        16.72 x 84.0  east edge     R0, pins west
+==========================  ============  ============  ===============
+
+Bytes 0 to 31 meet ways 0 and 1 in the west channel, and bytes 32 to 63 meet
+ways 2 and 3 in the east channel. Each channel is (136 - 2 x 16.72 - 2 x 33.25)
+/ 2 = 18.0 um wide. The update logic sits south of the staging pair between
+both channels, and the input stage, result outputs and store outputs sit along
+the south edge, below the bucket macros (11 um) and the staging pair (48.2 um).
+
+The utilization counts standard cells and taps over the core area less the
+macro area. The derivation is below.
+
+===============================  ==============================================
+Item                             Figure (estimate)
+===============================  ==============================================
+slice area                       136 x 95 = 12,920 um2
+macro area                       2 x 1,404.5 + 2 x 1,556.1 = 5,921 um2 (46%)
+core less macros                 6,999 um2
+cell area at 46%                 3,219 um2
+cells                            about 24,000 at 0.134 um2 on average
+===============================  ==============================================
+
+15.3 Shared strip
+-----------------
+
+The strip is about 50 um high. Its height is set by the page buffer macros
+(46.8 um) and by the long buses. The busiest cut carries about 1,060 wires: the
+line bus (299), the read data bus (267), the ORed store bus (292) and the
+narrow per-slice buses of two slices (about 200). M4 and M6 give 36.5
+horizontal tracks per um, so 50 um holds 1,823 tracks and the buses take about
+58% of them.
+
+Macros block M1 to M4, so the strip's three macros stand at its ends, where few
+bus wires pass over them on M6. From west to east the strip holds:
+
+* the fabric domain, clock multiplexers and reset synchronizers beside the west
+  pins,
+* the free-list macro (8.36 um x 42.0 um, MY, pins east),
+* ingest and dispatch at the centre, below the middle channel,
+* retire and the compressor,
+* the page buffer pair (2 x 33.25 um x 46.8 um, both R0 with pins west, about
+  10 um apart) at the east end, under the fourth slice.
+
+The store port registers run along the south edge under their pins, west of the
+page buffer. The top's cell area is small against the strip (utilization about
+8%, estimate), because the strip is sized by its wires.
+
+The ingest pins are on the north edge above the middle channel. The ingest
+input register and skid buffer stand at the north end of that channel, next to
+their pins. The beat then crosses the slice row to the CRC in the channel and on
+M7 over the slices. The line bus and the read data bus run west and east from
+the centre, and the slices' store outputs join a gated OR bus, so one 256-bit
+bus runs the length of the strip.
+
+15.4 Pins
+---------
+
+The pin counts come from the port lists of the Interface Specification. The
+table gives the pitch available on each edge.
+
+==============  =====  =============================  ===========  =============
+Edge            Pins   Length used                    Pitch avail  Placed pitch
+==============  =====  =============================  ===========  =============
+top north       286    about 37 um centred on the     0.128 um     M7, 0.128 um
+                       middle channel                              (2 tracks)
+top south       612    about 500 um, west of the      0.82 um      M5
+                       page buffer
+top west        129    50 um along the strip          0.39 um      M4, M6
+top east        0
+slice south     952    136 um                         0.143 um     M5, 0.096 um
+                                                                   (2 tracks)
+==============  =====  =============================  ===========  =============
+
+The north pins sit on M7 because most of them lie over the slices, which use
+M1 to M6. At two M5 tracks the 952 slice pins take about 91 um, so they can be
+grouped by bus under the logic that uses them.
+
+15.5 Layers
+-----------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. The
+top needs M7 for the ingest bus over the slices.
+
+16 Clocking
+===========
+
+16.1 Clock trees
+----------------
+
+The core tree enters at the west edge, passes its clock multiplexer and runs
+along the strip. It drives the 4 slice clock pins and the top's flops. The top's
+flops are balanced to the slices' insertion delay, so that the registers on
+both sides of a slice port see the same clock. The macro clock pins (page
+buffer and free list at the top, bucket and staging in the slices) join the
+register tree as leaves. The fabric tree is local to the west end of the strip.
+scan_clk reaches both trees through the multiplexers, so each tree is the same
+in both modes. The README gives the measured insertion delay and skew.
+
+Registers that hold their value for most cycles (slot records, verify entries,
+the candidate FIFO, the dictionary) are clock gated in groups by tme_clock_gate.
+Every gate's enable is ORed with the domain's reset, so that gated registers see
+the synchronous reset, and its test enable is scan_en.
+
+16.2 Crossings
+--------------
+
+core_clk, fab_clk and scan_clk are asynchronous. Every path between core_clk and
+fab_clk ends on the first flop of a tme_sync or on a payload register that loads
+only after a synchronized request or acknowledge. These paths are constrained
+by a data-path-only maximum delay of 1.176 ns instead of a false path. The
+reason is that a payload register loads two destination edges after its request
+or acknowledge is first captured, and one core period is no longer than either
+clock's period, so the payload has settled when it is loaded.
+
+16.3 Partition port budgets
+---------------------------
+
+Both sides of a slice port have a flop next to the pin, and the long wire is in
+the strip. The budget gives the top 70% of the period and the slice 30%.
+
+===================  =================  =======================================
+Slice ports          External delay     Meaning
+===================  =================  =======================================
+inputs               823 ps             the top's launch flop and strip wire
+                                        take up to 823 ps to the slice pin
+outputs              823 ps             the top takes up to 823 ps from the
+                                        slice pin to its capture flop
+===================  =================  =======================================
+
+The slice thus keeps 353 ps (less uncertainty) between its pin and its flop.
+scan_en, scan_in and scan_out are outside the budget, and clk and rst_n are not
+data ports.
+
+17 Power
+========
+
+The top grid reaches M9, and its M9 pins are where the chip feeds the block. A
+slice grid ends on M6 with its pins there, and the top connects to them through
+M8 and M7. Static IR drop is shared out between the levels, because their drops
+add. The figures below are at 0.63 V.
+
+===================  ======  =========================================
+Level                Share   Drop per rail
+===================  ======  =========================================
+slice                1%      6.3 mV
+top                  2%      12.6 mV (M9 pins to the slice pins and the
+                             strip's rails)
+total                3%      18.9 mV
+===================  ======  =========================================
+
+The SRAM power figures are fixed per macro.
+
+=================  ========  =====  ==========  ==========
+Macro              Power     Count  Per slice   Top
+=================  ========  =====  ==========  ==========
+fakeram_256x128    5 mW      8      10 mW
+fakeram7_64x256    6 mW      10     12 mW       12 mW
+fakeram7_256x32    2 mW      1                  2 mW
+total              102 mW    19     22 mW       14 mW
+=================  ========  =====  ==========  ==========
+
+At 0.63 V the SRAMs draw about 35 mA in each slice and 162 mA in all. The logic
+power comes from the workload run's activity, and the README gives it with
+that run.
+
+18 Test
+=======
+
+The design is full scan. Following the LSSD evaluation report, Section 3.1.2,
+every storage element outside the 19 arrays is a scan flop on a chain. Each slice has 4 chains and the top has 4, so the top has
+20 chains. Slice k carries chains 4k to 4k+3 and chains 16 to 19 are the top's
+own. A chain stays within one clock tree, so chain 19 holds the fabric domain
+and chains 16 to 18 the top's core domain.
+
+=========  ===  =====  =========================================
+Port       Dir  Width  Use
+=========  ===  =====  =========================================
+scan_mode  in   1      selects scan_clk, holds the resets off
+scan_en    in   1      shift enable, clock gate test enable
+scan_in    in   20     chain inputs
+scan_out   out  20     chain outputs
+=========  ===  =====  =========================================
+
+The reset synchronizers are two DFFASRHQNx1 flops with a scan multiplexer
+before D, so they shift with their domain's chain. The RTL leaves the chains
+unstitched, and stitching connects them after synthesis.
+
+19 Revisions
+============
+
+Two revisions are delivered. The ECO revision lowers the saturation count from
+65,535 to 4,095, with the same rule otherwise, and adds a sticky collision bit
+(STATUS[6]) with its enable (IRQ_ENABLE[6]). The base revision reserves both
+bits, and the slices' collision result already reaches the top. The same-bucket
+update path keeps at least 60 ps of setup slack at SS in the base revision for
+the ECO's gates. Spare cells are placed after global placement in each slice and
+at the top, with spare flops on existing clock leaves and scan chains.

@@ -1,0 +1,189 @@
+# ============================================================================
+# place.tcl : global placement, spare cells, detailed placement, repair
+# ============================================================================
+
+source flow/settings.tcl
+
+read_stage scan
+read_libraries SS
+read_constraints $sdc_func
+check_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# The shift enable is held low by the functional constraints, which hides
+# its fanout from buffering and repair. It is left free here.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Continues from the locations that ordered the scan chains.
+global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One tie cell per site feeds every spare input there.
+proc centroid {pattern} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} {
+    error "no cell matches $pattern"
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc add_spare {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The chain element after a flop, if the flop is not the first stage of a
+# pair that shifts straight into its functional successor.
+proc chain_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI" || ![$iterm isInputSignal]} continue
+    set next [$iterm getInst]
+    set data [[$next findITerm D] getNet]
+    if {$data eq $net} { return "" }
+    foreach driver [$data getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]] &&
+          [[[$driver getInst] findITerm A] getNet] eq $net} {
+        return ""
+      }
+    }
+    return $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  return ""
+}
+
+set step        [ord::microns_to_dbu 1.2]
+set site_index  0
+set gate_index  0
+set spare_count 0
+set scan_enable [[[$block findBTerm scan_en] getNet] getName]
+set scan_enable [$block findNet $scan_enable]
+set sites       [expr {[llength $spare_sites] / 2}]
+set spares      {}
+
+foreach {pattern flops} $spare_sites {
+  lassign [centroid $pattern] centre_x centre_y
+  set tie_net [odb::dbNet_create $block spare_tie_$site_index]
+  set tie [add_spare TIELOx1_ASAP7_75t_L spare_tie_$site_index $centre_x $centre_y]
+  [$tie findITerm L] connect $tie_net
+  lappend spares $tie
+
+  # Gates dealt out evenly over the sites, eight a row around the centre
+  set slot 1
+  foreach {master total} $spare_gates {
+    set share [expr {($total + $sites - 1 - $site_index) / $sites}]
+    for {set i 0} {$i < $share} {incr i} {
+      set x [expr {$centre_x + ($slot % 8 - 4) * $step}]
+      set y [expr {$centre_y + ($slot / 8 - 3) * $step}]
+      set name spare_[string tolower [lindex [split $master _] 0]]_$gate_index
+      set inst [add_spare $master $name $x $y]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+      }
+      lappend spares $inst
+      incr slot
+      incr gate_index
+      incr spare_count
+    }
+  }
+
+  # Flops on the clock leaf and the chain of the nearest scan flop, shifted
+  # in right after it.
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
+  }
+  set added 0
+  foreach entry [lsort -integer -index 0 $candidates] {
+    if {$added == $flops} break
+    set neighbour [lindex $entry 1]
+    set next [chain_successor $neighbour]
+    if {$next eq ""} continue
+    lassign [$neighbour getLocation] x y
+    set flop [add_spare $spare_flop spare_flop_${site_index}_$added $x [expr {$y + $step}]]
+    set shift_net [odb::dbNet_create $block spare_flop_${site_index}_${added}_q]
+    [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+    [$flop findITerm SI]  connect [[$neighbour findITerm QN] getNet]
+    [$flop findITerm D]   connect $tie_net
+    [$flop findITerm SE]  connect $scan_enable
+    $next disconnect
+    $next connect $shift_net
+    [$flop findITerm QN]  connect $shift_net
+    incr added
+    incr spare_count
+  }
+  if {$added != $flops} {
+    error "only $added of $flops spare flops found a chain place near $pattern"
+  }
+  incr site_index
+}
+puts "spare cells: $spare_count"
+
+# Spare gates and their ties keep their tied inputs through every repair.
+# Spare flops stay free, because the clock tree builder must reach them.
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+suppress_message ODB 383
+
+# ----------------------------------------------------------------------------
+# Detailed placement and repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_supplies
+report_chains
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage placed

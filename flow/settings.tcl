@@ -1,0 +1,425 @@
+# ============================================================================
+# settings.tcl : flow settings of the slice and the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set level    $::env(LEVEL)
+set build    build/$level
+set reports  $build/reports
+
+if {$level ni {tme_slice tme_top}} {
+  error "LEVEL must be tme_slice or tme_top, not $level"
+}
+
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set site       asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# The first flavour gives the flops, taps and clock buffers. RVT stays in
+# because the port driver of the constraints is BUFx2_ASAP7_75t_R.
+set flavours {L R SL}
+
+set cell_lefs {}
+foreach flavour $flavours {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+# Liberty of one corner (SS, TT or FF), every flavour
+proc cell_libraries {corner} {
+  global platform flavours
+  set libraries {}
+  foreach flavour $flavours {
+    set vt ${flavour}VT
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libraries
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The SRAM views are typical only, so one file serves every corner.
+set slice_views $build/../tme_slice/views
+
+if {$level eq "tme_slice"} {
+  set macro_masters {fakeram_256x128 fakeram7_64x256}
+} else {
+  set macro_masters {fakeram7_64x256 fakeram7_256x32}
+}
+
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+}
+if {$level eq "tme_top"} {
+  lappend macro_lefs $slice_views/tme_slice.lef
+}
+
+proc macro_libraries {corner} {
+  global platform macro_masters level slice_views
+  set libraries {}
+  foreach master $macro_masters {
+    lappend libraries $platform/lib/NLDM/$master.lib
+  }
+  if {$level eq "tme_top"} {
+    lappend libraries $slice_views/tme_slice_$corner.lib
+  }
+  return $libraries
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func  constraints/$level.func.sdc
+set sdc_shift constraints/$level.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan: slice
+# ----------------------------------------------------------------------------
+
+# Standard cells and taps over the core less the macros. The outline keeps the
+# planned 136 x 95 um shape and takes its area from the synthesized cells,
+# counted with their scan twins.
+set slice_utilization 0.46
+set slice_aspect      [expr {136.0 / 95.0}]
+set slice_margin      0.540
+
+# Bucket macros at the west and east edges with their pins facing the
+# channels, staging pair back to back at the north centre.
+set slice_macros {
+  bucket_west  fakeram_256x128 *ways_low*   MY
+  bucket_east  fakeram_256x128 *ways_high*  R0
+  staging_west fakeram7_64x256 *stage_low*  R0
+  staging_east fakeram7_64x256 *stage_high* MY
+}
+
+# South edge, west to east. Narrow buses sit beside the 256-bit bus they
+# travel with, and the clock enters at the middle.
+set slice_pin_layer M5
+set slice_pin_pitch 0.096
+set slice_pin_order {
+  pointer_* retire_* result_*
+  line_valid line_first line_id* line_bucket* line_tag* line_credit
+  line_data*
+  clk rst_n scan_en scan_in* scan_out*
+  cand_rdata*
+  cand_credit cand_rvalid cand_rentry* cand_rerror cand_rcredit
+  cand_valid cand_entry* cand_pointer*
+  store_data*
+  store_valid store_first store_kind* store_inserted store_collision
+  store_pointer* store_slot*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan: top
+# ----------------------------------------------------------------------------
+
+# Slices in a row along the north edge, shared strip along the south edge.
+set top_channel      12.0
+set top_end_margin   10.0
+set top_edge_margin  2.5
+set top_strip        50.0
+set top_margin       0.540
+
+set top_slice_master  tme_slice
+set top_slice_pattern u_slice*
+
+# Free-list macro beside the fabric domain at the west end, pins east. Page
+# buffer pair under the fourth slice, pins west, 10 um apart.
+set top_fabric_width   30.0
+set top_free_list      {fakeram7_256x32 *free* MY}
+set top_page_buffer    {fakeram7_64x256 *low* *high* R0}
+set top_page_gap       10.0
+
+# Pins: ingest on M7 over the middle channel, store port on M5 along the
+# south edge west of the page buffer, control, clocks, resets and scan on the
+# west edge.
+set top_north_layer  M7
+set top_north_pitch  0.128
+set top_south_layer  M5
+set top_west_layers  {M4 M6}
+set top_north_order  {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready}
+set top_south_order  {
+  m_axi_arid* m_axi_araddr* m_axi_arvalid m_axi_arready
+  m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rvalid m_axi_rready
+  m_axi_awaddr* m_axi_awvalid m_axi_awready
+  m_axi_wdata* m_axi_wvalid m_axi_wready
+  m_axi_bresp* m_axi_bvalid m_axi_bready
+}
+set top_west_order {
+  scan_in* scan_out* scan_mode scan_en
+  core_rst_n core_clk scan_clk fab_clk fab_rst_n
+  ahb_hsel ahb_htrans ahb_hwrite ahb_hsize* ahb_haddr* ahb_hready
+  ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata* irq
+}
+
+# Rows stop this far from every macro, which keeps the macro pins reachable.
+set macro_halo 2.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# layer  width  spacing  pitch  offset
+set grid_core {
+  M5  0.120  0.072  5.40   0.300
+  M6  0.288  0.096  5.40   0.513
+}
+set grid_top {
+  M7  0.544  0.096  10.80  2.000
+  M8  1.600  0.400  16.20  4.000
+  M9  1.600  0.400  16.20  4.000
+}
+
+# Via arrays between thick straps keep the deck's cut spacing.
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains per clock domain, with the scan port index of each. A domain is
+# named by the port of its functional clock.
+if {$level eq "tme_slice"} {
+  set scan_chains {clk {0 1 2 3}}
+} else {
+  set scan_chains {core_clk {16 17 18} fab_clk {19}}
+}
+set scan_bands 8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+
+# Spare cells for the late changes: gates with tied inputs, and flops on the
+# clock leaf and scan chain of a neighbour, near the logic each change
+# touches (the bucket update in a slice, the registers at the top).
+set spare_gates {
+  NAND2x1_ASAP7_75t_R   6
+  NOR2x1_ASAP7_75t_R    6
+  INVx1_ASAP7_75t_R     6
+  AND2x2_ASAP7_75t_R    4
+  OR2x2_ASAP7_75t_R     4
+  AOI22x1_ASAP7_75t_R   4
+  OAI22x1_ASAP7_75t_R   4
+  XOR2x1_ASAP7_75t_R    2
+  XNOR2x1_ASAP7_75t_R   2
+  BUFx2_ASAP7_75t_R     4
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+if {$level eq "tme_slice"} {
+  set spare_sites {u_bucket.* 4}
+} else {
+  set spare_sites {u_regs.* 4 u_retire.* 2}
+}
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+proc read_libraries {corner} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  foreach library [concat [cell_libraries $corner] [macro_libraries $corner]] {
+    read_liberty $library
+  }
+}
+
+proc read_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# A constraint that names nothing or a unit that differs from the Liberty
+# stops the flow.
+proc read_constraints {sdc} {
+  utl::redirectStringBegin
+  set failed [catch {source $sdc} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  if {[regexp -line {^.*(WARNING|ERROR) STA.*$} $log line]} {
+    error "$sdc: $line"
+  }
+}
+
+# Every endpoint constrained, one clock per register, no loop, and a delay
+# on every output.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+    -loops -generated_clocks -no_output_delay
+  set log [string trim [utl::redirectStringEnd]]
+  if {$log ne ""} {
+    puts $log
+    error "check_setup found faults"
+  }
+  puts "check_setup: clean"
+}
+
+# Every supply pin of every instance on a supply net.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins unconnected"
+  }
+  puts "supply pins: all connected"
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains as stitched
+# ----------------------------------------------------------------------------
+
+# What a scan net shifts into: SI pins, reset synchronizer D pins, chain pins
+# of a slice and scan_out ports, through buffers and inverters and at most
+# one other gate (the synchronizer's own scan mux).
+proc scan_targets {net} {
+  set targets {}
+  set front [list $net 0]
+  set seen {}
+  while {[llength $front]} {
+    set front [lassign $front net gates]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        lappend targets [list port $index]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          lappend targets [list block $inst $index]
+        }
+      } elseif {[string match SDFH* $master]} {
+        if {$pin eq "SI"} { lappend targets [list flop $inst] }
+      } elseif {[string match DFFASRHQN* $master]} {
+        if {$pin eq "D"} { lappend targets [list flop $inst] }
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend front [[$inst findITerm Y] getNet] $gates
+      } elseif {$gates == 0 && ![string match TIE* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend front [$out getNet] 1 }
+        }
+      }
+    }
+  }
+  return $targets
+}
+
+# Follows every chain from its scan_in port, checks that it ends on its own
+# scan_out and that every flop lies on one chain, and writes the order.
+proc report_chains {} {
+  global build reports
+  set block [ord::get_db_block]
+  set listing [open $build/scan_chains.txt w]
+  set summary [open $reports/scan.rpt w]
+  set total 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set members {}
+    set length 0.0
+    set last ""
+    while 1 {
+      set targets [scan_targets $net]
+      if {[llength $targets] != 1} {
+        error "chain $index forks or stops after [llength $members] elements: $targets"
+      }
+      lassign [lindex $targets 0] kind target pin
+      if {$kind eq "port"} {
+        if {$target != $index} {
+          error "chain $index ends on scan_out\[$target\]"
+        }
+        break
+      }
+      if {$kind eq "block"} {
+        lappend members "[$target getName]/chain$pin"
+        set net [[$target findITerm "scan_out\[$pin\]"] getNet]
+      } else {
+        lappend members [$target getName]
+        set net [[$target findITerm QN] getNet]
+        incr total
+      }
+      lassign [$target getLocation] x y
+      if {$last ne ""} {
+        set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+      if {[llength $members] > 100000} {
+        error "chain $index loops"
+      }
+    }
+    puts $listing "chain $index [llength $members]"
+    foreach member $members {
+      puts $listing "  $member"
+    }
+    puts $summary [format "chain %-3d %6d elements  %8.0f um  %s ... %s" $index [llength $members] \
+      [ord::dbu_to_microns [expr {int($length)}]] [lindex $members 0] [lindex $members end]]
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} { incr flops }
+  }
+  puts $summary "flops on chains $total of $flops"
+  close $listing
+  close $summary
+  puts [exec cat $reports/scan.rpt]
+  if {$total != $flops} {
+    error "$flops flops, $total on chains"
+  }
+}

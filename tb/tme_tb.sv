@@ -1,0 +1,1267 @@
+// ============================================================================
+// tme_tb.sv : self-checking top-level testbench of tme_top
+// ============================================================================
+`timescale 1ns/1ps
+
+module tme_tb;
+
+  import tme_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and modes
+  // ==========================================================================
+  logic core_clk   = 1'b0;
+  logic fab_clk    = 1'b0;
+  logic scan_clk   = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n  = 1'b1;
+  logic scan_mode  = 1'b0;
+  logic scan_en    = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  real core_period = 1.176;
+  real fab_period  = 2.5;
+  real scan_period = 10.0;
+  bit  core_run    = 1'b1;
+  bit  fab_run     = 1'b1;
+  bit  scan_run    = 1'b0;
+  real core_rise   = 0.0;
+  real fab_rise    = 0.0;
+
+  // the three clocks start at unrelated phases
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    #0.21;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = core_run ? ~core_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    #0.53;
+    forever begin
+      #(fab_period / 2.0);
+      fab_clk = fab_run ? ~fab_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = scan_run ? ~scan_clk : 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  always @(posedge fab_clk)
+    fab_rise = $realtime;
+
+  // the bench's own view of each domain's clock and reset
+  logic tb_core_clk;
+  logic tb_fab_clk;
+  logic core_in_reset;
+  logic fab_in_reset;
+  logic core_reset_edge = 1'b0;
+  logic fab_reset_edge  = 1'b0;
+
+  assign tb_core_clk   = scan_mode ? scan_clk : core_clk;
+  assign tb_fab_clk    = scan_mode ? scan_clk : fab_clk;
+  assign core_in_reset = !core_rst_n && !scan_mode;
+  assign fab_in_reset  = !fab_rst_n && !scan_mode;
+
+  always @(posedge tb_core_clk) begin
+    core_cycle++;
+    if (core_in_reset && !core_reset_edge)
+      core_reset_seen();
+    core_reset_edge = core_in_reset;
+  end
+
+  always @(posedge tb_fab_clk) begin
+    fab_cycle++;
+    fab_reset_edge = fab_in_reset;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic [255:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [26:0]  s_axis_tuser;
+
+  logic [39:5]  m_axi_awaddr;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [7:0]   m_axi_arid;
+  logic [39:5]  m_axi_araddr;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [7:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         ahb_hsel;
+  logic [7:0]   ahb_haddr;
+  logic         ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         irq;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  tme_top dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq)
+  );
+
+  // ==========================================================================
+  // Bench agents
+  // ==========================================================================
+  tme_tb_axis_driver stream (
+    .clk           (tb_core_clk),
+    .in_reset      (core_in_reset),
+    .reset_at_edge (core_reset_edge),
+    .tdata         (s_axis_tdata),
+    .tvalid        (s_axis_tvalid),
+    .tlast         (s_axis_tlast),
+    .tuser         (s_axis_tuser),
+    .tready        (s_axis_tready)
+  );
+
+  tme_tb_axi_memory memory_model (
+    .clk           (tb_core_clk),
+    .in_reset      (core_in_reset),
+    .reset_at_edge (core_reset_edge),
+    .awaddr        (m_axi_awaddr),
+    .awvalid       (m_axi_awvalid),
+    .awready       (m_axi_awready),
+    .wdata         (m_axi_wdata),
+    .wvalid        (m_axi_wvalid),
+    .wready        (m_axi_wready),
+    .bresp         (m_axi_bresp),
+    .bvalid        (m_axi_bvalid),
+    .bready        (m_axi_bready),
+    .arid          (m_axi_arid),
+    .araddr        (m_axi_araddr),
+    .arvalid       (m_axi_arvalid),
+    .arready       (m_axi_arready),
+    .rid           (m_axi_rid),
+    .rdata         (m_axi_rdata),
+    .rresp         (m_axi_rresp),
+    .rvalid        (m_axi_rvalid),
+    .rready        (m_axi_rready)
+  );
+
+  tme_tb_ahb_master ahb (
+    .clk           (tb_fab_clk),
+    .rst_n         (!fab_in_reset),
+    .reset_at_edge (fab_reset_edge),
+    .hsel          (ahb_hsel),
+    .haddr         (ahb_haddr),
+    .htrans        (ahb_htrans),
+    .hwrite        (ahb_hwrite),
+    .hsize         (ahb_hsize),
+    .hwdata        (ahb_hwdata),
+    .hreadyout     (ahb_hreadyout),
+    .hresp         (ahb_hresp),
+    .hrdata        (ahb_hrdata)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  localparam logic [7:0] REG_STATUS     = 8'h00;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h04;
+  localparam logic [7:0] REG_FREE_PUSH  = 8'h08;
+  localparam logic [7:0] REG_PURGE      = 8'h0C;
+  localparam logic [7:0] REG_STORE_BASE = 8'h10;
+  localparam logic [7:0] REG_PAGES      = 8'h14;
+
+  localparam int RESP_OKAY  = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORT = 2;
+
+  localparam logic [31:0] STATUS_READY      = 32'h01;
+  localparam logic [31:0] STATUS_PURGE_BUSY = 32'h02;
+  localparam logic [31:0] STATUS_FREE_EMPTY = 32'h04;
+  localparam logic [31:0] STATUS_PURGE_DONE = 32'h08;
+  localparam logic [31:0] STATUS_FRAMING    = 32'h10;
+  localparam logic [31:0] STATUS_AXI_ERROR  = 32'h20;
+  localparam logic [31:0] STATUS_FREE_FULL  = 32'h80;
+
+  logic [9:0] run_store_base = 10'h2A5;
+
+  function automatic string response_name(input int response);
+    case (response)
+      RESP_OKAY:  return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default:    return "no response (aborted by reset)";
+    endcase
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
+                            output logic [31:0] read_value, output int response,
+                            input logic [2:0] size, input bit now);
+    ahb.transfer(write, address, size, value, read_value, response, now);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value, input int expected,
+                           input string what);
+    logic [31:0] unused;
+    int          response;
+    reg_access(1'b1, address, value, unused, response, 3'd2, 1'b0);
+    if (response != expected)
+      fail($sformatf("%s: write of %h to %h answered %s, expected %s", what, value, address,
+                     response_name(response), response_name(expected)));
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value, input string what);
+    int response;
+    reg_access(1'b0, address, 32'd0, value, response, 3'd2, 1'b0);
+    if (response != RESP_OKAY)
+      fail($sformatf("%s: read of %h answered %s", what, address, response_name(response)));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    reg_read(address, value, what);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  task automatic reg_error(input bit write, input logic [7:0] address, input logic [2:0] size, input string what);
+    logic [31:0] unused;
+    int          response;
+    reg_access(write, address, 32'hFFFF_FFFF, unused, response, size, 1'b0);
+    if (response != RESP_ERROR)
+      fail($sformatf("%s: %s of %h size %0d answered %s, expected ERROR", what, write ? "write" : "read",
+                     address, size, response_name(response)));
+  endtask
+
+  task automatic free_push(input int base, input int length, input int expected, input string what);
+    reg_write(REG_FREE_PUSH, {length[7:0], base[23:0]}, expected, what);
+    if (expected == RESP_OKAY)
+      extent_pushed(base, length);
+  endtask
+
+  task automatic set_store_base(input logic [9:0] value);
+    reg_write(REG_STORE_BASE, {22'd0, value}, RESP_OKAY, "STORE_BASE");
+    store_base = value;
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int limit,
+                             input string what);
+    logic [31:0] value;
+    longint      start;
+    start = core_cycle;
+    forever begin
+      reg_read(REG_STATUS, value, what);
+      if ((value & mask) == (expected & mask))
+        break;
+      if (core_cycle - start > limit)
+        fail($sformatf("%s: STATUS %h after %0d core cycles, waiting for %h under mask %h", what, value,
+                       core_cycle - start, expected, mask));
+    end
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    wait_status(STATUS_READY, STATUS_READY, 1500, what);
+  endtask
+
+  task automatic expect_irq(input logic level, input string what);
+    repeat (6) @(negedge tb_fab_clk);
+    if (irq !== level)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, level));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge tb_core_clk);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(posedge tb_fab_clk);
+  endtask
+
+  // resets change away from every clock edge, so each domain sees them in one cycle
+  function automatic bit away_from_edges(input real last_rise, input real period);
+    real since;
+    since = $realtime - last_rise;
+    while (since >= period / 2.0)
+      since = since - period / 2.0;
+    return since > 0.05 && period / 2.0 - since > 0.05;
+  endfunction
+
+  task automatic settle(input bit core, input bit fab);
+    while ((core && !away_from_edges(core_rise, core_period)) || (fab && !away_from_edges(fab_rise, fab_period)))
+      #0.031;
+  endtask
+
+  task automatic pulse_resets(input bit core, input bit fab, input real length);
+    settle(core, fab);
+    if (core)
+      core_rst_n = 1'b0;
+    if (fab)
+      fab_rst_n = 1'b0;
+    #(length);
+    settle(core, fab);
+    if (core)
+      core_rst_n = 1'b1;
+    if (fab)
+      fab_rst_n = 1'b1;
+  endtask
+
+  // s_axis_tready must rise within 300 core cycles of core_rst_n rising
+  task automatic check_ready_rise(input string what);
+    longint start;
+    start = core_cycle;
+    forever begin
+      @(negedge tb_core_clk);
+      if (s_axis_tready)
+        break;
+      if (core_cycle - start > 300)
+        fail($sformatf("%s: s_axis_tready still low %0d core cycles after core_rst_n rose", what, core_cycle - start));
+    end
+  endtask
+
+  task automatic push_extents(input int first, input int count, input int length);
+    for (int k = first; k < first + count; k++)
+      free_push(256 * k, length, RESP_OKAY, $sformatf("FREE_PUSH of extent %0d", k));
+  endtask
+
+  task automatic start_engine(input int extents);
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    #30.0;
+    settle(1'b1, 1'b1);
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    wait_core_ready("bring-up");
+    set_store_base(run_store_base);
+    push_extents(0, extents, 255);
+    core_cycles(64);
+  endtask
+
+  task automatic recover(input int extents, input int length, input string what);
+    wait_core_ready(what);
+    set_store_base(run_store_base);
+    push_extents(0, extents, length);
+  endtask
+
+  task automatic wait_records(input int limit, input string what);
+    longint mark;
+    mark = core_cycle;
+    while (pages_waiting > 0 && !failed) begin
+      @(posedge tb_core_clk);
+      if (last_record_cycle > mark)
+        mark = last_record_cycle;
+      if (core_cycle - mark > limit)
+        fail($sformatf("%s: %0d pages without a record for %0d core cycles", what, pages_waiting, limit));
+    end
+  endtask
+
+  task automatic send(input int page);
+    enqueue_page(page);
+  endtask
+
+  // background pages while traffic is on
+  bit traffic = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge tb_core_clk);
+      if (traffic && send_queue.size() < 2)
+        send(workload_page());
+    end
+  end
+
+  task automatic watchdog(input real limit);
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: no verdict after %0.0f ns", limit));
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Vectors of the reference model
+  // ==========================================================================
+  string path_names [3] = '{".meta.hex", ".beats.hex", ".record.hex"};
+
+  task automatic load_vectors(input string name, output int first_page);
+    string  path;
+    int     handle;
+    int     page;
+    logic [255:0] mark;
+
+    mark = {8{32'hDEAD_F00D}};
+    foreach (path_names[i]) begin
+      path   = {"tests/cases/", name, path_names[i]};
+      handle = $fopen(path, "r");
+      if (handle == 0) begin
+        fail($sformatf("vector file %s cannot be read", path));
+        return;
+      end
+      $fclose(handle);
+    end
+
+    for (int i = 0; i < 4; i++)
+      vector_meta[i] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", name, ".meta.hex"}, vector_meta);
+    vector_count   = vector_meta[0];
+    vector_exact   = vector_meta[1] == 32'd1;
+    vector_extents = vector_meta[2];
+    if (vector_count < 1 || vector_count > VECTOR_PAGES || vector_meta[1] > 1 || vector_extents > 255) begin
+      fail($sformatf("%s.meta.hex: pages %0d exact %0d extents %0d out of range", name, vector_meta[0],
+                     vector_meta[1], vector_meta[2]));
+      return;
+    end
+
+    for (int i = 0; i < VECTOR_PAGES * 128; i++)
+      vector_beats[i] = mark;
+    for (int i = 0; i < VECTOR_PAGES * 145; i++)
+      vector_record[i] = mark;
+    $readmemh({"tests/cases/", name, ".beats.hex"}, vector_beats);
+    $readmemh({"tests/cases/", name, ".record.hex"}, vector_record);
+    if (vector_beats[128 * vector_count - 1] == mark ||
+        (vector_count < VECTOR_PAGES && vector_beats[128 * vector_count] != mark))
+      fail($sformatf("%s.beats.hex does not hold %0d pages", name, vector_count));
+    if (vector_record[145 * vector_count - 1] == mark ||
+        (vector_count < VECTOR_PAGES && vector_record[145 * vector_count] != mark))
+      fail($sformatf("%s.record.hex does not hold %0d records", name, vector_count));
+
+    first_page = page_state.size();
+    for (int v = 0; v < vector_count; v++) begin
+      page = new_page();
+      for (int i = 0; i < 64; i++)
+        page_line[64 * page + i] = add_line({vector_beats[128 * v + 2 * i + 1], vector_beats[128 * v + 2 * i]});
+      if (vector_exact)
+        page_vector[page] = v;
+    end
+    $display("vectors %s: %0d pages, exact %0d, %0d extents", name, vector_count, vector_exact, vector_extents);
+  endtask
+
+  task automatic run_vectors(input string name, input int limit);
+    int first;
+    load_vectors(name, first);
+    start_engine(vector_extents);
+    for (int v = 0; v < vector_count; v++)
+      send(first + v);
+    wait_records(limit, $sformatf("%s vectors", name));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // workload: sustained mix at 250-cycle candidate reads
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int     pages [$];
+    int     warm;
+    int     measured;
+    longint cycles;
+    watchdog(300000.0);
+    axi_read_min  = 250;
+    axi_read_max  = 250;
+    axi_write_min = 8;
+    axi_write_max = 24;
+    run_vectors("workload", 4000);
+
+    warm     = 8;
+    measured = 24;
+    push_extents(vector_extents, 16, 255);
+    core_cycles(64);
+    for (int p = 0; p < warm + measured; p++)
+      pages.push_back(workload_page());
+    foreach (pages[i])
+      send(pages[i]);
+    wait_records(4000, "workload pages");
+
+    cycles = page_last_cycle[pages[warm + measured - 1]] - page_first_cycle[pages[warm]] + 1;
+    $display("FIGURE cycles_per_line %0.3f", real'(cycles) / real'(64 * measured));
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency: idle engine, lines that hit earlier lines
+  // --------------------------------------------------------------------------
+  task automatic test_latency();
+    int           source;
+    int           probe;
+    int           worst;
+    int           pointer;
+    longint       accepted;
+    longint       seen;
+    logic [511:0] line;
+    watchdog(100000.0);
+    axi_read_min = 20;
+    axi_read_max = 20;
+    start_engine(8);
+
+    source = unique_page();
+    send(source);
+    wait_records(3000, "latency source page");
+
+    probe = copy_page(source);
+    page_gap[probe] = 60;
+    for (int i = 0; i < 64; i++)
+      expect_outcome[64 * probe + i] = OUTCOME_DUPLICATE;
+    log_line_accept = 1'b1;
+    log_reads       = 1'b1;
+    send(probe);
+    wait_records(8000, "latency probe page");
+
+    worst = -1;
+    for (int i = 0; i < 16; i++) begin
+      line = page_data(probe, i);
+      if (!copy_pointer.exists(line_hash(line))) begin
+        fail($sformatf("latency: source line %0d was not inserted", i));
+        return;
+      end
+      pointer  = copy_pointer[line_hash(line)];
+      accepted = line_accept_cycle[64 * probe + i];
+      seen     = -1;
+      for (int r = 0; r < read_log_cycle.size(); r++)
+        if (read_log_cycle[r] >= accepted && read_log_beat[r][34:1] == {store_base, pointer[23:0]}) begin
+          seen = read_log_cycle[r];
+          break;
+        end
+      if (seen < 0) begin
+        fail($sformatf("latency: no candidate read of pointer %h for line %0d", pointer, i));
+        return;
+      end
+      if (seen - accepted > worst)
+        worst = seen - accepted;
+    end
+    $display("FIGURE decision_cycles %0d", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // repeated: one repeated line, identical pages back to back
+  // --------------------------------------------------------------------------
+  task automatic test_repeated();
+    int     pages [$];
+    int     line_index;
+    int     source;
+    int     copy;
+    longint cycles;
+    watchdog(300000.0);
+    expect_no_collision = 1'b1;
+    expect_single_copy  = 1'b1;
+    axi_read_min = 20;
+    axi_read_max = 120;
+    run_vectors("repeated", 4000);
+
+    push_extents(vector_extents, 8, 255);
+    core_cycles(64);
+    line_index = add_line(codable_line());
+    for (int p = 0; p < 4; p++) begin
+      pages.push_back(repeat_page(line_index));
+      for (int i = 0; i < 64; i++)
+        expect_outcome[64 * pages[p] + i] = (p == 0 && i == 0) ? OUTCOME_INSERTED : OUTCOME_DUPLICATE;
+      send(pages[p]);
+    end
+    source = unique_page();
+    send(source);
+    for (int c = 0; c < 2; c++) begin
+      copy = copy_page(source);
+      for (int i = 0; i < 64; i++)
+        expect_outcome[64 * copy + i] = OUTCOME_DUPLICATE;
+      send(copy);
+    end
+    wait_records(6000, "repeated pages");
+
+    cycles = page_last_cycle[pages[3]] - page_first_cycle[pages[0]] + 1;
+    $display("FIGURE repeated_cycles_per_line %0.3f", real'(cycles) / 256.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: uncodable pages back to back, write channel held back
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    watchdog(400000.0);
+    axi_read_min    = 20;
+    axi_read_max    = 250;
+    axi_write_min   = 4;
+    axi_write_max   = 40;
+    axi_awready_pct = 85;
+    axi_wready_pct  = 85;
+    axi_arready_pct = 85;
+    run_vectors("random", 8000);
+
+    push_extents(vector_extents, 8, 255);
+    core_cycles(64);
+    for (int p = 0; p < 12; p++)
+      send(random_page());
+    wait_records(8000, "random pages");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // same_bucket: lines of one bucket two to four cycles apart
+  // --------------------------------------------------------------------------
+  task automatic test_same_bucket();
+    int           family [8];
+    logic [511:0] base;
+    int           page;
+    watchdog(300000.0);
+    axi_read_min = 10;
+    axi_read_max = 60;
+    axis_gap_min = 0;
+    axis_gap_max = 2;
+    run_vectors("same_bucket", 4000);
+
+    push_extents(vector_extents, 8, 255);
+    core_cycles(64);
+    base      = codable_line();
+    family[0] = add_line(base);
+    for (int k = 1; k < 8; k++) begin
+      family[k] = add_line(base ^ crc_kernel(32'h0000_03FF, 1'b1));
+      if (line_bucket(line_pool[family[k]]) != line_bucket(base))
+        fail("bench same-bucket lines differ in bucket");
+    end
+    for (int p = 0; p < 4; p++) begin
+      page = new_page();
+      for (int i = 0; i < 64; i++)
+        page_line[64 * page + i] = (stim_range(0, 7) == 0) ? add_line('0) : family[stim_range(0, 7)];
+      send(page);
+    end
+    wait_records(6000, "same-bucket pages");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // collision: equal fingerprints, read data of different IDs interleaved
+  // --------------------------------------------------------------------------
+  task automatic test_collision();
+    logic [511:0] line;
+    int           first_of [4];
+    int           second_of [4];
+    int           first;
+    int           second;
+    int           page;
+    watchdog(300000.0);
+    axi_read_min     = 4;
+    axi_read_max     = 80;
+    axi_read_reorder = 1'b1;
+    axi_arready_pct  = 80;
+    run_vectors("collision", 4000);
+
+    push_extents(vector_extents, 8, 255);
+    core_cycles(64);
+    for (int k = 0; k < 4; k++) begin
+      line         = codable_line();
+      first_of[k]  = add_line(line);
+      second_of[k] = add_line(line ^ crc_kernel(32'hFFFF_FFFF, 1'b0));
+      if (fingerprint(line_pool[second_of[k]]) != fingerprint(line))
+        fail("bench collision lines differ in fingerprint");
+    end
+
+    first = unique_page();
+    for (int k = 0; k < 4; k++) begin
+      page_line[64 * first + 16 * k] = first_of[k];
+      expect_outcome[64 * first + 16 * k] = OUTCOME_INSERTED;
+    end
+    send(first);
+    wait_records(3000, "collision first page");
+
+    // the second of each pair hits the first's way and differs from it
+    second = unique_page();
+    for (int i = 0; i < 64; i++) begin
+      if (i % 16 == 0) begin
+        page_line[64 * second + i] = second_of[i / 16];
+        expect_outcome[64 * second + i] = OUTCOME_COLLISION;
+      end else if (i % 2 == 1) begin
+        page_line[64 * second + i] = page_line[64 * first + i];
+        expect_outcome[64 * second + i] = OUTCOME_DUPLICATE;
+      end
+    end
+    send(second);
+    wait_records(3000, "collision second page");
+
+    for (int p = 0; p < 3; p++) begin
+      page = new_page();
+      for (int i = 0; i < 64; i++)
+        case (stim_range(0, 2))
+          0:       page_line[64 * page + i] = first_of[stim_range(0, 3)];
+          1:       page_line[64 * page + i] = second_of[stim_range(0, 3)];
+          default: page_line[64 * page + i] = page_line[64 * first + stim_range(0, 63)];
+        endcase
+      send(page);
+    end
+    wait_records(6000, "collision mixed pages");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each alone, both, minimum length, swept over a crossing
+  // --------------------------------------------------------------------------
+  task automatic test_resets();
+    logic [31:0] value;
+    int          response;
+    int          second;
+    int          base;
+    int          earlier;
+    bit          polling;
+    watchdog(600000.0);
+    axi_read_min     = 10;
+    axi_read_max     = 120;
+    axi_read_reorder = 1'b1;
+    axi_write_min    = 2;
+    axi_write_max    = 30;
+    axi_awready_pct  = 90;
+    axi_wready_pct   = 90;
+    axi_arready_pct  = 90;
+    start_engine(8);
+
+    // random start state
+    traffic = 1'b1;
+    core_cycles(stim_range(300, 2500));
+
+    // core reset alone, in mid-traffic
+    pulse_resets(1'b1, 1'b0, 20.0);
+    check_ready_rise("core reset alone");
+    recover(8, 255, "core reset alone");
+    core_cycles(1500);
+
+    // fabric reset alone, with a sticky bit and irq set, in mid-transfer
+    reg_write(REG_IRQ_ENABLE, STATUS_AXI_ERROR, RESP_OKAY, "IRQ_ENABLE");
+    axi_read_errors = 1;
+    while (axi_read_errors != 0)
+      core_cycles(16);
+    wait_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, 1000, "axi_error before the fabric reset");
+    expect_irq(1'b1, "axi_error interrupt before the fabric reset");
+    earlier = epoch;
+    polling = 1'b1;
+    fork
+      while (polling) begin
+        reg_access(1'b0, REG_STATUS, 32'd0, value, response, 3'd2, 1'b0);
+        if (response == RESP_ERROR)
+          fail("STATUS read answered ERROR");
+      end
+    join_none
+    core_cycles(stim_range(20, 200));
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b0;
+    polling   = 1'b0;
+    #20.0;
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b1;
+    reg_access(1'b1, REG_IRQ_ENABLE, 32'h28, value, response, 3'd2, 1'b1);
+    if (response != RESP_OKAY)
+      fail($sformatf("write in the first cycle after the fabric reset answered %s", response_name(response)));
+    reg_expect(REG_IRQ_ENABLE, 32'h28, '1, "write in the first cycle after the fabric reset");
+    reg_expect(REG_STORE_BASE, 32'd0, '1, "STORE_BASE fabric copy after the fabric reset");
+    reg_expect(REG_STATUS, 32'd0, STATUS_PURGE_DONE | STATUS_FRAMING | STATUS_AXI_ERROR,
+               "sticky bits after the fabric reset");
+    expect_irq(1'b0, "irq after the fabric reset");
+    core_cycles(600);
+    if (epoch != earlier)
+      fail("the fabric reset reset the core domain");
+    set_store_base(run_store_base);
+
+    // both resets together
+    settle(1'b1, 1'b1);
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    #20.0;
+    settle(1'b1, 1'b1);
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    fork
+      check_ready_rise("both resets");
+      begin
+        reg_access(1'b1, REG_IRQ_ENABLE, 32'h04, value, response, 3'd2, 1'b1);
+        if (response != RESP_OKAY)
+          fail($sformatf("write in the first cycle after both resets answered %s", response_name(response)));
+      end
+    join
+    reg_expect(REG_IRQ_ENABLE, 32'h04, '1, "write in the first cycle after both resets");
+    recover(8, 255, "both resets");
+    core_cycles(1000);
+    traffic = 1'b0;
+    wait_records(4000, "traffic after both resets");
+
+    // core reset swept over the cycles of a FREE_PUSH handshake
+    for (int step = 0; step < 24; step++) begin
+      base = 32'h4000 + 16 * step;
+      fork
+        reg_access(1'b1, REG_FREE_PUSH, {8'd2, base[23:0]}, value, response, 3'd2, 1'b0);
+        begin
+          @(ahb.address_phase);
+          repeat (step)
+            @(posedge core_clk);
+          pulse_resets(1'b1, 1'b0, 20.0);
+        end
+      join
+      if (response == RESP_ABORT)
+        fail($sformatf("FREE_PUSH with a core reset %0d cycles into it got no response", step));
+      recover(8, 2, $sformatf("core reset %0d cycles into a FREE_PUSH", step));
+      send(unique_page());
+      wait_records(3000, $sformatf("page after the core reset at step %0d", step));
+    end
+
+    // fabric reset swept over the cycles of a FREE_PUSH handshake
+    for (int step = 0; step < 12; step++) begin
+      base = 32'h8000 + 16 * step;
+      fork
+        reg_access(1'b1, REG_FREE_PUSH, {8'd2, base[23:0]}, value, response, 3'd2, 1'b0);
+        begin
+          @(ahb.address_phase);
+          repeat (step)
+            @(posedge fab_clk);
+          settle(1'b0, 1'b1);
+          fab_rst_n = 1'b0;
+          #20.0;
+          settle(1'b0, 1'b1);
+          fab_rst_n = 1'b1;
+          reg_access(1'b0, REG_STATUS, 32'd0, value, second, 3'd2, 1'b1);
+        end
+      join
+      if (response == RESP_ERROR)
+        fail($sformatf("FREE_PUSH with a fabric reset %0d cycles into it answered ERROR", step));
+      if (second != RESP_OKAY)
+        fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
+                       response_name(second)));
+      // pushed once at most: a second copy would hand its pointers out twice
+      extent_pushed(base, 2);
+      reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a fabric reset");
+      send(unique_page());
+      wait_records(3000, $sformatf("page after the fabric reset at step %0d", step));
+    end
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // free_list: exhausted, refilled, full, purged
+  // --------------------------------------------------------------------------
+  task automatic test_free_list();
+    logic [31:0]  value;
+    int           response;
+    int           page;
+    int           probe;
+    int           count;
+    longint       earlier;
+    int           x_pointer;
+    int           y_line;
+    logic [511:0] line;
+    watchdog(300000.0);
+    start_engine(0);
+
+    // no extent: every line unique and not inserted
+    page = unique_page();
+    for (int i = 0; i < 64; i++)
+      expect_outcome[64 * page + i] = OUTCOME_PLAIN;
+    send(page);
+    wait_records(3000, "page without extents");
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list without extents");
+
+    // four short extents, used up by two pages
+    earlier = inserts_seen;
+    for (int k = 0; k < 4; k++)
+      free_push(32'h1000 + 16 * k, 3, RESP_OKAY, "short extent");
+    core_cycles(64);
+    send(unique_page());
+    send(unique_page());
+    wait_records(4000, "pages on short extents");
+    if (inserts_seen - earlier != 12)
+      fail($sformatf("short extents: %0d inserts, expected all 12 pointers used", inserts_seen - earlier));
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list used up");
+
+    // refilled: the slices take two extents each
+    push_extents(1, 8, 255);
+    core_cycles(64);
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "eight extents taken by the slices");
+    probe = unique_page();
+    if (page_fits_buckets(probe))
+      for (int i = 0; i < 64; i++)
+        expect_outcome[64 * probe + i] = OUTCOME_INSERTED;
+    send(probe);
+    wait_records(3000, "page after the refill");
+
+    // full list: 256 extents wait, the next push is refused
+    count = 0;
+    forever begin
+      reg_access(1'b1, REG_FREE_PUSH, {8'd1, 24'h10_0000 + count[23:0]}, value, response, 3'd2, 1'b0);
+      if (response == RESP_ERROR)
+        break;
+      if (response != RESP_OKAY)
+        fail("FREE_PUSH got no response");
+      extent_pushed(32'h10_0000 + count, 1);
+      count++;
+      if (count > 300)
+        break;
+    end
+    if (count != 256)
+      fail($sformatf("free list took %0d extents before refusing, expected 256", count));
+    reg_expect(REG_STATUS, STATUS_FREE_FULL, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "full free list");
+
+    // purge the extent of one stored line, keep another
+    line = page_data(probe, 0);
+    if (!copy_pointer.exists(line_hash(line))) begin
+      fail("free list: probe line 0 was not inserted");
+      return;
+    end
+    x_pointer = copy_pointer[line_hash(line)];
+    y_line    = -1;
+    for (int i = 1; i < 64 && y_line < 0; i++)
+      if (copy_pointer.exists(line_hash(page_data(probe, i))) &&
+          copy_pointer[line_hash(page_data(probe, i))] / 256 != x_pointer / 256)
+        y_line = i;
+    if (y_line < 0) begin
+      fail("free list: no probe line in a second extent");
+      return;
+    end
+    reg_write(REG_PURGE, {8'd255, 24'(x_pointer / 256 * 256)}, RESP_OKAY, "PURGE");
+    extent_purged(x_pointer / 256 * 256, 255);
+    wait_status(STATUS_PURGE_DONE | STATUS_PURGE_BUSY, STATUS_PURGE_DONE, 3000, "purge");
+    reg_write(REG_STATUS, STATUS_PURGE_DONE, RESP_OKAY, "purge_done clear");
+
+    page = new_page();
+    for (int i = 0; i < 64; i++)
+      page_line[64 * page + i] = (i == 0) ? page_line[64 * probe] : (i == 1) ? page_line[64 * probe + y_line] : add_line('0);
+    expect_outcome[64 * page]     = OUTCOME_UNIQUE;
+    expect_outcome[64 * page + 1] = OUTCOME_DUPLICATE;
+    send(page);
+    wait_records(3000, "page after the purge");
+    reg_expect(REG_STATUS, STATUS_FREE_FULL, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the purge");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers: reset values, access rules, sticky bits, interrupts
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0] value;
+    int          source;
+    int          copy;
+    int          page;
+    bit          busy_seen;
+    longint      start;
+    logic [7:0]  unaligned [9] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h0A, 8'h11, 8'h16};
+    logic [7:0]  unmapped  [6] = '{8'h18, 8'h1C, 8'h20, 8'h40, 8'h80, 8'hFC};
+    logic [2:0]  sizes     [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    watchdog(300000.0);
+
+    // fabric up, core held in reset
+    #0.1;
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    #30.0;
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b1;
+    fab_cycles(4);
+    reg_expect(REG_STATUS, 32'd0, STATUS_READY, "STATUS with the core in reset");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE reset value");
+    reg_write(REG_FREE_PUSH, {8'd4, 24'h100}, RESP_ERROR, "FREE_PUSH with the core in reset");
+    reg_write(REG_PURGE, {8'd4, 24'h100}, RESP_ERROR, "PURGE with the core in reset");
+    settle(1'b1, 1'b0);
+    core_rst_n = 1'b1;
+    check_ready_rise("core reset release");
+    wait_core_ready("core reset release");
+
+    // reset values
+    reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS reset value");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE reset value");
+    reg_expect(REG_STORE_BASE, 32'd0, '1, "STORE_BASE reset value");
+    reg_expect(REG_PAGES, 32'd0, '1, "PAGES reset value");
+    reg_expect(REG_FREE_PUSH, 32'd0, '1, "FREE_PUSH read");
+    reg_expect(REG_PURGE, 32'd0, '1, "PURGE read");
+    expect_irq(1'b0, "irq after reset");
+
+    // read and write
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, RESP_OKAY, "IRQ_ENABLE");
+    reg_expect(REG_IRQ_ENABLE, 32'h3C, '1, "IRQ_ENABLE writable bits");
+    expect_irq(1'b1, "free_empty interrupt");
+    reg_write(REG_IRQ_ENABLE, 32'd0, RESP_OKAY, "IRQ_ENABLE");
+    expect_irq(1'b0, "interrupts disabled");
+    reg_write(REG_STORE_BASE, 32'hFFFF_FFFF, RESP_OKAY, "STORE_BASE");
+    reg_expect(REG_STORE_BASE, 32'h3FF, '1, "STORE_BASE writable bits");
+    reg_write(REG_STORE_BASE, 32'h155, RESP_OKAY, "STORE_BASE");
+    reg_expect(REG_STORE_BASE, 32'h155, '1, "STORE_BASE");
+    reg_write(REG_PAGES, 32'h1234, RESP_OKAY, "write to PAGES");
+    reg_expect(REG_PAGES, 32'd0, '1, "PAGES after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, RESP_OKAY, "write to STATUS");
+    reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS after a write");
+
+    // refused accesses change nothing
+    foreach (unaligned[i]) begin
+      reg_error(1'b0, unaligned[i], 3'd2, "unaligned");
+      reg_error(1'b1, unaligned[i], 3'd2, "unaligned");
+    end
+    foreach (sizes[i]) begin
+      reg_error(1'b0, REG_IRQ_ENABLE, sizes[i], "non-word size");
+      reg_error(1'b1, REG_IRQ_ENABLE, sizes[i], "non-word size");
+      reg_error(1'b1, REG_STORE_BASE, sizes[i], "non-word size");
+    end
+    foreach (unmapped[i]) begin
+      reg_error(1'b0, unmapped[i], 3'd2, "unmapped");
+      reg_error(1'b1, unmapped[i], 3'd2, "unmapped");
+    end
+    reg_write(REG_FREE_PUSH, {8'd0, 24'h100}, RESP_ERROR, "FREE_PUSH of length 0");
+    reg_write(REG_PURGE, {8'd0, 24'h100}, RESP_ERROR, "PURGE of length 0");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after refused writes");
+    reg_expect(REG_STORE_BASE, 32'h155, '1, "STORE_BASE after refused writes");
+    reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS after refused writes");
+
+    // extents: eight go to the slices, the ninth waits
+    set_store_base(run_store_base);
+    push_extents(0, 8, 255);
+    core_cycles(64);
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY, "eight extents taken by the slices");
+    free_push(8 * 256, 255, RESP_OKAY, "ninth extent");
+    wait_status(STATUS_FREE_EMPTY, 32'd0, 200, "ninth extent waits in the free list");
+    reg_write(REG_IRQ_ENABLE, STATUS_FREE_EMPTY, RESP_OKAY, "IRQ_ENABLE");
+    expect_irq(1'b0, "free_empty interrupt with an extent waiting");
+
+    // framing errors: missing last, early last
+    reg_write(REG_IRQ_ENABLE, STATUS_FRAMING, RESP_OKAY, "IRQ_ENABLE");
+    page = unique_page();
+    page_tlast[page] = TLAST_MISSING;
+    send(page);
+    send(unique_page());
+    page = workload_page();
+    page_tlast[page] = TLAST_EARLY;
+    send(page);
+    wait_records(4000, "framing pages");
+    wait_status(STATUS_FRAMING, STATUS_FRAMING, 200, "framing_error");
+    expect_irq(1'b1, "framing interrupt");
+    reg_write(REG_STATUS, 32'd0, RESP_OKAY, "STATUS");
+    reg_expect(REG_STATUS, STATUS_FRAMING, STATUS_FRAMING, "framing_error after writing 0");
+    reg_write(REG_STATUS, STATUS_FRAMING, RESP_OKAY, "STATUS");
+    reg_expect(REG_STATUS, 32'd0, STATUS_FRAMING, "framing_error cleared");
+    expect_irq(1'b0, "framing interrupt cleared");
+    reg_expect(REG_PAGES, 32'd3, '1, "PAGES after three pages");
+
+    // error response on a candidate read, then on a write
+    reg_write(REG_IRQ_ENABLE, STATUS_AXI_ERROR, RESP_OKAY, "IRQ_ENABLE");
+    source = unique_page();
+    expect_outcome[64 * source] = OUTCOME_INSERTED;
+    send(source);
+    wait_records(3000, "page before the read error");
+    copy = new_page();
+    for (int i = 0; i < 64; i++)
+      page_line[64 * copy + i] = (i == 0) ? page_line[64 * source] : add_line('0);
+    expect_outcome[64 * copy] = OUTCOME_COLLISION;
+    axi_read_errors = 1;
+    send(copy);
+    wait_records(3000, "page with the read error");
+    if (axi_read_errors != 0)
+      fail("no candidate read for the copied line");
+    wait_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, 200, "axi_error from a read");
+    expect_irq(1'b1, "axi_error interrupt");
+    reg_write(REG_STATUS, STATUS_AXI_ERROR, RESP_OKAY, "STATUS");
+    reg_expect(REG_STATUS, 32'd0, STATUS_AXI_ERROR, "axi_error cleared");
+    expect_irq(1'b0, "axi_error interrupt cleared");
+    axi_write_errors = 1;
+    send(unique_page());
+    wait_records(3000, "page with the write error");
+    wait_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, 200, "axi_error from a write");
+    reg_write(REG_STATUS, STATUS_AXI_ERROR, RESP_OKAY, "STATUS");
+    reg_expect(REG_STATUS, 32'd0, STATUS_AXI_ERROR, "axi_error cleared");
+
+    // purge: busy, refused while busy, done
+    reg_write(REG_IRQ_ENABLE, STATUS_PURGE_DONE, RESP_OKAY, "IRQ_ENABLE");
+    reg_write(REG_PURGE, {8'd255, 24'd0}, RESP_OKAY, "PURGE");
+    extent_purged(0, 255);
+    reg_write(REG_PURGE, {8'd255, 24'd256}, RESP_ERROR, "PURGE while a purge is busy");
+    busy_seen = 1'b0;
+    start     = core_cycle;
+    forever begin
+      reg_read(REG_STATUS, value, "STATUS during the purge");
+      if (value & STATUS_PURGE_BUSY)
+        busy_seen = 1'b1;
+      if (value & STATUS_PURGE_DONE)
+        break;
+      if (core_cycle - start > 3000)
+        fail("purge_done never set");
+    end
+    if (!busy_seen)
+      fail("purge_busy never seen during the purge");
+    wait_status(STATUS_PURGE_BUSY, 32'd0, 100, "purge_busy after the purge");
+    expect_irq(1'b1, "purge_done interrupt");
+    reg_write(REG_STATUS, STATUS_PURGE_DONE, RESP_OKAY, "STATUS");
+    reg_expect(REG_STATUS, 32'd0, STATUS_PURGE_DONE, "purge_done cleared");
+    expect_irq(1'b0, "purge_done interrupt cleared");
+
+    // bits reserved for the collision status
+    reg_write(REG_IRQ_ENABLE, 32'h40, RESP_OKAY, "IRQ_ENABLE");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "reserved enable bit");
+    reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FF40, "reserved STATUS bits");
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // saturate: one stored line reaches the count limit
+  // --------------------------------------------------------------------------
+  task automatic test_saturate();
+    int line_index;
+    int page;
+    int pages;
+    watchdog(2000000.0);
+    axi_read_min  = 8;
+    axi_read_max  = 8;
+    axi_write_min = 2;
+    axi_write_max = 4;
+    saturate_run  = 1'b1;
+    start_engine(4);
+
+    // copy 0 is inserted, copies 1 to 65534 are duplicates, the rest unique
+    pages      = 1025;
+    line_index = add_line(codable_line());
+    for (int p = 0; p < pages; p++) begin
+      page = repeat_page(line_index);
+      page_light[page] = p >= 2 && p < pages - 4;
+      send(page);
+    end
+    wait_records(6000, "saturating pages");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // scan_clock: scan clock running, then the design on scan_clk alone
+  // --------------------------------------------------------------------------
+  task automatic test_scan_clock();
+    watchdog(400000.0);
+    scan_run = 1'b1;
+    start_engine(8);
+    for (int p = 0; p < 3; p++)
+      send(workload_page());
+    wait_records(4000, "pages with scan_clk running");
+
+    // functional clocks stopped; the muxes must select scan_clk
+    core_run = 1'b0;
+    fab_run  = 1'b0;
+    #5.0;
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b1;
+    for (int p = 0; p < 3; p++)
+      send(workload_page());
+    core_cycles(200);
+
+    // resets are held inactive in scan mode
+    @(negedge scan_clk);
+    #1.0;
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    #40.0;
+    core_rst_n = 1'b1;
+    fab_rst_n  = 1'b1;
+    wait_records(4000, "pages on scan_clk");
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES on scan_clk");
+    reg_expect(REG_STORE_BASE, {22'd0, run_store_base}, '1, "STORE_BASE on scan_clk");
+
+    // back to the functional clocks
+    @(negedge scan_clk);
+    #1.0;
+    scan_mode = 1'b0;
+    core_run  = 1'b1;
+    fab_run   = 1'b1;
+    send(workload_page());
+    wait_records(4000, "page after scan mode");
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES after scan mode");
+  endtask
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_all(seed);
+    crc_prepare();
+
+    // defaults: short memory latency, every ready high
+    axi_read_min    = 8;
+    axi_read_max    = 40;
+    axi_write_min   = 2;
+    axi_write_max   = 12;
+    axi_awready_pct = 100;
+    axi_wready_pct  = 100;
+    axi_arready_pct = 100;
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "repeated":     test_repeated();
+      "random":       test_random();
+      "same_bucket":  test_same_bucket();
+      "collision":    test_collision();
+      "resets":       test_resets();
+      "free_list":    test_free_list();
+      "registers":    test_registers();
+      "saturate":     test_saturate();
+      "scan_clock":   test_scan_clock();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d records, %0d beats accepted, %0d inserts, %0d duplicates, %0d reads, %0d writes",
+             test_name, records_checked, beats_accepted, inserts_seen, duplicates_seen, reads_accepted, writes_accepted);
+    pass();
+  end
+
+endmodule

@@ -1,0 +1,120 @@
+// ============================================================================
+// tme_tb_ahb_master.sv : AHB-Lite master with response checks
+// ============================================================================
+`timescale 1ns/1ps
+
+module tme_tb_ahb_master (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reset_at_edge,
+  output logic        hsel,
+  output logic [7:0]  haddr,
+  output logic        htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata
+);
+
+  import tme_tb_pkg::*;
+
+  localparam int RESP_OKAY  = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORT = 2;
+
+  bit      data_phase  = 1'b0;
+  bit      error_first = 1'b0;
+  bit      busy        = 1'b0;
+  longint  transfers   = 0;
+  event    address_phase;
+
+  initial begin
+    hsel   = 1'b0;
+    haddr  = 8'd0;
+    htrans = 1'b0;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    hwdata = 32'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Single transfer
+  // --------------------------------------------------------------------------
+  // With now set the address phase is driven at once, not at the next falling
+  // edge, so a transfer can start in the first cycle after a reset.
+  task automatic transfer(input bit write, input logic [7:0] address, input logic [2:0] size,
+                          input logic [31:0] value, output logic [31:0] read_value, output int response,
+                          input bit now = 1'b0);
+    response   = RESP_ABORT;
+    read_value = 32'd0;
+    if (busy)
+      fail("bench drives two AHB transfers at once");
+    if (!now) begin
+      @(negedge clk);
+      while (rst_n && !hreadyout)
+        @(negedge clk);
+      if (!rst_n)
+        return;
+    end
+    busy       = 1'b1;
+    data_phase = 1'b1;
+
+    hsel   = 1'b1;
+    htrans = 1'b1;
+    haddr  = address;
+    hwrite = write;
+    hsize  = size;
+    -> address_phase;
+    @(negedge clk);
+    hsel   = 1'b0;
+    htrans = 1'b0;
+    haddr  = $urandom();
+    hwdata = value;
+    if (!rst_n) begin
+      data_phase = 1'b0;
+      busy       = 1'b0;
+      return;
+    end
+
+    forever begin
+      if (!rst_n) begin
+        data_phase = 1'b0;
+        busy       = 1'b0;
+        return;
+      end
+      if (hreadyout) begin
+        response   = hresp ? RESP_ERROR : RESP_OKAY;
+        read_value = hrdata;
+        break;
+      end
+      @(negedge clk);
+    end
+    @(negedge clk);
+    data_phase = 1'b0;
+    busy       = 1'b0;
+    hwdata     = $urandom();
+    transfers++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slave responses: two-cycle ERROR, OKAY when idle or in reset
+  // --------------------------------------------------------------------------
+  always @(negedge clk) begin
+    if (reset_at_edge) begin
+      if (!hreadyout || hresp)
+        fail($sformatf("AHB HREADYOUT %b HRESP %b during fabric reset", hreadyout, hresp));
+      error_first = 1'b0;
+    end else if (rst_n) begin
+      if (error_first && !(hresp && hreadyout))
+        fail("AHB ERROR response not completed in its second cycle");
+      if (hresp && hreadyout && !error_first)
+        fail("AHB ERROR response without its first cycle");
+      if (!data_phase && (!hreadyout || hresp))
+        fail($sformatf("AHB HREADYOUT %b HRESP %b with no transfer in its data phase", hreadyout, hresp));
+      error_first = hresp && !hreadyout;
+    end
+  end
+
+endmodule
