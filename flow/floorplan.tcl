@@ -131,7 +131,7 @@ if {$level eq "tme_slice"} {
   # Bucket macros span the height from the north edge down, leaving the
   # south band for the port registers. The staging pair stands back to back
   # on the centre line.
-  set centre [expr {($core_x0 + $core_x1) / 2.0}]
+  set centre [expr {floor(($core_x0 + $core_x1) / 2.0 / $site_width) * $site_width}]
   foreach {role master pattern orientation} $slice_macros {
     set inst   [find_macro $master $pattern]
     set width  [microns [[$inst getMaster] getWidth]]

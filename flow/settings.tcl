@@ -91,6 +91,14 @@ proc macro_libraries {corner} {
 set sdc_func  constraints/$level.func.sdc
 set sdc_shift constraints/$level.shift.sdc
 
+# Inputs that the functional constraints leave without a delay: the resets,
+# which carry a set_max_delay, and the scan clock, which is no clock there.
+if {$level eq "tme_slice"} {
+  set inputs_without_delay {}
+} else {
+  set inputs_without_delay {core_rst_n fab_rst_n scan_clk}
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan: slice
 # ----------------------------------------------------------------------------
@@ -279,14 +287,33 @@ proc read_constraints {sdc} {
 }
 
 # Every endpoint constrained, one clock per register, no loop, and a delay
-# on every output.
+# on every output and on every input but the asynchronous ones.
 proc check_constraints {} {
+  global inputs_without_delay
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
-    -loops -generated_clocks -no_output_delay
-  set log [string trim [utl::redirectStringEnd]]
-  if {$log ne ""} {
-    puts $log
+    -loops -generated_clocks -no_input_delay -no_output_delay
+  set log [utl::redirectStringEnd]
+  set faults {}
+  set section ""
+  foreach line [split $log "\n"] {
+    if {[string match "*missing set_input_delay*" $line]} {
+      set section inputs
+      continue
+    }
+    if {$section eq "inputs" && [regexp {^\s+(\S+)$} $line -> port]} {
+      if {$port ni $inputs_without_delay} {
+        lappend faults "input $port has no delay"
+      }
+      continue
+    }
+    set section ""
+    if {[string trim $line] ne ""} {
+      lappend faults $line
+    }
+  }
+  if {[llength $faults]} {
+    puts [join $faults "\n"]
     error "check_setup found faults"
   }
   puts "check_setup: clean"

@@ -61,7 +61,7 @@ module tme_regs (
   bus_state_t  bus_state;
   logic        accept;
   logic        address_invalid;
-  logic        accept_q;
+  logic        reset_held;
   logic        fab_reset_q;
   logic [2:0]  index_q;
   logic        invalid_q;
@@ -123,7 +123,6 @@ module tme_regs (
   // These flops take no reset because an address phase must be captured while
   // the fabric reset synchronizer is still releasing.
   always_ff @(posedge fab_clk) begin
-    accept_q    <= accept;
     fab_reset_q <= !fab_rst_n;
     if (accept) begin
       index_q   <= ahb_haddr[4:2];
@@ -164,20 +163,24 @@ module tme_regs (
                   || ((bus_state == BUS_HANDSHAKE) && source_done && source_answer[32])
                   || command_cancel;
 
-  // The reset branch keeps a transfer captured at the previous edge during
-  // reset, which can only be the release window. A transfer that was running
+  // In reset, a transfer is taken only when the previous edge was in reset
+  // too, which can only be the release window, and is then held until the
+  // release. A transfer that was running
   // when the reset arrived is dropped, so HREADYOUT is high during reset.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ahb_hresp <= 1'b0;
-      if (accept || (accept_q && fab_reset_q)) begin
+      if ((accept && fab_reset_q) || reset_held) begin
         bus_state     <= BUS_DECODE;
         ahb_hreadyout <= 1'b0;
+        reset_held    <= 1'b1;
       end else begin
         bus_state     <= BUS_IDLE;
         ahb_hreadyout <= 1'b1;
+        reset_held    <= 1'b0;
       end
     end else begin
+      reset_held <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
           ahb_hresp <= 1'b0;

@@ -113,8 +113,8 @@ module tme_slice
     end
   end
 
-  // Entry numbers above VERIFY_ENTRIES are never issued, so the upper
-  // bits of cand_rentry are not captured.
+  // Only entry numbers below VERIFY_ENTRIES are issued, so cand_rentry bits
+  // above the entry width are not captured.
   always_ff @(posedge clk) begin
     in_line_first      <= line_first;
     in_line_data       <= line_data;
@@ -134,98 +134,98 @@ module tme_slice
   // Internal connections
   // ==========================================================================
 
-  logic                           line_header;
-  logic [SLOT_WIDTH-1:0]          alloc_slot;
-  logic                           credit_return;
+  logic                  line_header;
+  logic [SLOT_WIDTH-1:0] alloc_slot;
+  logic                  credit_return;
 
-  logic                           lookup_valid;
-  logic [SLOT_WIDTH-1:0]          lookup_slot;
-  logic [BUCKET_WIDTH-1:0]        lookup_bucket;
-  logic [TAG_WIDTH-1:0]           lookup_tag;
-  logic                           lookup_take;
+  logic                    lookup_valid;
+  logic [SLOT_WIDTH-1:0]   lookup_slot;
+  logic [BUCKET_WIDTH-1:0] lookup_bucket;
+  logic [TAG_WIDTH-1:0]    lookup_tag;
+  logic                    lookup_take;
 
-  logic                           cam_read;
-  logic [BUCKET_WIDTH-1:0]        cam_bucket;
-  logic [WAYS-1:0]                cam_pinned;
-  logic [WAYS-1:0]                cam_owned;
-  logic [WAYS*SLOT_WIDTH-1:0]     cam_owner;
+  logic                       cam_read;
+  logic [BUCKET_WIDTH-1:0]    cam_bucket;
+  logic [WAYS-1:0]            cam_pinned;
+  logic [WAYS-1:0]            cam_owned;
+  logic [WAYS*SLOT_WIDTH-1:0] cam_owner;
 
-  logic                           entry_free;
-  logic [ENTRY_WIDTH-1:0]         entry_free_index;
-  logic                           reserve_valid;
-  logic [ENTRY_WIDTH-1:0]         reserve_entry;
+  logic                   entry_free;
+  logic [ENTRY_WIDTH-1:0] entry_free_index;
+  logic                   reserve_valid;
+  logic [ENTRY_WIDTH-1:0] reserve_entry;
 
-  logic                           op_valid;
-  op_kind_t                       op_kind;
-  logic [ENTRY_WIDTH-1:0]         op_entry;
-  logic [SLOT_WIDTH-1:0]          op_slot;
-  logic [BUCKET_WIDTH-1:0]        op_bucket;
-  logic [TAG_WIDTH-1:0]           op_tag;
-  logic [1:0]                     op_way;
-  logic [POINTER_WIDTH-1:0]       op_pointer;
-  logic                           op_take;
+  logic                     op_valid;
+  op_kind_t                 op_kind;
+  logic [ENTRY_WIDTH-1:0]   op_entry;
+  logic [SLOT_WIDTH-1:0]    op_slot;
+  logic [BUCKET_WIDTH-1:0]  op_bucket;
+  logic [TAG_WIDTH-1:0]     op_tag;
+  logic [1:0]               op_way;
+  logic [POINTER_WIDTH-1:0] op_pointer;
+  logic                     op_take;
 
-  logic [SLOT_WIDTH-1:0]          op_read_slot;
-  logic [BUCKET_WIDTH-1:0]        slot_bucket;
-  logic [TAG_WIDTH-1:0]           slot_tag;
+  logic [SLOT_WIDTH-1:0]   op_read_slot;
+  logic [BUCKET_WIDTH-1:0] slot_bucket;
+  logic [TAG_WIDTH-1:0]    slot_tag;
 
-  logic                           done_valid;
-  logic                           done_lookup;
-  logic                           done_final;
-  logic                           done_duplicate;
-  logic                           done_inserted;
-  logic                           done_collision;
-  logic                           done_remote;
-  logic                           done_waiter;
-  logic                           done_pin_set;
-  logic                           done_pin_owner;
-  logic [SLOT_WIDTH-1:0]          done_slot;
-  logic [ENTRY_WIDTH-1:0]         done_entry;
-  logic [1:0]                     done_way;
-  logic [POINTER_WIDTH-1:0]       done_pointer;
-  logic [SLOT_WIDTH-1:0]          done_owner;
-  logic [LINE_WIDTH-1:0]          done_line;
-  logic                           done_owner_final;
-  logic                           done_owner_unique;
+  logic                     done_valid;
+  logic                     done_lookup;
+  logic                     done_final;
+  logic                     done_duplicate;
+  logic                     done_inserted;
+  logic                     done_collision;
+  logic                     done_remote;
+  logic                     done_waiter;
+  logic                     done_pin_set;
+  logic                     done_pin_owner;
+  logic [SLOT_WIDTH-1:0]    done_slot;
+  logic [ENTRY_WIDTH-1:0]   done_entry;
+  logic [1:0]               done_way;
+  logic [POINTER_WIDTH-1:0] done_pointer;
+  logic [SLOT_WIDTH-1:0]    done_owner;
+  logic [LINE_WIDTH-1:0]    done_line;
+  logic                     done_owner_final;
+  logic                     done_owner_unique;
 
-  logic                           sweep_done;
-  logic                           swept;
-  logic                           extent_free;
+  logic sweep_done;
+  logic swept;
+  logic extent_free;
 
-  logic                           pin_drop_valid;
-  logic [SLOT_WIDTH-1:0]          pin_drop_slot;
-  logic [SLOTS-1:0]               slot_waited;
+  logic                  pin_drop_valid;
+  logic [SLOT_WIDTH-1:0] pin_drop_slot;
+  logic [SLOTS-1:0]      slot_waited;
 
-  logic                           request_valid;
-  logic [ENTRY_WIDTH-1:0]         request_entry;
-  logic [POINTER_WIDTH-1:0]       request_pointer;
+  logic                     request_valid;
+  logic [ENTRY_WIDTH-1:0]   request_entry;
+  logic [POINTER_WIDTH-1:0] request_pointer;
 
-  logic [SLOT_WIDTH-1:0]          beat_slot;
-  logic                           beat_half;
-  logic                           beat_pop;
+  logic [SLOT_WIDTH-1:0] beat_slot;
+  logic                  beat_half;
+  logic                  beat_pop;
 
-  logic                           job_valid;
-  logic [ENTRY_WIDTH-1:0]         job_entry;
-  logic [SLOT_WIDTH-1:0]          job_slot;
-  logic [SLOT_WIDTH-1:0]          job_owner;
-  logic                           job_take;
+  logic                   job_valid;
+  logic [ENTRY_WIDTH-1:0] job_entry;
+  logic [SLOT_WIDTH-1:0]  job_slot;
+  logic [SLOT_WIDTH-1:0]  job_owner;
+  logic                   job_take;
 
-  logic                           compare_valid;
-  logic [ENTRY_WIDTH-1:0]         compare_entry;
-  logic [SLOT_WIDTH-1:0]          compare_slot;
-  logic                           compare_equal;
-  logic                           compare_last;
+  logic                   compare_valid;
+  logic [ENTRY_WIDTH-1:0] compare_entry;
+  logic [SLOT_WIDTH-1:0]  compare_slot;
+  logic                   compare_equal;
+  logic                   compare_last;
 
-  logic [SLOT_WIDTH-1:0]          retire_slot;
-  logic [SLOT_WIDTH-1:0]          retire_slot_last;
-  logic                           retire_duplicate;
-  logic                           retire_inserted;
-  logic                           retire_collision;
-  logic [POINTER_WIDTH-1:0]       retire_pointer;
+  logic [SLOT_WIDTH-1:0]    retire_slot;
+  logic [SLOT_WIDTH-1:0]    retire_slot_last;
+  logic                     retire_duplicate;
+  logic                     retire_inserted;
+  logic                     retire_collision;
+  logic [POINTER_WIDTH-1:0] retire_pointer;
 
-  logic                           stage_first;
-  logic                           stage_second;
-  logic [BEAT_WIDTH-1:0]          stage_data;
+  logic                  stage_first;
+  logic                  stage_second;
+  logic [BEAT_WIDTH-1:0] stage_data;
 
   assign line_header = in_line_valid && in_line_first;
 
@@ -466,7 +466,8 @@ module tme_slice
     end
   end
 
-  // store beats: outcome fields with beat 0 only, all zero between retires
+  // The outcome fields go with beat 0 only. Every store output is zero
+  // between retires, because the top ORs the four slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid     <= 1'b0;

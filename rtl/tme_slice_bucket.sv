@@ -7,66 +7,67 @@ module tme_slice_bucket
 #(
   parameter int ENTRY_WIDTH = 5
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
+  input  logic                          clk,
+  input  logic                          rst_n,
 
   // lookup queue head
-  input  logic                            lookup_valid,
-  input  logic [SLOT_WIDTH-1:0]           lookup_slot,
-  input  logic [BUCKET_WIDTH-1:0]         lookup_bucket,
-  input  logic [TAG_WIDTH-1:0]            lookup_tag,
-  output logic                            lookup_take,
+  input  logic                          lookup_valid,
+  input  logic [SLOT_WIDTH-1:0]         lookup_slot,
+  input  logic [BUCKET_WIDTH-1:0]       lookup_bucket,
+  input  logic [TAG_WIDTH-1:0]          lookup_tag,
+  output logic                          lookup_take,
 
   // verify entry kept for the next lookup
-  input  logic                            entry_free,
-  input  logic [ENTRY_WIDTH-1:0]          entry_free_index,
-  output logic                            reserve_valid,
-  output logic [ENTRY_WIDTH-1:0]          reserve_entry,
+  input  logic                          entry_free,
+  input  logic [ENTRY_WIDTH-1:0]        entry_free_index,
+  output logic                          reserve_valid,
+  output logic [ENTRY_WIDTH-1:0]        reserve_entry,
 
   // operation from the verify entries
-  input  logic                            op_valid,
-  input  op_kind_t                        op_kind,
-  input  logic [ENTRY_WIDTH-1:0]          op_entry,
-  input  logic [SLOT_WIDTH-1:0]           op_slot,
-  input  logic [BUCKET_WIDTH-1:0]         op_bucket,
-  input  logic [TAG_WIDTH-1:0]            op_tag,
-  input  logic [1:0]                      op_way,
-  input  logic [POINTER_WIDTH-1:0]        op_pointer,
-  output logic                            op_take,
+  input  logic                          op_valid,
+  input  op_kind_t                      op_kind,
+  input  logic [ENTRY_WIDTH-1:0]        op_entry,
+  input  logic [SLOT_WIDTH-1:0]         op_slot,
+  input  logic [BUCKET_WIDTH-1:0]       op_bucket,
+  input  logic [TAG_WIDTH-1:0]          op_tag,
+  input  logic [1:0]                    op_way,
+  input  logic [POINTER_WIDTH-1:0]      op_pointer,
+  output logic                          op_take,
 
   // pins of the bucket being read
-  output logic                            cam_read,
-  output logic [BUCKET_WIDTH-1:0]         cam_bucket,
-  input  logic [WAYS-1:0]                 cam_pinned,
-  input  logic [WAYS-1:0]                 cam_owned,
-  input  logic [WAYS*SLOT_WIDTH-1:0]   cam_owner,
+  output logic                          cam_read,
+  output logic [BUCKET_WIDTH-1:0]       cam_bucket,
+  input  logic [WAYS-1:0]               cam_pinned,
+  input  logic [WAYS-1:0]               cam_owned,
+  input  logic [WAYS*SLOT_WIDTH-1:0]    cam_owner,
 
   // extents and purge
-  input  logic                            pointer_valid,
-  input  logic [POINTER_WIDTH-1:0]        pointer_base,
-  input  logic [7:0]                      pointer_length,
-  input  logic                            pointer_purge,
+  input  logic                          pointer_valid,
+  input  logic [POINTER_WIDTH-1:0]      pointer_base,
+  input  logic [7:0]                    pointer_length,
+  input  logic                          pointer_purge,
 
   // outcome, one cycle after the read-modify-write
-  output logic                            done_valid,
-  output logic                            done_lookup,
-  output logic                            done_final,
-  output logic                            done_duplicate,
-  output logic                            done_inserted,
-  output logic                            done_collision,
-  output logic                            done_remote,
-  output logic                            done_waiter,
-  output logic                            done_pin_set,
-  output logic                            done_pin_owner,
-  output logic [SLOT_WIDTH-1:0]           done_slot,
-  output logic [ENTRY_WIDTH-1:0]          done_entry,
-  output logic [1:0]                      done_way,
-  output logic [POINTER_WIDTH-1:0]        done_pointer,
-  output logic [SLOT_WIDTH-1:0]           done_owner,
+  output logic                          done_valid,
+  output logic                          done_lookup,
+  output logic                          done_final,
+  output logic                          done_duplicate,
+  output logic                          done_inserted,
+  output logic                          done_collision,
+  output logic                          done_remote,
+  output logic                          done_waiter,
+  output logic                          done_pin_set,
+  output logic                          done_pin_owner,
+  output logic [SLOT_WIDTH-1:0]         done_slot,
+  output logic [ENTRY_WIDTH-1:0]        done_entry,
+  output logic [1:0]                    done_way,
+  output logic [POINTER_WIDTH-1:0]      done_pointer,
+  output logic [SLOT_WIDTH-1:0]         done_owner,
 
-  output logic                            sweep_done,
-  output logic                            swept,
-  output logic                            extent_free
+  // sweep and extent events
+  output logic                          sweep_done,
+  output logic                          swept,
+  output logic                          extent_free
 );
 
   typedef enum logic [2:0] {
@@ -76,6 +77,18 @@ module tme_slice_bucket
     RMW_UNIQUE,
     RMW_PURGE
   } rmw_kind_t;
+
+  // sweep rows: every way empty, rank of way i is i
+  function automatic logic [ROW_WIDTH-1:0] empty_row();
+    logic [ROW_WIDTH-1:0] row;
+    row = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      row[w*WAY_WIDTH+RANK_LSB +: RANK_WIDTH] = RANK_WIDTH'(w);
+    end
+    return row;
+  endfunction
+
+  localparam logic [ROW_WIDTH-1:0] SWEEP_ROW = empty_row();
 
   // ==========================================================================
   // Bucket macros
@@ -116,24 +129,22 @@ module tme_slice_bucket
   logic                    purge_reading;
   logic                    purge_busy;
   logic [BUCKET_WIDTH-1:0] purge_row;
-  logic [POINTER_WIDTH-1:0] purge_base;
-  logic [POINTER_WIDTH:0]  purge_end;
 
-  logic                    rmw_phase;
-  rmw_kind_t               rmw_kind;
-  logic [SLOT_WIDTH-1:0]   rmw_slot;
-  logic [ENTRY_WIDTH-1:0]  rmw_entry;
-  logic [BUCKET_WIDTH-1:0] rmw_bucket;
-  logic [TAG_WIDTH-1:0]    rmw_tag;
-  logic [WAYS-1:0]         rmw_way_select;
-  logic [1:0]              rmw_way;
-  logic [POINTER_WIDTH-1:0] rmw_pointer;
-  logic [WAYS-1:0]         rmw_pinned;
-  logic [WAYS-1:0]         rmw_owned;
-  logic [SLOT_WIDTH-1:0]   rmw_owner [WAYS];
-  logic                    rmw_purge_last;
-  logic                    rmw_write;
-  logic [ROW_WIDTH-1:0]    rmw_row;
+  logic                       rmw_phase;
+  rmw_kind_t                  rmw_kind;
+  logic                       rmw_insert;
+  logic [SLOT_WIDTH-1:0]      rmw_slot;
+  logic [ENTRY_WIDTH-1:0]     rmw_entry;
+  logic [BUCKET_WIDTH-1:0]    rmw_bucket;
+  logic [TAG_WIDTH-1:0]       rmw_tag;
+  logic [1:0]                 rmw_way;
+  logic [WAYS-1:0]            rmw_way_select;
+  logic [POINTER_WIDTH-1:0]   rmw_pointer;
+  logic [WAYS-1:0]            rmw_pinned;
+  logic [WAYS-1:0]            rmw_owned;
+  logic [WAYS*SLOT_WIDTH-1:0] rmw_owner;
+  logic                       rmw_purge_last;
+  logic                       rmw_write;
 
   logic                    port_free;
   logic                    issue_purge;
@@ -141,9 +152,6 @@ module tme_slice_bucket
   logic                    issue_lookup;
   logic                    read_issue;
   logic [BUCKET_WIDTH-1:0] read_bucket;
-  logic                    forward_pin;
-  logic [WAYS-1:0]         forward_mask;
-  logic [BUCKET_WIDTH-1:0] done_bucket;
 
   assign port_free    = !sweeping && !rmw_phase;
   assign issue_purge  = port_free && purge_reading;
@@ -166,9 +174,6 @@ module tme_slice_bucket
     end
   end
 
-  assign cam_read   = read_issue;
-  assign cam_bucket = read_bucket;
-
   always_comb begin
     if (sweeping) begin
       macro_address = sweep_row;
@@ -185,21 +190,18 @@ module tme_slice_bucket
     end
   end
 
-  // sweep rows: every way empty, rank of way i is i
-  function automatic logic [ROW_WIDTH-1:0] empty_row();
-    logic [ROW_WIDTH-1:0] row;
-    row = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      row[w*WAY_WIDTH+RANK_LSB +: RANK_WIDTH] = RANK_WIDTH'(w);
-    end
-    return row;
-  endfunction
+  // ==========================================================================
+  // Read stage register
+  // ==========================================================================
 
-  localparam logic [ROW_WIDTH-1:0] SWEEP_ROW = empty_row();
+  // A pin set by the outcome stage is not in the slot table yet, so it is
+  // added here when the next read hits the same bucket.
+  logic                    forward_pin;
+  logic [WAYS-1:0]         forward_mask;
+  logic [BUCKET_WIDTH-1:0] done_bucket;
 
-  assign macro_wdata = sweeping ? SWEEP_ROW : rmw_row;
-
-  // pin set by the outcome stage, not yet in the slot table
+  assign cam_read    = read_issue;
+  assign cam_bucket  = read_bucket;
   assign forward_pin = done_valid && done_pin_set && (done_bucket == read_bucket);
 
   always_comb begin
@@ -207,10 +209,6 @@ module tme_slice_bucket
       forward_mask[w] = forward_pin && (done_way == 2'(w));
     end
   end
-
-  // ==========================================================================
-  // Read stage register
-  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,11 +222,12 @@ module tme_slice_bucket
     if (read_issue) begin
       rmw_bucket     <= read_bucket;
       rmw_purge_last <= (purge_row == '1);
+      rmw_insert     <= !purge_busy && (!op_valid || (op_kind == OP_REPLACE));
       rmw_pinned     <= cam_pinned | forward_mask;
       rmw_owned      <= cam_owned | (done_pin_owner ? forward_mask : '0);
       for (int w = 0; w < WAYS; w++) begin
-        rmw_owner[w] <= cam_owner[w*SLOT_WIDTH +: SLOT_WIDTH]
-                      | ((forward_mask[w] && done_pin_owner) ? done_slot : '0);
+        rmw_owner[w*SLOT_WIDTH +: SLOT_WIDTH] <= cam_owner[w*SLOT_WIDTH +: SLOT_WIDTH]
+                                               | ((forward_mask[w] && done_pin_owner) ? done_slot : '0);
       end
 
       if (purge_busy) begin
@@ -271,9 +270,12 @@ module tme_slice_bucket
   logic [POINTER_WIDTH-1:0] way_pointer [WAYS];
   logic [COUNT_WIDTH-1:0]   way_count   [WAYS];
   logic [RANK_WIDTH-1:0]    way_rank    [WAYS];
-  logic [WAYS-1:0]                    way_used;
-  logic [WAYS-1:0]                    way_full;
-  logic [WAYS-1:0]                    way_match;
+  logic [WAYS-1:0]          way_used;
+  logic [WAYS-1:0]          way_full;
+  logic [WAYS-1:0]          way_match;
+
+  // rank_below[v][u]: way v is more recently used than way u
+  logic [WAYS-1:0] rank_below [WAYS];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -286,9 +288,6 @@ module tme_slice_bucket
       way_match[w]   = way_used[w] && (way_tag[w] == rmw_tag);
     end
   end
-
-  // rank_below[v][u]: way v is more recently used than way u
-  logic [WAYS-1:0] rank_below [WAYS];
 
   always_comb begin
     for (int v = 0; v < WAYS; v++) begin
@@ -312,11 +311,6 @@ module tme_slice_bucket
   logic [POINTER_WIDTH-1:0] hit_pointer;
 
   always_comb begin
-    hit_full    = 1'b0;
-    hit_owned   = 1'b0;
-    hit_way     = '0;
-    hit_owner   = '0;
-    hit_pointer = '0;
     for (int w = 0; w < WAYS; w++) begin
       hit_select[w] = way_match[w];
       for (int v = 0; v < WAYS; v++) begin
@@ -325,12 +319,20 @@ module tme_slice_bucket
         end
       end
     end
+  end
+
+  always_comb begin
+    hit_full    = 1'b0;
+    hit_owned   = 1'b0;
+    hit_way     = '0;
+    hit_owner   = '0;
+    hit_pointer = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (hit_select[w]) begin
-        hit_full    = hit_full | way_full[w];
-        hit_owned   = hit_owned | rmw_owned[w];
-        hit_way     = hit_way | 2'(w);
-        hit_owner   = hit_owner | rmw_owner[w];
+        hit_full    = hit_full    | way_full[w];
+        hit_owned   = hit_owned   | rmw_owned[w];
+        hit_way     = hit_way     | 2'(w);
+        hit_owner   = hit_owner   | rmw_owner[w*SLOT_WIDTH +: SLOT_WIDTH];
         hit_pointer = hit_pointer | way_pointer[w];
       end
     end
@@ -339,36 +341,44 @@ module tme_slice_bucket
   assign hit = |way_match;
 
   // ==========================================================================
-  // Victim and insert row
+  // Victim
   // ==========================================================================
 
   // Unpinned ways only: an empty way first, else the least recently used.
+  // Both candidates are formed side by side, so the empty test only selects.
+  logic                     extent_valid;
+  logic [POINTER_WIDTH-1:0] extent_next;
+
   logic [WAYS-1:0] unpinned;
   logic [WAYS-1:0] unpinned_empty;
-  logic [WAYS-1:0] victim_choice;
+  logic [WAYS-1:0] oldest_empty;
+  logic [WAYS-1:0] oldest_unpinned;
   logic [WAYS-1:0] victim_select;
-  logic            victim_found;
-  logic            insert_ready;
   logic [1:0]      victim_way;
-
-  logic                       extent_valid;
-  logic [POINTER_WIDTH-1:0]   extent_next;
+  logic            insert_ready;
 
   assign unpinned       = ~rmw_pinned;
   assign unpinned_empty = unpinned & ~way_used;
-  assign victim_choice  = (|unpinned_empty) ? unpinned_empty : unpinned;
-  assign victim_found   = |unpinned;
-  assign insert_ready   = victim_found && extent_valid;
+  assign insert_ready   = (|unpinned) && extent_valid;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      oldest_empty[w]    = unpinned_empty[w];
+      oldest_unpinned[w] = unpinned[w];
+      for (int v = 0; v < WAYS; v++) begin
+        if (v != w && rank_below[w][v]) begin
+          oldest_empty[w]    = oldest_empty[w]    && !unpinned_empty[v];
+          oldest_unpinned[w] = oldest_unpinned[w] && !unpinned[v];
+        end
+      end
+    end
+  end
+
+  assign victim_select = (|unpinned_empty) ? oldest_empty : oldest_unpinned;
 
   always_comb begin
     victim_way = '0;
     for (int w = 0; w < WAYS; w++) begin
-      victim_select[w] = victim_choice[w];
-      for (int v = 0; v < WAYS; v++) begin
-        if (v != w && victim_choice[v] && rank_below[w][v]) begin
-          victim_select[w] = 1'b0;
-        end
-      end
       if (victim_select[w]) begin
         victim_way = victim_way | 2'(w);
       end
@@ -377,7 +387,7 @@ module tme_slice_bucket
 
   // ways more recently used than the victim move down one rank
   logic [WAYS-1:0]      promote;
-  logic [ROW_WIDTH-1:0] insert_row;
+  logic [ROW_WIDTH-1:0] promote_row;
 
   always_comb begin
     for (int v = 0; v < WAYS; v++) begin
@@ -389,15 +399,10 @@ module tme_slice_bucket
   end
 
   always_comb begin
-    insert_row = macro_rdata;
+    promote_row = macro_rdata;
     for (int v = 0; v < WAYS; v++) begin
-      if (victim_select[v]) begin
-        insert_row[v*WAY_WIDTH+TAG_LSB     +: TAG_WIDTH]     = rmw_tag;
-        insert_row[v*WAY_WIDTH+POINTER_LSB +: POINTER_WIDTH] = extent_next;
-        insert_row[v*WAY_WIDTH+COUNT_LSB   +: COUNT_WIDTH]   = COUNT_WIDTH'(1);
-        insert_row[v*WAY_WIDTH+RANK_LSB    +: RANK_WIDTH]    = '0;
-      end else if (promote[v]) begin
-        insert_row[v*WAY_WIDTH+RANK_LSB +: RANK_WIDTH] = way_rank[v] + 1'b1;
+      if (promote[v]) begin
+        promote_row[v*WAY_WIDTH+RANK_LSB +: RANK_WIDTH] = way_rank[v] + 1'b1;
       end
     end
   end
@@ -407,10 +412,10 @@ module tme_slice_bucket
   // ==========================================================================
 
   // The way comes from a register, so only the row is late here.
-  logic                   update_match;
-  logic                   update_full;
-  logic [RANK_WIDTH-1:0]  update_rank;
-  logic [ROW_WIDTH-1:0]   update_row;
+  logic                  update_match;
+  logic                  update_full;
+  logic [RANK_WIDTH-1:0] update_rank;
+  logic [ROW_WIDTH-1:0]  update_row;
 
   assign update_match = (way_tag[rmw_way] == rmw_tag) && (way_pointer[rmw_way] == rmw_pointer);
   assign update_full  = way_full[rmw_way];
@@ -432,12 +437,34 @@ module tme_slice_bucket
   // Purge row
   // ==========================================================================
 
+  // An extent is at most 255 lines long, so it spans at most two values of
+  // the pointer bits above the low byte. Equality on those bits and two
+  // byte compares replace a full-width range check.
+  logic [POINTER_WIDTH-1:0] purge_base;
+  logic [POINTER_WIDTH-9:0] purge_high_next;
+  logic [7:0]               purge_end_low;
+  logic                     purge_carry;
+
+  logic [WAYS-1:0]      purge_first;
+  logic [WAYS-1:0]      purge_second;
+  logic [WAYS-1:0]      purge_above_base;
+  logic [WAYS-1:0]      purge_below_end;
+  logic [WAYS-1:0]      purge_hit;
   logic [ROW_WIDTH-1:0] purge_data;
 
   always_comb begin
     purge_data = macro_rdata;
     for (int w = 0; w < WAYS; w++) begin
-      if ((way_pointer[w] >= purge_base) && ({1'b0, way_pointer[w]} < purge_end)) begin
+      purge_first[w]      = (way_pointer[w][POINTER_WIDTH-1:8] == purge_base[POINTER_WIDTH-1:8]);
+      purge_second[w]     = (way_pointer[w][POINTER_WIDTH-1:8] == purge_high_next);
+      purge_above_base[w] = (way_pointer[w][7:0] >= purge_base[7:0]);
+      purge_below_end[w]  = (way_pointer[w][7:0] < purge_end_low);
+      if (purge_carry) begin
+        purge_hit[w] = (purge_first[w] && purge_above_base[w]) || (purge_second[w] && purge_below_end[w]);
+      end else begin
+        purge_hit[w] = purge_first[w] && purge_above_base[w] && purge_below_end[w];
+      end
+      if (purge_hit[w]) begin
         purge_data[w*WAY_WIDTH+COUNT_LSB +: COUNT_WIDTH] = '0;
       end
     end
@@ -449,27 +476,45 @@ module tme_slice_bucket
 
   always_comb begin
     case (rmw_kind)
-      RMW_LOOKUP: begin
-        rmw_write = !hit && insert_ready;
-        rmw_row   = insert_row;
-      end
-      RMW_REPLACE: begin
-        rmw_write = insert_ready;
-        rmw_row   = insert_row;
-      end
-      RMW_UPDATE: begin
-        rmw_write = update_match && !update_full;
-        rmw_row   = update_row;
-      end
-      RMW_PURGE: begin
-        rmw_write = 1'b1;
-        rmw_row   = purge_data;
-      end
-      default: begin
-        rmw_write = 1'b0;
-        rmw_row   = insert_row;
-      end
+      RMW_LOOKUP:  rmw_write = !hit && insert_ready;
+      RMW_REPLACE: rmw_write = insert_ready;
+      RMW_UPDATE:  rmw_write = update_match && !update_full;
+      RMW_PURGE:   rmw_write = 1'b1;
+      default:     rmw_write = 1'b0;
     endcase
+  end
+
+  // Every bit outside the new way is settled before the victim is known,
+  // so the victim choice drives only the last multiplexer.
+  logic                 insert_enable;
+  logic [WAYS-1:0]      place;
+  logic [ROW_WIDTH-1:0] base_row;
+
+  assign insert_enable = rmw_insert && !sweeping;
+
+  always_comb begin
+    if (sweeping) begin
+      base_row = SWEEP_ROW;
+    end else if (rmw_kind == RMW_UPDATE) begin
+      base_row = update_row;
+    end else if (rmw_kind == RMW_PURGE) begin
+      base_row = purge_data;
+    end else begin
+      base_row = promote_row;
+    end
+  end
+
+  always_comb begin
+    macro_wdata = base_row;
+    for (int v = 0; v < WAYS; v++) begin
+      place[v] = insert_enable && victim_select[v];
+      if (place[v]) begin
+        macro_wdata[v*WAY_WIDTH+TAG_LSB     +: TAG_WIDTH]     = rmw_tag;
+        macro_wdata[v*WAY_WIDTH+POINTER_LSB +: POINTER_WIDTH] = extent_next;
+        macro_wdata[v*WAY_WIDTH+COUNT_LSB   +: COUNT_WIDTH]   = COUNT_WIDTH'(1);
+        macro_wdata[v*WAY_WIDTH+RANK_LSB    +: RANK_WIDTH]    = '0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -590,8 +635,9 @@ module tme_slice_bucket
 
   always_ff @(posedge clk) begin
     if (purge_start) begin
-      purge_base <= pointer_base;
-      purge_end  <= {1'b0, pointer_base} + (POINTER_WIDTH+1)'(pointer_length);
+      purge_base                   <= pointer_base;
+      purge_high_next              <= pointer_base[POINTER_WIDTH-1:8] + 1'b1;
+      {purge_carry, purge_end_low} <= {1'b0, pointer_base[7:0]} + {1'b0, pointer_length};
     end
   end
 
@@ -599,7 +645,7 @@ module tme_slice_bucket
   // Extents
   // ==========================================================================
 
-  // current extent: next pointer and lines left; second extent waits behind it
+  // current extent: next pointer and lines left; the spare waits behind it
   logic [7:0]               extent_left;
   logic                     spare_valid;
   logic [POINTER_WIDTH-1:0] spare_base;
@@ -608,8 +654,8 @@ module tme_slice_bucket
   logic                     consume;
   logic                     used_up;
 
-  assign grant   = pointer_valid && !pointer_purge;
-  assign consume = done_valid && done_inserted;
+  assign grant       = pointer_valid && !pointer_purge;
+  assign consume     = done_valid && done_inserted;
   assign used_up     = consume && (extent_left == 8'd1);
   assign extent_free = used_up;
 

@@ -79,40 +79,39 @@ module tme_slice_slots
   // Slot table
   // ==========================================================================
 
-  logic [SLOTS-1:0]                     busy;
-  logic [SLOTS-1:0]                     retired;
-  logic [SLOTS-1:0]                     ack_wait;
-  logic [SLOTS-1:0]                     final_outcome;
-  logic [SLOTS-1:0]                     pin_valid;
-  logic [SLOTS-1:0]                     pin_owner;
-  logic [1:0]                           pin_way      [SLOTS];
+  logic [SLOTS-1:0]   busy;
+  logic [SLOTS-1:0]   retired;
+  logic [SLOTS-1:0]   ack_wait;
+  logic [SLOTS-1:0]   final_outcome;
+  logic [SLOTS-1:0]   pin_valid;
+  logic [SLOTS-1:0]   pin_owner;
+  logic [2*SLOTS-1:0] pin_way;
 
-  logic [LINE_WIDTH-1:0]                slot_line    [SLOTS];
-  logic [BUCKET_WIDTH-1:0]              slot_bucket  [SLOTS];
-  logic [TAG_WIDTH-1:0]                 slot_tag     [SLOTS];
+  logic [LINE_WIDTH-1:0]    slot_line    [SLOTS];
+  logic [BUCKET_WIDTH-1:0]  slot_bucket  [SLOTS];
+  logic [TAG_WIDTH-1:0]     slot_tag     [SLOTS];
+  logic [SLOTS-1:0]         slot_duplicate;
+  logic [SLOTS-1:0]         slot_inserted;
+  logic [SLOTS-1:0]         slot_collision;
+  logic [POINTER_WIDTH-1:0] slot_pointer [SLOTS];
 
-  logic [SLOTS-1:0]                     slot_duplicate;
-  logic [SLOTS-1:0]                     slot_inserted;
-  logic [SLOTS-1:0]                     slot_collision;
-  logic [POINTER_WIDTH-1:0]             slot_pointer [SLOTS];
+  logic [SLOT_WIDTH:0]   alloc_pointer;
+  logic [SLOT_WIDTH:0]   credit_pointer;
+  logic [SLOT_WIDTH:0]   credits_out;
+  logic [SLOT_WIDTH:0]   lookup_pointer;
+  logic [SLOT_WIDTH-1:0] retire_next;
 
-  logic [SLOT_WIDTH:0]                  alloc_pointer;
-  logic [SLOT_WIDTH:0]                  credit_pointer;
-  logic [SLOT_WIDTH:0]                  lookup_pointer;
-  logic [SLOT_WIDTH:0]                  credits_out;
-  logic [SLOT_WIDTH-1:0]                retire_next;
-
-  logic [SLOTS-1:0]                     alloc_here;
-  logic [SLOTS-1:0]                     final_here;
-  logic [SLOTS-1:0]                     pin_here;
-  logic [SLOTS-1:0]                     drop_here;
-  logic [SLOTS-1:0]                     retire_here;
-  logic [SLOTS-1:0]                     ack_here;
-  logic [SLOTS-1:0]                     release_slot;
-  logic [SLOTS-1:0]                     release_block;
-  logic [SLOTS-1:0]                     cam_match;
-  logic [SLOTS-1:0]                     cam_match_last;
-  logic [SLOTS-1:0]                     waiter_owner;
+  logic [SLOTS-1:0] alloc_here;
+  logic [SLOTS-1:0] final_here;
+  logic [SLOTS-1:0] pin_here;
+  logic [SLOTS-1:0] drop_here;
+  logic [SLOTS-1:0] retire_here;
+  logic [SLOTS-1:0] ack_here;
+  logic [SLOTS-1:0] waiter_owner;
+  logic [SLOTS-1:0] cam_match;
+  logic [SLOTS-1:0] cam_match_last;
+  logic [SLOTS-1:0] release_block;
+  logic [SLOTS-1:0] release_slot;
 
   assign alloc_slot = alloc_pointer[SLOT_WIDTH-1:0];
 
@@ -128,12 +127,11 @@ module tme_slice_slots
     end
   end
 
-  // A slot whose bucket is being read, or whose line was just found as an
-  // owner, keeps its slot one or two more cycles, until the new waiter is
-  // visible in slot_waited.
+  // A line found as an owner by a bucket read becomes waited on only when
+  // the new verify entry is written, two cycles later. Its slot is held
+  // through the read, the read-modify-write and the outcome cycle.
   assign release_block = (cam_read ? cam_match : '0) | cam_match_last | waiter_owner;
-
-  assign release_slot = busy & retired & ~ack_wait & ~slot_waited & ~release_block;
+  assign release_slot  = busy & retired & ~ack_wait & ~slot_waited & ~release_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +141,7 @@ module tme_slice_slots
     end
   end
 
-  // state bits
+  // slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy          <= '0;
@@ -192,7 +190,7 @@ module tme_slice_slots
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (pin_here[s]) begin
-        pin_way[s] <= done_way;
+        pin_way[2*s +: 2] <= done_way;
       end
     end
   end
@@ -202,8 +200,15 @@ module tme_slice_slots
   // ==========================================================================
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic header_clk;
-    logic outcome_clk;
+    logic                     header_clk;
+    logic                     outcome_clk;
+    logic [LINE_WIDTH-1:0]    line_q;
+    logic [BUCKET_WIDTH-1:0]  bucket_q;
+    logic [TAG_WIDTH-1:0]     tag_q;
+    logic                     duplicate_q;
+    logic                     inserted_q;
+    logic                     collision_q;
+    logic [POINTER_WIDTH-1:0] pointer_q;
 
     tme_clock_gate u_header_gate (
       .clk         (clk),
@@ -218,14 +223,6 @@ module tme_slice_slots
       .test_enable (scan_en),
       .gclk        (outcome_clk)
     );
-
-    logic [LINE_WIDTH-1:0]    line_q;
-    logic [BUCKET_WIDTH-1:0]  bucket_q;
-    logic [TAG_WIDTH-1:0]     tag_q;
-    logic                     duplicate_q;
-    logic                     inserted_q;
-    logic                     collision_q;
-    logic [POINTER_WIDTH-1:0] pointer_q;
 
     always_ff @(posedge header_clk) begin
       line_q   <= line_id;
@@ -253,7 +250,8 @@ module tme_slice_slots
   // Allocation and credits
   // ==========================================================================
 
-  // Credits go back in slot order; credits_out counts the credits the top holds.
+  // Credits go back in slot order. credits_out counts the credits the top
+  // holds; a slot behind an unreleased one waits for it.
   assign credits_out   = credit_pointer - alloc_pointer;
   assign credit_return = credit_enable
                       && !credits_out[SLOT_WIDTH]
@@ -267,7 +265,6 @@ module tme_slice_slots
       if (line_header) begin
         alloc_pointer <= alloc_pointer + 1'b1;
       end
-
       if (credit_return) begin
         credit_pointer <= credit_pointer + 1'b1;
       end
@@ -279,23 +276,35 @@ module tme_slice_slots
   // ==========================================================================
 
   // Lines wait for their lookup in slot order. The head register holds the
-  // oldest waiting line; with an empty queue a new line goes straight from
+  // oldest waiting line. With an empty queue a new line goes straight from
   // the input register to the bucket read.
   logic                    head_valid;
   logic [SLOT_WIDTH-1:0]   head_slot;
   logic [BUCKET_WIDTH-1:0] head_bucket;
   logic [TAG_WIDTH-1:0]    head_tag;
-  logic                    queue_empty;
   logic                    head_free;
+  logic                    queue_empty;
+  logic [SLOTS-1:0]        queue_select;
+  logic [BUCKET_WIDTH-1:0] queue_bucket;
+  logic [TAG_WIDTH-1:0]    queue_tag;
 
-  assign queue_empty = (lookup_pointer == alloc_pointer);
+  assign queue_empty   = (lookup_pointer == alloc_pointer);
+  assign head_free     = !head_valid || lookup_take;
 
   assign lookup_valid  = head_valid || (line_header && queue_empty);
   assign lookup_slot   = head_valid ? head_slot   : alloc_slot;
   assign lookup_bucket = head_valid ? head_bucket : line_bucket;
   assign lookup_tag    = head_valid ? head_tag    : line_tag;
 
-  assign head_free = !head_valid || lookup_take;
+  always_comb begin
+    queue_bucket = '0;
+    queue_tag    = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      queue_select[s] = (lookup_pointer[SLOT_WIDTH-1:0] == SLOT_WIDTH'(s));
+      queue_bucket    = queue_bucket | ({BUCKET_WIDTH{queue_select[s]}} & slot_bucket[s]);
+      queue_tag       = queue_tag    | ({TAG_WIDTH{queue_select[s]}}    & slot_tag[s]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,29 +314,12 @@ module tme_slice_slots
       if (!head_valid && lookup_take) begin
         head_valid     <= 1'b0;
         lookup_pointer <= lookup_pointer + 1'b1;
-      end else if (!queue_empty) begin
-        head_valid     <= 1'b1;
-        lookup_pointer <= lookup_pointer + 1'b1;
-      end else if (line_header) begin
+      end else if (!queue_empty || line_header) begin
         head_valid     <= 1'b1;
         lookup_pointer <= lookup_pointer + 1'b1;
       end else begin
         head_valid <= 1'b0;
       end
-    end
-  end
-
-  logic [SLOTS-1:0]        queue_select;
-  logic [BUCKET_WIDTH-1:0] queue_bucket;
-  logic [TAG_WIDTH-1:0]    queue_tag;
-
-  always_comb begin
-    queue_bucket = '0;
-    queue_tag    = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      queue_select[s] = (lookup_pointer[SLOT_WIDTH-1:0] == SLOT_WIDTH'(s));
-      queue_bucket    = queue_bucket | ({BUCKET_WIDTH{queue_select[s]}} & slot_bucket[s]);
-      queue_tag       = queue_tag    | ({TAG_WIDTH{queue_select[s]}}    & slot_tag[s]);
     end
   end
 
@@ -356,10 +348,10 @@ module tme_slice_slots
     for (int s = 0; s < SLOTS; s++) begin
       cam_match[s] = pin_valid[s] && (slot_bucket[s] == cam_bucket);
       for (int w = 0; w < WAYS; w++) begin
-        if (cam_match[s] && (pin_way[s] == 2'(w))) begin
+        if (cam_match[s] && (pin_way[2*s +: 2] == 2'(w))) begin
           cam_pinned[w] = 1'b1;
           if (pin_owner[s]) begin
-            cam_owned[w] = 1'b1;
+            cam_owned[w]                          = 1'b1;
             cam_owner[w*SLOT_WIDTH +: SLOT_WIDTH] = cam_owner[w*SLOT_WIDTH +: SLOT_WIDTH] | SLOT_WIDTH'(s);
           end
         end
@@ -371,7 +363,7 @@ module tme_slice_slots
   // Field reads
   // ==========================================================================
 
-  // one-hot selects, so each read is a flat AND-OR
+  // one-hot selects, so every read is a flat AND-OR
   logic [SLOTS-1:0] done_select;
   logic [SLOTS-1:0] owner_select;
   logic [SLOTS-1:0] op_select;
@@ -395,8 +387,7 @@ module tme_slice_slots
 
       done_line         = done_line | ({LINE_WIDTH{done_select[s]}} & slot_line[s]);
       done_owner_final  = done_owner_final | (owner_select[s] && final_outcome[s]);
-      done_owner_unique = done_owner_unique
-                       | (owner_select[s] && !slot_duplicate[s] && !slot_inserted[s]);
+      done_owner_unique = done_owner_unique | (owner_select[s] && !slot_duplicate[s] && !slot_inserted[s]);
 
       op_bucket = op_bucket | ({BUCKET_WIDTH{op_select[s]}} & slot_bucket[s]);
       op_tag    = op_tag    | ({TAG_WIDTH{op_select[s]}}    & slot_tag[s]);

@@ -86,8 +86,8 @@ module tme_slice_staging
   // Macro schedule
   // ==========================================================================
 
-  // Line writes and retire reads never meet on one macro (the top spaces
-  // them); compare reads take the cycles they leave.
+  // Line writes and retire reads never meet on one macro, because the top
+  // spaces them. Compare reads take the cycles they leave.
   logic                  line_low;
   logic                  line_high;
   logic [SLOT_WIDTH-1:0] line_slot_last;
@@ -159,17 +159,17 @@ module tme_slice_staging
   // Candidate FIFO
   // ==========================================================================
 
-  logic [BEAT_WIDTH-1:0]                 fifo_data  [CAND_FIFO];
-  logic [ENTRY_WIDTH-1:0]                fifo_entry [CAND_FIFO];
-  logic [SLOT_WIDTH-1:0]                 fifo_slot  [CAND_FIFO];
-  logic [CAND_FIFO-1:0]                  fifo_half;
-  logic [CAND_FIFO-1:0]                  fifo_error;
-  logic [$clog2(CAND_FIFO):0]            fifo_write;
-  logic [$clog2(CAND_FIFO):0]            fifo_read;
-  logic [$clog2(CAND_FIFO)-1:0]          head;
-  logic                                  head_valid;
-  logic                                  head_free;
-  logic [CAND_FIFO-1:0]                  fifo_load;
+  logic [BEAT_WIDTH-1:0]        fifo_data  [CAND_FIFO];
+  logic [ENTRY_WIDTH-1:0]       fifo_entry [CAND_FIFO];
+  logic [SLOT_WIDTH-1:0]        fifo_slot  [CAND_FIFO];
+  logic [CAND_FIFO-1:0]         fifo_half;
+  logic [CAND_FIFO-1:0]         fifo_error;
+  logic [$clog2(CAND_FIFO):0]   fifo_write;
+  logic [$clog2(CAND_FIFO):0]   fifo_read;
+  logic [$clog2(CAND_FIFO)-1:0] head;
+  logic                         head_valid;
+  logic                         head_free;
+  logic [CAND_FIFO-1:0]         fifo_load;
 
   always_comb begin
     for (int i = 0; i < CAND_FIFO; i++) begin
@@ -229,8 +229,9 @@ module tme_slice_staging
   // Compare reads
   // ==========================================================================
 
-  // A local job reads its own half, then the owner's half of the same beat;
-  // compare_a holds the first read, so nothing else may read in between.
+  // A local job reads its own half, then the owner's half of the same beat.
+  // compare_a holds the first read, so no other compare read may come
+  // between the two.
   logic                   job_active;
   logic                   job_half;
   logic                   job_locked;
@@ -239,9 +240,9 @@ module tme_slice_staging
   logic [SLOT_WIDTH-1:0]  job_owner_q;
   logic                   job_macro_free;
 
-  logic                   issue_owner;
-  logic                   issue_own;
-  logic                   issue_remote;
+  logic issue_owner;
+  logic issue_own;
+  logic issue_remote;
 
   assign job_macro_free = job_half ? high_free : low_free;
 
@@ -348,7 +349,7 @@ module tme_slice_staging
     compare_a <= issue_remote ? fifo_data[head] : read_data;
   end
 
-  // Byte results are registered and reduced in the next cycle.
+  // byte results, reduced in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;

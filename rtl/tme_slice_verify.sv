@@ -101,17 +101,17 @@ module tme_slice_verify
   // A remote entry keeps the way and pointer of its hit. A waiting entry
   // starts with the same fields and takes the owner's way and pointer when
   // the owner's outcome becomes final.
-  entry_state_t                          state   [ENTRIES];
-  logic [ENTRIES-1:0]                    equal;
-  logic [ENTRIES-1:0]                    owner_final;
-  logic [ENTRIES-1:0]                    owner_unique;
-  logic [ENTRIES-1:0]                    received;
+  entry_state_t [ENTRIES-1:0] state;
+  logic [ENTRIES-1:0]         equal;
+  logic [ENTRIES-1:0]         owner_final;
+  logic [ENTRIES-1:0]         owner_unique;
+  logic [ENTRIES-1:0]         received;
 
-  logic [ENTRIES-1:0]                    remote;
-  logic [SLOT_WIDTH-1:0]                 slot    [ENTRIES];
-  logic [SLOT_WIDTH-1:0]                 owner   [ENTRIES];
-  logic [1:0]                            way     [ENTRIES];
-  logic [POINTER_WIDTH-1:0]              pointer [ENTRIES];
+  logic [ENTRIES-1:0]       remote;
+  logic [SLOT_WIDTH-1:0]    slot    [ENTRIES];
+  logic [SLOT_WIDTH-1:0]    owner   [ENTRIES];
+  logic [1:0]               way     [ENTRIES];
+  logic [POINTER_WIDTH-1:0] pointer [ENTRIES];
 
   logic [ENTRIES-1:0] reserve_here;
   logic [ENTRIES-1:0] done_here;
@@ -126,15 +126,15 @@ module tme_slice_verify
   logic [ENTRIES-1:0] ready_mask;
   logic [ENTRIES-1:0] waiting_mask;
 
+  logic [ENTRIES-1:0] free_select;
   logic [ENTRIES-1:0] request_select;
   logic [ENTRIES-1:0] job_select;
   logic [ENTRIES-1:0] pick_select;
-  logic [ENTRIES-1:0] free_select;
 
-  logic               request_pending;
-  logic               request_fresh;
-  logic               job_load;
-  logic               pick_load;
+  logic request_pending;
+  logic request_fresh;
+  logic job_load;
+  logic pick_load;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -192,9 +192,7 @@ module tme_slice_verify
   // state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        state[e] <= ENTRY_FREE;
-      end
+      state <= {ENTRIES{ENTRY_FREE}};
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         case (state[e])
@@ -332,8 +330,8 @@ module tme_slice_verify
   // Free entry for the next lookup
   // ==========================================================================
 
-  // Registered from the state of the previous cycle: bucket reads are at
-  // least two cycles apart, so a reservation is always seen by the next one.
+  // Registered from the state of the previous cycle. Bucket reads are at
+  // least two cycles apart, so the next read always sees a reservation.
   logic [ENTRY_WIDTH-1:0] free_index;
 
   always_comb begin

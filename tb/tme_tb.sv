@@ -69,6 +69,8 @@ module tme_tb;
   logic fab_in_reset;
   logic core_reset_edge = 1'b0;
   logic fab_reset_edge  = 1'b0;
+  logic core_armed      = 1'b0;
+  logic fab_armed       = 1'b0;
 
   assign tb_core_clk   = scan_mode ? scan_clk : core_clk;
   assign tb_fab_clk    = scan_mode ? scan_clk : fab_clk;
@@ -78,13 +80,15 @@ module tme_tb;
   always @(posedge tb_core_clk) begin
     core_cycle++;
     if (core_in_reset && !core_reset_edge)
-      core_reset_seen();
+      scoreboard::core_reset_seen();
     core_reset_edge = core_in_reset;
+    core_armed      = core_armed || core_in_reset;
   end
 
   always @(posedge tb_fab_clk) begin
     fab_cycle++;
     fab_reset_edge = fab_in_reset;
+    fab_armed      = fab_armed || fab_in_reset;
   end
 
   // ==========================================================================
@@ -181,6 +185,7 @@ module tme_tb;
   // ==========================================================================
   tme_tb_axis_driver stream (
     .clk           (tb_core_clk),
+    .armed         (core_armed),
     .in_reset      (core_in_reset),
     .reset_at_edge (core_reset_edge),
     .tdata         (s_axis_tdata),
@@ -192,6 +197,7 @@ module tme_tb;
 
   tme_tb_axi_memory memory_model (
     .clk           (tb_core_clk),
+    .armed         (core_armed),
     .in_reset      (core_in_reset),
     .reset_at_edge (core_reset_edge),
     .awaddr        (m_axi_awaddr),
@@ -216,6 +222,7 @@ module tme_tb;
 
   tme_tb_ahb_master ahb (
     .clk           (tb_fab_clk),
+    .armed         (fab_armed),
     .rst_n         (!fab_in_reset),
     .reset_at_edge (fab_reset_edge),
     .hsel          (ahb_hsel),
@@ -264,7 +271,7 @@ module tme_tb;
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output int response,
                             input logic [2:0] size, input bit now);
-    ahb.transfer(write, address, size, value, read_value, response, now);
+    ahb.access(write, address, value, read_value, response, size, now);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value, input int expected,
@@ -304,7 +311,7 @@ module tme_tb;
   task automatic free_push(input int base, input int length, input int expected, input string what);
     reg_write(REG_FREE_PUSH, {length[7:0], base[23:0]}, expected, what);
     if (expected == RESP_OKAY)
-      extent_pushed(base, length);
+      scoreboard::extent_pushed(base, length);
   endtask
 
   task automatic set_store_base(input logic [9:0] value);
@@ -394,8 +401,9 @@ module tme_tb;
       free_push(256 * k, length, RESP_OKAY, $sformatf("FREE_PUSH of extent %0d", k));
   endtask
 
-  task automatic start_engine(input int extents);
+  task automatic start_engine(input int extents, input logic [9:0] base);
     #0.1;
+    settle(1'b1, 1'b1);
     core_rst_n = 1'b0;
     fab_rst_n  = 1'b0;
     #30.0;
@@ -403,6 +411,7 @@ module tme_tb;
     core_rst_n = 1'b1;
     fab_rst_n  = 1'b1;
     wait_core_ready("bring-up");
+    run_store_base = base;
     set_store_base(run_store_base);
     push_extents(0, extents, 255);
     core_cycles(64);
@@ -424,20 +433,30 @@ module tme_tb;
       if (core_cycle - mark > limit)
         fail($sformatf("%s: %0d pages without a record for %0d core cycles", what, pages_waiting, limit));
     end
+
+    // the last header's response completes its page
+    mark = core_cycle;
+    while (writes_open > 0 && !failed) begin
+      @(posedge tb_core_clk);
+      if (core_cycle - mark > limit)
+        fail($sformatf("%s: %0d writes without a response for %0d core cycles", what, writes_open, limit));
+    end
+    core_cycles(8);
   endtask
 
   task automatic send(input int page);
-    enqueue_page(page);
+    scoreboard::enqueue(page);
   endtask
 
   // background pages while traffic is on
   bit traffic = 1'b0;
+  bit polling = 1'b0;
 
   initial begin
     forever begin
       @(posedge tb_core_clk);
       if (traffic && send_queue.size() < 2)
-        send(workload_page());
+        send(stimulus::workload_page());
     end
   end
 
@@ -453,68 +472,22 @@ module tme_tb;
   // ==========================================================================
   // Vectors of the reference model
   // ==========================================================================
-  string path_names [3] = '{".meta.hex", ".beats.hex", ".record.hex"};
-
-  task automatic load_vectors(input string name, output int first_page);
-    string  path;
-    int     handle;
-    int     page;
-    logic [255:0] mark;
-
-    mark = {8{32'hDEAD_F00D}};
-    foreach (path_names[i]) begin
-      path   = {"tests/cases/", name, path_names[i]};
-      handle = $fopen(path, "r");
-      if (handle == 0) begin
-        fail($sformatf("vector file %s cannot be read", path));
-        return;
-      end
-      $fclose(handle);
-    end
-
-    for (int i = 0; i < 4; i++)
-      vector_meta[i] = 32'hFFFF_FFFF;
-    $readmemh({"tests/cases/", name, ".meta.hex"}, vector_meta);
-    vector_count   = vector_meta[0];
-    vector_exact   = vector_meta[1] == 32'd1;
-    vector_extents = vector_meta[2];
-    if (vector_count < 1 || vector_count > VECTOR_PAGES || vector_meta[1] > 1 || vector_extents > 255) begin
-      fail($sformatf("%s.meta.hex: pages %0d exact %0d extents %0d out of range", name, vector_meta[0],
-                     vector_meta[1], vector_meta[2]));
-      return;
-    end
-
-    for (int i = 0; i < VECTOR_PAGES * 128; i++)
-      vector_beats[i] = mark;
-    for (int i = 0; i < VECTOR_PAGES * 145; i++)
-      vector_record[i] = mark;
-    $readmemh({"tests/cases/", name, ".beats.hex"}, vector_beats);
-    $readmemh({"tests/cases/", name, ".record.hex"}, vector_record);
-    if (vector_beats[128 * vector_count - 1] == mark ||
-        (vector_count < VECTOR_PAGES && vector_beats[128 * vector_count] != mark))
-      fail($sformatf("%s.beats.hex does not hold %0d pages", name, vector_count));
-    if (vector_record[145 * vector_count - 1] == mark ||
-        (vector_count < VECTOR_PAGES && vector_record[145 * vector_count] != mark))
-      fail($sformatf("%s.record.hex does not hold %0d records", name, vector_count));
-
-    first_page = page_state.size();
-    for (int v = 0; v < vector_count; v++) begin
-      page = new_page();
-      for (int i = 0; i < 64; i++)
-        page_line[64 * page + i] = add_line({vector_beats[128 * v + 2 * i + 1], vector_beats[128 * v + 2 * i]});
-      if (vector_exact)
-        page_vector[page] = v;
-    end
-    $display("vectors %s: %0d pages, exact %0d, %0d extents", name, vector_count, vector_exact, vector_extents);
-  endtask
-
   task automatic run_vectors(input string name, input int limit);
     int first;
-    load_vectors(name, first);
-    start_engine(vector_extents);
+    first = stimulus::load_vectors(name);
+    if (first < 0)
+      return;
+    start_engine(vector_extents, 10'd1);
+    wait_status(STATUS_FREE_EMPTY, STATUS_FREE_EMPTY, 500, "extents granted before the vectors");
+    store_compare    = vector_exact;
+    store_next       = 0;
+    store_beats_seen = 2'b00;
     for (int v = 0; v < vector_count; v++)
       send(first + v);
     wait_records(limit, $sformatf("%s vectors", name));
+    if (vector_exact && store_next != store_lines)
+      fail($sformatf("%s vectors: %0d shared-store lines written, the model writes %0d", name, store_next, store_lines));
+    store_compare = 1'b0;
   endtask
 
   // ==========================================================================
@@ -540,7 +513,7 @@ module tme_tb;
     push_extents(vector_extents, 16, 255);
     core_cycles(64);
     for (int p = 0; p < warm + measured; p++)
-      pages.push_back(workload_page());
+      pages.push_back(stimulus::workload_page());
     foreach (pages[i])
       send(pages[i]);
     wait_records(4000, "workload pages");
@@ -564,13 +537,13 @@ module tme_tb;
     watchdog(100000.0);
     axi_read_min = 20;
     axi_read_max = 20;
-    start_engine(8);
+    start_engine(8, 10'h2A5);
 
-    source = unique_page();
+    source = stimulus::unique_page();
     send(source);
     wait_records(3000, "latency source page");
 
-    probe = copy_page(source);
+    probe = stimulus::copy_page(source);
     page_gap[probe] = 60;
     for (int i = 0; i < 64; i++)
       expect_outcome[64 * probe + i] = OUTCOME_DUPLICATE;
@@ -582,11 +555,11 @@ module tme_tb;
     worst = -1;
     for (int i = 0; i < 16; i++) begin
       line = page_data(probe, i);
-      if (!copy_pointer.exists(line_hash(line))) begin
+      if (!copy_pointer.exists(reference::hash(line))) begin
         fail($sformatf("latency: source line %0d was not inserted", i));
         return;
       end
-      pointer  = copy_pointer[line_hash(line)];
+      pointer  = copy_pointer[reference::hash(line)];
       accepted = line_accept_cycle[64 * probe + i];
       seen     = -1;
       for (int r = 0; r < read_log_cycle.size(); r++)
@@ -622,17 +595,17 @@ module tme_tb;
 
     push_extents(vector_extents, 8, 255);
     core_cycles(64);
-    line_index = add_line(codable_line());
+    line_index = stimulus::add_line(stimulus::codable_line());
     for (int p = 0; p < 4; p++) begin
-      pages.push_back(repeat_page(line_index));
+      pages.push_back(stimulus::repeat_page(line_index));
       for (int i = 0; i < 64; i++)
         expect_outcome[64 * pages[p] + i] = (p == 0 && i == 0) ? OUTCOME_INSERTED : OUTCOME_DUPLICATE;
       send(pages[p]);
     end
-    source = unique_page();
+    source = stimulus::unique_page();
     send(source);
     for (int c = 0; c < 2; c++) begin
-      copy = copy_page(source);
+      copy = stimulus::copy_page(source);
       for (int i = 0; i < 64; i++)
         expect_outcome[64 * copy + i] = OUTCOME_DUPLICATE;
       send(copy);
@@ -660,7 +633,7 @@ module tme_tb;
     push_extents(vector_extents, 8, 255);
     core_cycles(64);
     for (int p = 0; p < 12; p++)
-      send(random_page());
+      send(stimulus::random_page());
     wait_records(8000, "random pages");
   endtask
 
@@ -680,20 +653,23 @@ module tme_tb;
 
     push_extents(vector_extents, 8, 255);
     core_cycles(64);
-    base      = codable_line();
-    family[0] = add_line(base);
+    base      = stimulus::codable_line();
+    family[0] = stimulus::add_line(base);
     for (int k = 1; k < 8; k++) begin
-      family[k] = add_line(base ^ crc_kernel(32'h0000_03FF, 1'b1));
-      if (line_bucket(line_pool[family[k]]) != line_bucket(base))
+      family[k] = stimulus::add_line(base ^ reference::kernel(32'h0000_03FF, 1'b1));
+      if (reference::bucket(line_pool[family[k]]) != reference::bucket(base))
         fail("bench same-bucket lines differ in bucket");
     end
     for (int p = 0; p < 4; p++) begin
-      page = new_page();
+      page = stimulus::new_page();
       for (int i = 0; i < 64; i++)
-        page_line[64 * page + i] = (stim_range(0, 7) == 0) ? add_line('0) : family[stim_range(0, 7)];
+        page_line[64 * page + i] = (stim_range(0, 7) == 0) ? stimulus::add_line('0) : family[stim_range(0, 7)];
       send(page);
     end
     wait_records(6000, "same-bucket pages");
+
+    // misses that meet pinned ways, checked by reconstruction
+    run_vectors("pinned", 4000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -716,14 +692,14 @@ module tme_tb;
     push_extents(vector_extents, 8, 255);
     core_cycles(64);
     for (int k = 0; k < 4; k++) begin
-      line         = codable_line();
-      first_of[k]  = add_line(line);
-      second_of[k] = add_line(line ^ crc_kernel(32'hFFFF_FFFF, 1'b0));
-      if (fingerprint(line_pool[second_of[k]]) != fingerprint(line))
+      line         = stimulus::codable_line();
+      first_of[k]  = stimulus::add_line(line);
+      second_of[k] = stimulus::add_line(line ^ reference::kernel(32'hFFFF_FFFF, 1'b0));
+      if (reference::fingerprint(line_pool[second_of[k]]) != reference::fingerprint(line))
         fail("bench collision lines differ in fingerprint");
     end
 
-    first = unique_page();
+    first = stimulus::unique_page();
     for (int k = 0; k < 4; k++) begin
       page_line[64 * first + 16 * k] = first_of[k];
       expect_outcome[64 * first + 16 * k] = OUTCOME_INSERTED;
@@ -732,7 +708,7 @@ module tme_tb;
     wait_records(3000, "collision first page");
 
     // the second of each pair hits the first's way and differs from it
-    second = unique_page();
+    second = stimulus::unique_page();
     for (int i = 0; i < 64; i++) begin
       if (i % 16 == 0) begin
         page_line[64 * second + i] = second_of[i / 16];
@@ -746,7 +722,7 @@ module tme_tb;
     wait_records(3000, "collision second page");
 
     for (int p = 0; p < 3; p++) begin
-      page = new_page();
+      page = stimulus::new_page();
       for (int i = 0; i < 64; i++)
         case (stim_range(0, 2))
           0:       page_line[64 * page + i] = first_of[stim_range(0, 3)];
@@ -756,6 +732,9 @@ module tme_tb;
       send(page);
     end
     wait_records(6000, "collision mixed pages");
+    if (reads_reordered == 0)
+      fail("no read data was returned out of order across IDs");
+    $display("collision: %0d read beats returned ahead of older reads of other IDs", reads_reordered);
   endtask
 
   // --------------------------------------------------------------------------
@@ -767,7 +746,8 @@ module tme_tb;
     int          second;
     int          base;
     int          earlier;
-    bit          polling;
+    int          source;
+    int          copy;
     watchdog(600000.0);
     axi_read_min     = 10;
     axi_read_max     = 120;
@@ -777,23 +757,34 @@ module tme_tb;
     axi_awready_pct  = 90;
     axi_wready_pct   = 90;
     axi_arready_pct  = 90;
-    start_engine(8);
+    start_engine(8, 10'h2A5);
 
     // random start state
     traffic = 1'b1;
     core_cycles(stim_range(300, 2500));
 
     // core reset alone, in mid-traffic
+    $display("resets: core reset alone at core cycle %0d, %0d records", core_cycle, records_checked);
     pulse_resets(1'b1, 1'b0, 20.0);
     check_ready_rise("core reset alone");
     recover(8, 255, "core reset alone");
     core_cycles(1500);
 
     // fabric reset alone, with a sticky bit and irq set, in mid-transfer
+    $display("resets: fabric reset alone at core cycle %0d, %0d records", core_cycle, records_checked);
     reg_write(REG_IRQ_ENABLE, STATUS_AXI_ERROR, RESP_OKAY, "IRQ_ENABLE");
+    traffic = 1'b0;
+    wait_records(4000, "traffic after the core reset");
+    source = stimulus::unique_page();
+    send(source);
+    wait_records(3000, "page before the read error");
+    copy = stimulus::copy_page(source);
     axi_read_errors = 1;
-    while (axi_read_errors != 0)
-      core_cycles(16);
+    send(copy);
+    wait_records(3000, "page with the read error");
+    if (axi_read_errors != 0)
+      fail("no candidate read took the error response");
+    traffic = 1'b1;
     wait_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, 1000, "axi_error before the fabric reset");
     expect_irq(1'b1, "axi_error interrupt before the fabric reset");
     earlier = epoch;
@@ -826,6 +817,7 @@ module tme_tb;
     set_store_base(run_store_base);
 
     // both resets together
+    $display("resets: both resets at core cycle %0d, %0d records", core_cycle, records_checked);
     settle(1'b1, 1'b1);
     core_rst_n = 1'b0;
     fab_rst_n  = 1'b0;
@@ -848,6 +840,7 @@ module tme_tb;
     wait_records(4000, "traffic after both resets");
 
     // core reset swept over the cycles of a FREE_PUSH handshake
+    $display("resets: core reset sweep at core cycle %0d, %0d records", core_cycle, records_checked);
     for (int step = 0; step < 24; step++) begin
       base = 32'h4000 + 16 * step;
       fork
@@ -862,11 +855,12 @@ module tme_tb;
       if (response == RESP_ABORT)
         fail($sformatf("FREE_PUSH with a core reset %0d cycles into it got no response", step));
       recover(8, 2, $sformatf("core reset %0d cycles into a FREE_PUSH", step));
-      send(unique_page());
+      send(stimulus::unique_page());
       wait_records(3000, $sformatf("page after the core reset at step %0d", step));
     end
 
     // fabric reset swept over the cycles of a FREE_PUSH handshake
+    $display("resets: fabric reset sweep at core cycle %0d, %0d records", core_cycle, records_checked);
     for (int step = 0; step < 12; step++) begin
       base = 32'h8000 + 16 * step;
       fork
@@ -889,9 +883,9 @@ module tme_tb;
         fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
                        response_name(second)));
       // pushed once at most: a second copy would hand its pointers out twice
-      extent_pushed(base, 2);
+      scoreboard::extent_pushed(base, 2);
       reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a fabric reset");
-      send(unique_page());
+      send(stimulus::unique_page());
       wait_records(3000, $sformatf("page after the fabric reset at step %0d", step));
     end
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
@@ -911,10 +905,10 @@ module tme_tb;
     int           y_line;
     logic [511:0] line;
     watchdog(300000.0);
-    start_engine(0);
+    start_engine(0, 10'h2A5);
 
     // no extent: every line unique and not inserted
-    page = unique_page();
+    page = stimulus::unique_page();
     for (int i = 0; i < 64; i++)
       expect_outcome[64 * page + i] = OUTCOME_PLAIN;
     send(page);
@@ -926,8 +920,8 @@ module tme_tb;
     for (int k = 0; k < 4; k++)
       free_push(32'h1000 + 16 * k, 3, RESP_OKAY, "short extent");
     core_cycles(64);
-    send(unique_page());
-    send(unique_page());
+    send(stimulus::unique_page());
+    send(stimulus::unique_page());
     wait_records(4000, "pages on short extents");
     if (inserts_seen - earlier != 12)
       fail($sformatf("short extents: %0d inserts, expected all 12 pointers used", inserts_seen - earlier));
@@ -937,8 +931,8 @@ module tme_tb;
     push_extents(1, 8, 255);
     core_cycles(64);
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "eight extents taken by the slices");
-    probe = unique_page();
-    if (page_fits_buckets(probe))
+    probe = stimulus::unique_page();
+    if (stimulus::fits_buckets(probe))
       for (int i = 0; i < 64; i++)
         expect_outcome[64 * probe + i] = OUTCOME_INSERTED;
     send(probe);
@@ -952,7 +946,7 @@ module tme_tb;
         break;
       if (response != RESP_OKAY)
         fail("FREE_PUSH got no response");
-      extent_pushed(32'h10_0000 + count, 1);
+      scoreboard::extent_pushed(32'h10_0000 + count, 1);
       count++;
       if (count > 300)
         break;
@@ -963,28 +957,28 @@ module tme_tb;
 
     // purge the extent of one stored line, keep another
     line = page_data(probe, 0);
-    if (!copy_pointer.exists(line_hash(line))) begin
+    if (!copy_pointer.exists(reference::hash(line))) begin
       fail("free list: probe line 0 was not inserted");
       return;
     end
-    x_pointer = copy_pointer[line_hash(line)];
+    x_pointer = copy_pointer[reference::hash(line)];
     y_line    = -1;
     for (int i = 1; i < 64 && y_line < 0; i++)
-      if (copy_pointer.exists(line_hash(page_data(probe, i))) &&
-          copy_pointer[line_hash(page_data(probe, i))] / 256 != x_pointer / 256)
+      if (copy_pointer.exists(reference::hash(page_data(probe, i))) &&
+          copy_pointer[reference::hash(page_data(probe, i))] / 256 != x_pointer / 256)
         y_line = i;
     if (y_line < 0) begin
       fail("free list: no probe line in a second extent");
       return;
     end
     reg_write(REG_PURGE, {8'd255, 24'(x_pointer / 256 * 256)}, RESP_OKAY, "PURGE");
-    extent_purged(x_pointer / 256 * 256, 255);
+    scoreboard::extent_purged(x_pointer / 256 * 256, 255);
     wait_status(STATUS_PURGE_DONE | STATUS_PURGE_BUSY, STATUS_PURGE_DONE, 3000, "purge");
     reg_write(REG_STATUS, STATUS_PURGE_DONE, RESP_OKAY, "purge_done clear");
 
-    page = new_page();
+    page = stimulus::new_page();
     for (int i = 0; i < 64; i++)
-      page_line[64 * page + i] = (i == 0) ? page_line[64 * probe] : (i == 1) ? page_line[64 * probe + y_line] : add_line('0);
+      page_line[64 * page + i] = (i == 0) ? page_line[64 * probe] : (i == 1) ? page_line[64 * probe + y_line] : stimulus::add_line('0);
     expect_outcome[64 * page]     = OUTCOME_UNIQUE;
     expect_outcome[64 * page + 1] = OUTCOME_DUPLICATE;
     send(page);
@@ -1080,11 +1074,11 @@ module tme_tb;
 
     // framing errors: missing last, early last
     reg_write(REG_IRQ_ENABLE, STATUS_FRAMING, RESP_OKAY, "IRQ_ENABLE");
-    page = unique_page();
+    page = stimulus::unique_page();
     page_tlast[page] = TLAST_MISSING;
     send(page);
-    send(unique_page());
-    page = workload_page();
+    send(stimulus::unique_page());
+    page = stimulus::workload_page();
     page_tlast[page] = TLAST_EARLY;
     send(page);
     wait_records(4000, "framing pages");
@@ -1099,13 +1093,13 @@ module tme_tb;
 
     // error response on a candidate read, then on a write
     reg_write(REG_IRQ_ENABLE, STATUS_AXI_ERROR, RESP_OKAY, "IRQ_ENABLE");
-    source = unique_page();
+    source = stimulus::unique_page();
     expect_outcome[64 * source] = OUTCOME_INSERTED;
     send(source);
     wait_records(3000, "page before the read error");
-    copy = new_page();
+    copy = stimulus::new_page();
     for (int i = 0; i < 64; i++)
-      page_line[64 * copy + i] = (i == 0) ? page_line[64 * source] : add_line('0);
+      page_line[64 * copy + i] = (i == 0) ? page_line[64 * source] : stimulus::add_line('0);
     expect_outcome[64 * copy] = OUTCOME_COLLISION;
     axi_read_errors = 1;
     send(copy);
@@ -1118,7 +1112,7 @@ module tme_tb;
     reg_expect(REG_STATUS, 32'd0, STATUS_AXI_ERROR, "axi_error cleared");
     expect_irq(1'b0, "axi_error interrupt cleared");
     axi_write_errors = 1;
-    send(unique_page());
+    send(stimulus::unique_page());
     wait_records(3000, "page with the write error");
     wait_status(STATUS_AXI_ERROR, STATUS_AXI_ERROR, 200, "axi_error from a write");
     reg_write(REG_STATUS, STATUS_AXI_ERROR, RESP_OKAY, "STATUS");
@@ -1127,7 +1121,7 @@ module tme_tb;
     // purge: busy, refused while busy, done
     reg_write(REG_IRQ_ENABLE, STATUS_PURGE_DONE, RESP_OKAY, "IRQ_ENABLE");
     reg_write(REG_PURGE, {8'd255, 24'd0}, RESP_OKAY, "PURGE");
-    extent_purged(0, 255);
+    scoreboard::extent_purged(0, 255);
     reg_write(REG_PURGE, {8'd255, 24'd256}, RESP_ERROR, "PURGE while a purge is busy");
     busy_seen = 1'b0;
     start     = core_cycle;
@@ -1168,17 +1162,23 @@ module tme_tb;
     axi_write_min = 2;
     axi_write_max = 4;
     saturate_run  = 1'b1;
-    start_engine(4);
+    start_engine(4, 10'h2A5);
 
-    // copy 0 is inserted, copies 1 to 65534 are duplicates, the rest unique
-    pages      = 1025;
-    line_index = add_line(codable_line());
+    // copy 0 is inserted, the next count_limit - 1 copies are duplicates,
+    // the rest unique and not inserted
+    if (!$value$plusargs("count_limit=%d", count_limit))
+      count_limit = 65535;
+    pages      = (count_limit + 1) / 64 + 2;
+    line_index = stimulus::add_line(stimulus::codable_line());
     for (int p = 0; p < pages; p++) begin
-      page = repeat_page(line_index);
-      page_light[page] = p >= 2 && p < pages - 4;
+      page = stimulus::repeat_page(line_index);
+      page_light[page] = p >= 2 && p < pages - 8;
       send(page);
     end
     wait_records(6000, "saturating pages");
+    if (duplicates_seen != count_limit - 1 || inserts_seen != 1)
+      fail($sformatf("count limit %0d: %0d duplicates and %0d inserts, expected %0d and 1", count_limit,
+                     duplicates_seen, inserts_seen, count_limit - 1));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1187,9 +1187,9 @@ module tme_tb;
   task automatic test_scan_clock();
     watchdog(400000.0);
     scan_run = 1'b1;
-    start_engine(8);
+    start_engine(8, 10'h2A5);
     for (int p = 0; p < 3; p++)
-      send(workload_page());
+      send(stimulus::workload_page());
     wait_records(4000, "pages with scan_clk running");
 
     // functional clocks stopped; the muxes must select scan_clk
@@ -1200,7 +1200,7 @@ module tme_tb;
     #1.0;
     scan_mode = 1'b1;
     for (int p = 0; p < 3; p++)
-      send(workload_page());
+      send(stimulus::workload_page());
     core_cycles(200);
 
     // resets are held inactive in scan mode
@@ -1221,10 +1221,17 @@ module tme_tb;
     scan_mode = 1'b0;
     core_run  = 1'b1;
     fab_run   = 1'b1;
-    send(workload_page());
+    send(stimulus::workload_page());
     wait_records(4000, "page after scan mode");
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after scan mode");
   endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  // Each run is its own process, which keeps the generated code of one
+  // process small.
+  event start;
 
   initial begin
     int unsigned seed;
@@ -1232,36 +1239,111 @@ module tme_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
     seed_all(seed);
-    crc_prepare();
+    reference::prepare();
+    if (!(test_name inside {"workload", "latency", "repeated", "random", "same_bucket", "collision", "resets",
+                            "free_list", "registers", "saturate", "scan_clock"}))
+      fail($sformatf("unknown test %s", test_name));
+    #0.01;
+    -> start;
+  end
 
-    // defaults: short memory latency, every ready high
-    axi_read_min    = 8;
-    axi_read_max    = 40;
-    axi_write_min   = 2;
-    axi_write_max   = 12;
-    axi_awready_pct = 100;
-    axi_wready_pct  = 100;
-    axi_arready_pct = 100;
-
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "repeated":     test_repeated();
-      "random":       test_random();
-      "same_bucket":  test_same_bucket();
-      "collision":    test_collision();
-      "resets":       test_resets();
-      "free_list":    test_free_list();
-      "registers":    test_registers();
-      "saturate":     test_saturate();
-      "scan_clock":   test_scan_clock();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  task automatic finish_run();
     $display("%s: %0d records, %0d beats accepted, %0d inserts, %0d duplicates, %0d reads, %0d writes",
-             test_name, records_checked, beats_accepted, inserts_seen, duplicates_seen, reads_accepted, writes_accepted);
+             test_name, records_checked, beats_accepted, inserts_seen, duplicates_seen, reads_accepted,
+             writes_accepted);
+    if (records_checked == 0)
+      fail("no record was checked");
     pass();
+  endtask
+
+  initial begin
+    @(start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "repeated") begin
+      test_repeated();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "same_bucket") begin
+      test_same_bucket();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "collision") begin
+      test_collision();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "free_list") begin
+      test_free_list();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "saturate") begin
+      test_saturate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "scan_clock") begin
+      test_scan_clock();
+      finish_run();
+    end
   end
 
 endmodule

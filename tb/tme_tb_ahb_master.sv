@@ -5,6 +5,7 @@
 
 module tme_tb_ahb_master (
   input  logic        clk,
+  input  logic        armed,
   input  logic        rst_n,
   input  logic        reset_at_edge,
   output logic        hsel,
@@ -67,6 +68,7 @@ module tme_tb_ahb_master (
     hwrite = write;
     hsize  = size;
     -> address_phase;
+    @(posedge clk);
     @(negedge clk);
     hsel   = 1'b0;
     htrans = 1'b0;
@@ -99,14 +101,62 @@ module tme_tb_ahb_master (
   endtask
 
   // --------------------------------------------------------------------------
+  // Requests from the sequences
+  // --------------------------------------------------------------------------
+  // One process runs every transfer, so the transfer code is built once.
+  bit          request_write   = 1'b0;
+  logic [7:0]  request_address = 8'd0;
+  logic [2:0]  request_size    = 3'd2;
+  logic [31:0] request_value   = 32'd0;
+  bit          request_now     = 1'b0;
+  bit          serving         = 1'b0;
+  logic [31:0] result_value    = 32'd0;
+  int          result_response = RESP_ABORT;
+  event        request_posted;
+  event        request_done;
+
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] value,
+                        output logic [31:0] read_value, output int response,
+                        input logic [2:0] size, input bit now);
+    if (serving)
+      fail("bench posts two AHB requests at once");
+    serving         = 1'b1;
+    request_write   = write;
+    request_address = address;
+    request_size    = size;
+    request_value   = value;
+    request_now     = now;
+    -> request_posted;
+    @(request_done);
+    serving    = 1'b0;
+    read_value = result_value;
+    response   = result_response;
+  endtask
+
+  initial begin
+    forever begin
+      @(request_posted);
+      if (verbose)
+        $display("%0.3f AHB request write %b address %h value %h now %b", $realtime, request_write, request_address,
+                 request_value, request_now);
+      transfer(request_write, request_address, request_size, request_value, result_value, result_response,
+               request_now);
+      -> request_done;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slave responses: two-cycle ERROR, OKAY when idle or in reset
   // --------------------------------------------------------------------------
   always @(negedge clk) begin
+    if (verbose)
+      $display("%0.3f AHB rst_n %b sel %b trans %b addr %h write %b wdata %h | readyout %b resp %b rdata %h", $realtime,
+               rst_n, hsel, htrans, haddr, hwrite, hwdata, hreadyout, hresp, hrdata);
     if (reset_at_edge) begin
       if (!hreadyout || hresp)
         fail($sformatf("AHB HREADYOUT %b HRESP %b during fabric reset", hreadyout, hresp));
       error_first = 1'b0;
-    end else if (rst_n) begin
+    end else if (rst_n && armed) begin
       if (error_first && !(hresp && hreadyout))
         fail("AHB ERROR response not completed in its second cycle");
       if (hresp && hreadyout && !error_first)

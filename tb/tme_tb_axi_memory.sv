@@ -5,6 +5,7 @@
 
 module tme_tb_axi_memory (
   input  logic         clk,
+  input  logic         armed,
   input  logic         in_reset,
   input  logic         reset_at_edge,
 
@@ -99,7 +100,7 @@ module tme_tb_axi_memory (
     int     offset;
 
     if (beat[34:25] == store_base && store_base != 10'd0) begin
-      pointer_written[beat[24:1]] = 1'b1;
+      scoreboard::store_written(beat, data);
     end else if (beat[34:25] == 10'd0) begin
       page   = beat[24:8];
       offset = beat[7:0];
@@ -112,7 +113,7 @@ module tme_tb_axi_memory (
                        page_state[page] == PAGE_CHECKED ? "complete" : "lost", offset));
         return;
       end
-      if (!record_beat_legal(offset))
+      if (!record_checker::record_beat_legal(offset))
         fail($sformatf("write to beat %0d of the record of page %0d, outside the record layout", offset, page));
       if (!written_beats.exists(page))
         written_beats[page] = '0;
@@ -120,7 +121,7 @@ module tme_tb_axi_memory (
         fail($sformatf("beat %0d of the record of page %0d written twice", offset, page));
       written_beats[page][offset] = 1'b1;
       if (offset == 0) begin
-        check_record(page, data, written_beats[page]);
+        record_checker::check_record(page, data, written_beats[page]);
         written_beats.delete(page);
       end
     end else begin
@@ -157,6 +158,7 @@ module tme_tb_axi_memory (
   // oldest due read whose ID has nothing older waiting; with reorder, any such
   function automatic int pick_read();
     int choices [$];
+    int pick;
     bit older;
     for (int i = 0; i < read_queue.size(); i++) begin
       if (read_queue[i].due > core_cycle)
@@ -172,7 +174,10 @@ module tme_tb_axi_memory (
     end
     if (choices.size() == 0)
       return -1;
-    return choices[memory_range(0, choices.size() - 1)];
+    pick = choices[memory_range(0, choices.size() - 1)];
+    if (pick != choices[0])
+      reads_reordered++;
+    return pick;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -183,12 +188,13 @@ module tme_tb_axi_memory (
     logic  w_fire;
     logic  ar_fire;
     int    pick;
+    int    header_page;
     logic [34:0] head;
 
     if (reset_at_edge && (awvalid || wvalid || arvalid))
       fail($sformatf("AXI valid high during core reset: aw %b w %b ar %b", awvalid, wvalid, arvalid));
 
-    if (in_reset) begin
+    if (in_reset || !armed) begin
       awready = 1'b0;
       wready  = 1'b0;
       arready = 1'b0;
@@ -208,6 +214,7 @@ module tme_tb_axi_memory (
       header_seen = 1'b0;
       aw_count = 0;
       b_count  = 0;
+      writes_open = 0;
     end else begin
 
       // stability of valid and payload until the handshake
@@ -218,11 +225,13 @@ module tme_tb_axi_memory (
       if (ar_held && (!arvalid || araddr != ar_held_addr || arid != ar_held_id))
         fail("AR valid, address or ID changed before ARREADY");
 
-      // a header goes out only after every earlier write has its response
+      // a header goes out only after its record and lines have their responses
       if (awvalid && awaddr[39:30] == 10'd0 && awaddr[12:5] == 8'd0 && !header_seen) begin
-        if (b_count != aw_count)
-          fail($sformatf("header of page %0d presented with %0d earlier writes unacknowledged",
-                         awaddr[29:13], aw_count - b_count));
+        header_page = awaddr[29:13];
+        if (header_page >= page_state.size() || page_state[header_page] != PAGE_ACCEPTED || page_epoch[header_page] != epoch)
+          fail($sformatf("header of page %0d presented before the page's last beat was accepted", header_page));
+        else
+          record_checker::header_presented(header_page, written_beats.exists(header_page) ? written_beats[header_page] : '0);
         header_seen = 1'b1;
       end
 
@@ -240,9 +249,14 @@ module tme_tb_axi_memory (
       end
       ar_seen = arvalid && !ar_fire;
 
+      if (verbose && aw_fire)
+        $display("%0d AW %h (%0d written, %0d answered)", core_cycle, {awaddr, 5'd0}, aw_count, b_count);
+      if (verbose && ar_fire)
+        $display("%0d AR %h id %h", core_cycle, {araddr, 5'd0}, arid);
       if (aw_fire) begin
         address_queue.push_back(awaddr);
         aw_count++;
+        writes_open++;
         header_seen = 1'b0;
       end
       if (w_fire)
@@ -276,11 +290,14 @@ module tme_tb_axi_memory (
           end
         end
       end
+      if (verbose && b_presenting && bready)
+        $display("%0d B %h", core_cycle, {response_queue[0].beat, 5'd0});
       if (b_presenting && bready) begin
         memory[response_queue[0].beat] = response_queue[0].data;
         in_flight[response_queue[0].beat]--;
         void'(response_queue.pop_front());
         b_count++;
+        writes_open--;
         b_presenting = 1'b0;
       end
 

@@ -5,34 +5,23 @@
 
 module tme_tb_axis_driver (
   input  logic         clk,
+  input  logic         armed,
   input  logic         in_reset,
   input  logic         reset_at_edge,
-  output logic [255:0] tdata,
-  output logic         tvalid,
-  output logic         tlast,
-  output logic [26:0]  tuser,
+  output logic [255:0] tdata  = '0,
+  output logic         tvalid = 1'b0,
+  output logic         tlast  = 1'b0,
+  output logic [26:0]  tuser  = '0,
   input  logic         tready
 );
 
   import tme_tb_pkg::*;
 
-  int   page;
-  int   beat;
-  int   gap;
-  bit   presenting;
-  bit   reset_handled;
-
-  initial begin
-    tdata  = '0;
-    tvalid = 1'b0;
-    tlast  = 1'b0;
-    tuser  = '0;
-    page   = -1;
-    beat   = 0;
-    gap    = 0;
-    presenting    = 1'b0;
-    reset_handled = 1'b0;
-  end
+  int page          = -1;
+  int beat          = 0;
+  int gap           = 0;
+  bit presenting    = 1'b0;
+  bit reset_handled = 1'b0;
 
   function automatic int line_gap(input int which);
     if (page_gap[which] >= 0)
@@ -51,18 +40,24 @@ module tme_tb_axis_driver (
   // --------------------------------------------------------------------------
   // One cycle, decided at the falling edge
   // --------------------------------------------------------------------------
+  // The beat driven here is sampled at the next rising edge, and tready seen
+  // here is the value at that edge, so a handshake is known one half cycle
+  // ahead.
   always @(negedge clk) begin
     logic [511:0] line;
 
     if (reset_at_edge && tready)
       fail("s_axis_tready high during core reset");
 
-    if (in_reset) begin
+    if (!armed) begin
+      tvalid = 1'b0;
+    end else if (in_reset) begin
+      // the page in progress and the queued pages are lost
       if (!reset_handled) begin
         if (page >= 0)
-          page_lost(page);
+          scoreboard::page_lost(page);
         while (send_queue.size() > 0)
-          page_lost(send_queue.pop_front());
+          scoreboard::page_lost(send_queue.pop_front());
         reset_handled = 1'b1;
       end
       page       = -1;
@@ -72,6 +67,7 @@ module tme_tb_axis_driver (
     end else begin
       reset_handled = 1'b0;
 
+      // next beat, after the idle cycles before its line
       if (!presenting) begin
         if (page < 0 && send_queue.size() > 0) begin
           page = send_queue.pop_front();
@@ -86,7 +82,7 @@ module tme_tb_axis_driver (
         end
       end
 
-      // tuser is driven with noise on every beat but the first
+      // tuser carries noise on every beat but the first
       if (presenting) begin
         line   = page_data(page, beat / 2);
         tvalid = 1'b1;
@@ -100,7 +96,7 @@ module tme_tb_axis_driver (
       end
 
       if (presenting && tready) begin
-        beat_accepted(page, beat);
+        scoreboard::beat_accepted(page, beat);
         presenting = 1'b0;
         beat++;
         if (beat == 128)
