@@ -9,7 +9,7 @@ package tme_slice_pkg;
   // ==========================================================================
 
   // verify entries per slice, 24 to 48 accepted
-  parameter int VERIFY_ENTRIES = 32;
+  parameter int VERIFY_ENTRIES = 24;
 
   parameter int SLOTS          = 64;
   parameter int SLOT_WIDTH     = 6;
