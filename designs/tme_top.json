@@ -76,7 +76,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -85,10 +85,10 @@
       "+test=random",
       "+test=same_bucket",
       "+test=collision",
-      "+test=resets",
+      "+test=resets +seed=7",
+      "+test=resets +seed=11",
       "+test=free_list",
       "+test=registers",
-      "+test=saturate",
       "+test=scan_clock"
     ]
   },

@@ -164,20 +164,19 @@ module tme_regs (
                   || command_cancel;
 
   // In reset, a transfer is taken only when the previous edge was in reset
-  // too, which can only be the release window, and is then held until the
-  // release. A transfer that was running
+  // too, which can only be the release window, and is held over the one
+  // reset edge left in that window. A transfer that was running
   // when the reset arrived is dropped, so HREADYOUT is high during reset.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ahb_hresp <= 1'b0;
+      reset_held <= accept && fab_reset_q;
       if ((accept && fab_reset_q) || reset_held) begin
         bus_state     <= BUS_DECODE;
         ahb_hreadyout <= 1'b0;
-        reset_held    <= 1'b1;
       end else begin
         bus_state     <= BUS_IDLE;
         ahb_hreadyout <= 1'b1;
-        reset_held    <= 1'b0;
       end
     end else begin
       reset_held <= 1'b0;

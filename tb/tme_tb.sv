@@ -493,15 +493,14 @@ module tme_tb;
   // ==========================================================================
   // Runs
   // ==========================================================================
-  // --------------------------------------------------------------------------
+
   // workload: sustained mix at 250-cycle candidate reads
-  // --------------------------------------------------------------------------
   task automatic test_workload();
     int     pages [$];
     int     warm;
     int     measured;
     longint cycles;
-    watchdog(300000.0);
+    watchdog(40000.0);
     axi_read_min  = 250;
     axi_read_max  = 250;
     axi_write_min = 8;
@@ -523,9 +522,7 @@ module tme_tb;
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the workload");
   endtask
 
-  // --------------------------------------------------------------------------
   // latency: idle engine, lines that hit earlier lines
-  // --------------------------------------------------------------------------
   task automatic test_latency();
     int           source;
     int           probe;
@@ -534,7 +531,7 @@ module tme_tb;
     longint       accepted;
     longint       seen;
     logic [511:0] line;
-    watchdog(100000.0);
+    watchdog(30000.0);
     axi_read_min = 20;
     axi_read_max = 20;
     start_engine(8, 10'h2A5);
@@ -577,16 +574,14 @@ module tme_tb;
     $display("FIGURE decision_cycles %0d", worst);
   endtask
 
-  // --------------------------------------------------------------------------
   // repeated: one repeated line, identical pages back to back
-  // --------------------------------------------------------------------------
   task automatic test_repeated();
     int     pages [$];
     int     line_index;
     int     source;
     int     copy;
     longint cycles;
-    watchdog(300000.0);
+    watchdog(30000.0);
     expect_no_collision = 1'b1;
     expect_single_copy  = 1'b1;
     axi_read_min = 20;
@@ -616,11 +611,9 @@ module tme_tb;
     $display("FIGURE repeated_cycles_per_line %0.3f", real'(cycles) / 256.0);
   endtask
 
-  // --------------------------------------------------------------------------
   // random: uncodable pages back to back, write channel held back
-  // --------------------------------------------------------------------------
   task automatic test_random();
-    watchdog(400000.0);
+    watchdog(40000.0);
     axi_read_min    = 20;
     axi_read_max    = 250;
     axi_write_min   = 4;
@@ -637,14 +630,12 @@ module tme_tb;
     wait_records(8000, "random pages");
   endtask
 
-  // --------------------------------------------------------------------------
   // same_bucket: lines of one bucket two to four cycles apart
-  // --------------------------------------------------------------------------
   task automatic test_same_bucket();
     int           family [8];
     logic [511:0] base;
     int           page;
-    watchdog(300000.0);
+    watchdog(40000.0);
     axi_read_min = 10;
     axi_read_max = 60;
     axis_gap_min = 0;
@@ -672,9 +663,7 @@ module tme_tb;
     run_vectors("pinned", 4000);
   endtask
 
-  // --------------------------------------------------------------------------
   // collision: equal fingerprints, read data of different IDs interleaved
-  // --------------------------------------------------------------------------
   task automatic test_collision();
     logic [511:0] line;
     int           first_of [4];
@@ -682,7 +671,7 @@ module tme_tb;
     int           first;
     int           second;
     int           page;
-    watchdog(300000.0);
+    watchdog(30000.0);
     axi_read_min     = 4;
     axi_read_max     = 80;
     axi_read_reorder = 1'b1;
@@ -737,9 +726,7 @@ module tme_tb;
     $display("collision: %0d read beats returned ahead of older reads of other IDs", reads_reordered);
   endtask
 
-  // --------------------------------------------------------------------------
   // resets: each alone, both, minimum length, swept over a crossing
-  // --------------------------------------------------------------------------
   task automatic test_resets();
     logic [31:0] value;
     int          response;
@@ -748,7 +735,7 @@ module tme_tb;
     int          earlier;
     int          source;
     int          copy;
-    watchdog(600000.0);
+    watchdog(120000.0);
     axi_read_min     = 10;
     axi_read_max     = 120;
     axi_read_reorder = 1'b1;
@@ -882,7 +869,7 @@ module tme_tb;
       if (second != RESP_OKAY)
         fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
                        response_name(second)));
-      // pushed once at most: a second copy would hand its pointers out twice
+      // at most once, or its pointers are handed out twice
       scoreboard::extent_pushed(base, 2);
       reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a fabric reset");
       send(stimulus::unique_page());
@@ -891,9 +878,7 @@ module tme_tb;
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
   endtask
 
-  // --------------------------------------------------------------------------
   // free_list: exhausted, refilled, full, purged
-  // --------------------------------------------------------------------------
   task automatic test_free_list();
     logic [31:0]  value;
     int           response;
@@ -904,10 +889,10 @@ module tme_tb;
     int           x_pointer;
     int           y_line;
     logic [511:0] line;
-    watchdog(300000.0);
+    watchdog(40000.0);
     start_engine(0, 10'h2A5);
 
-    // no extent: every line unique and not inserted
+    // without extents every line is unique and not inserted
     page = stimulus::unique_page();
     for (int i = 0; i < 64; i++)
       expect_outcome[64 * page + i] = OUTCOME_PLAIN;
@@ -927,7 +912,7 @@ module tme_tb;
       fail($sformatf("short extents: %0d inserts, expected all 12 pointers used", inserts_seen - earlier));
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list used up");
 
-    // refilled: the slices take two extents each
+    // refill, two extents for each slice
     push_extents(1, 8, 255);
     core_cycles(64);
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "eight extents taken by the slices");
@@ -938,7 +923,7 @@ module tme_tb;
     send(probe);
     wait_records(3000, "page after the refill");
 
-    // full list: 256 extents wait, the next push is refused
+    // a full list holds 256 extents and refuses the next push
     count = 0;
     forever begin
       reg_access(1'b1, REG_FREE_PUSH, {8'd1, 24'h10_0000 + count[23:0]}, value, response, 3'd2, 1'b0);
@@ -986,9 +971,7 @@ module tme_tb;
     reg_expect(REG_STATUS, STATUS_FREE_FULL, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the purge");
   endtask
 
-  // --------------------------------------------------------------------------
   // registers: reset values, access rules, sticky bits, interrupts
-  // --------------------------------------------------------------------------
   task automatic test_registers();
     logic [31:0] value;
     int          source;
@@ -999,7 +982,7 @@ module tme_tb;
     logic [7:0]  unaligned [9] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h0A, 8'h11, 8'h16};
     logic [7:0]  unmapped  [6] = '{8'h18, 8'h1C, 8'h20, 8'h40, 8'h80, 8'hFC};
     logic [2:0]  sizes     [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
-    watchdog(300000.0);
+    watchdog(30000.0);
 
     // fabric up, core held in reset
     #0.1;
@@ -1062,7 +1045,7 @@ module tme_tb;
     reg_expect(REG_STORE_BASE, 32'h155, '1, "STORE_BASE after refused writes");
     reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS after refused writes");
 
-    // extents: eight go to the slices, the ninth waits
+    // eight extents go to the slices and the ninth waits
     set_store_base(run_store_base);
     push_extents(0, 8, 255);
     core_cycles(64);
@@ -1072,7 +1055,7 @@ module tme_tb;
     reg_write(REG_IRQ_ENABLE, STATUS_FREE_EMPTY, RESP_OKAY, "IRQ_ENABLE");
     expect_irq(1'b0, "free_empty interrupt with an extent waiting");
 
-    // framing errors: missing last, early last
+    // framing errors, a missing and an early tlast
     reg_write(REG_IRQ_ENABLE, STATUS_FRAMING, RESP_OKAY, "IRQ_ENABLE");
     page = stimulus::unique_page();
     page_tlast[page] = TLAST_MISSING;
@@ -1118,7 +1101,7 @@ module tme_tb;
     reg_write(REG_STATUS, STATUS_AXI_ERROR, RESP_OKAY, "STATUS");
     reg_expect(REG_STATUS, 32'd0, STATUS_AXI_ERROR, "axi_error cleared");
 
-    // purge: busy, refused while busy, done
+    // purge busy, refused while busy, then done
     reg_write(REG_IRQ_ENABLE, STATUS_PURGE_DONE, RESP_OKAY, "IRQ_ENABLE");
     reg_write(REG_PURGE, {8'd255, 24'd0}, RESP_OKAY, "PURGE");
     scoreboard::extent_purged(0, 255);
@@ -1149,14 +1132,12 @@ module tme_tb;
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
   endtask
 
-  // --------------------------------------------------------------------------
   // saturate: one stored line reaches the count limit
-  // --------------------------------------------------------------------------
   task automatic test_saturate();
     int line_index;
     int page;
     int pages;
-    watchdog(2000000.0);
+    watchdog(1200000.0);
     axi_read_min  = 8;
     axi_read_max  = 8;
     axi_write_min = 2;
@@ -1181,18 +1162,16 @@ module tme_tb;
                      duplicates_seen, inserts_seen, count_limit - 1));
   endtask
 
-  // --------------------------------------------------------------------------
   // scan_clock: scan clock running, then the design on scan_clk alone
-  // --------------------------------------------------------------------------
   task automatic test_scan_clock();
-    watchdog(400000.0);
+    watchdog(40000.0);
     scan_run = 1'b1;
     start_engine(8, 10'h2A5);
     for (int p = 0; p < 3; p++)
       send(stimulus::workload_page());
     wait_records(4000, "pages with scan_clk running");
 
-    // functional clocks stopped; the muxes must select scan_clk
+    // functional clocks stopped, so only scan_clk can run the design
     core_run = 1'b0;
     fab_run  = 1'b0;
     #5.0;

@@ -8,12 +8,12 @@ module tme_tb_ahb_master (
   input  logic        armed,
   input  logic        rst_n,
   input  logic        reset_at_edge,
-  output logic        hsel,
-  output logic [7:0]  haddr,
-  output logic        htrans,
-  output logic        hwrite,
-  output logic [2:0]  hsize,
-  output logic [31:0] hwdata,
+  output logic        hsel   = 1'b0,
+  output logic [7:0]  haddr  = 8'd0,
+  output logic        htrans = 1'b0,
+  output logic        hwrite = 1'b0,
+  output logic [2:0]  hsize  = 3'd2,
+  output logic [31:0] hwdata = 32'd0,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
@@ -25,20 +25,11 @@ module tme_tb_ahb_master (
   localparam int RESP_ERROR = 1;
   localparam int RESP_ABORT = 2;
 
-  bit      data_phase  = 1'b0;
-  bit      error_first = 1'b0;
-  bit      busy        = 1'b0;
-  longint  transfers   = 0;
-  event    address_phase;
-
-  initial begin
-    hsel   = 1'b0;
-    haddr  = 8'd0;
-    htrans = 1'b0;
-    hwrite = 1'b0;
-    hsize  = 3'd2;
-    hwdata = 32'd0;
-  end
+  bit     data_phase  = 1'b0;
+  bit     error_first = 1'b0;
+  bit     busy        = 1'b0;
+  longint transfers   = 0;
+  event   address_phase;
 
   // --------------------------------------------------------------------------
   // Single transfer
@@ -47,7 +38,8 @@ module tme_tb_ahb_master (
   // edge, so a transfer can start in the first cycle after a reset.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [2:0] size,
                           input logic [31:0] value, output logic [31:0] read_value, output int response,
-                          input bit now = 1'b0);
+                          input bit now);
+    int waited;
     response   = RESP_ABORT;
     read_value = 32'd0;
     if (busy)
@@ -62,6 +54,7 @@ module tme_tb_ahb_master (
     busy       = 1'b1;
     data_phase = 1'b1;
 
+    // address phase, held over one rising edge
     hsel   = 1'b1;
     htrans = 1'b1;
     haddr  = address;
@@ -80,6 +73,8 @@ module tme_tb_ahb_master (
       return;
     end
 
+    // data phase, until HREADYOUT
+    waited = 0;
     forever begin
       if (!rst_n) begin
         data_phase = 1'b0;
@@ -91,6 +86,9 @@ module tme_tb_ahb_master (
         read_value = hrdata;
         break;
       end
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("AHB transfer to %h still waiting after %0d cycles", address, waited));
       @(negedge clk);
     end
     @(negedge clk);
@@ -146,7 +144,7 @@ module tme_tb_ahb_master (
   end
 
   // --------------------------------------------------------------------------
-  // Slave responses: two-cycle ERROR, OKAY when idle or in reset
+  // Slave response checks
   // --------------------------------------------------------------------------
   always @(negedge clk) begin
     if (verbose)

@@ -8,24 +8,23 @@ module tme_tb_axi_memory (
   input  logic         armed,
   input  logic         in_reset,
   input  logic         reset_at_edge,
-
   input  logic [39:5]  awaddr,
   input  logic         awvalid,
-  output logic         awready,
+  output logic         awready = 1'b0,
   input  logic [255:0] wdata,
   input  logic         wvalid,
-  output logic         wready,
-  output logic [1:0]   bresp,
-  output logic         bvalid,
+  output logic         wready  = 1'b0,
+  output logic [1:0]   bresp   = 2'b00,
+  output logic         bvalid  = 1'b0,
   input  logic         bready,
   input  logic [7:0]   arid,
   input  logic [39:5]  araddr,
   input  logic         arvalid,
-  output logic         arready,
-  output logic [7:0]   rid,
-  output logic [255:0] rdata,
-  output logic [1:0]   rresp,
-  output logic         rvalid,
+  output logic         arready = 1'b0,
+  output logic [7:0]   rid     = 8'd0,
+  output logic [255:0] rdata   = '0,
+  output logic [1:0]   rresp   = 2'b00,
+  output logic         rvalid  = 1'b0,
   input  logic         rready
 );
 
@@ -44,52 +43,27 @@ module tme_tb_axi_memory (
     logic [63:0] due;
   } read_t;
 
-  logic [34:0]  address_queue [$];
-  logic [255:0] data_queue    [$];
+  logic [34:0]  address_queue  [$];
+  logic [255:0] data_queue     [$];
   write_t       response_queue [$];
-  read_t        read_queue    [$];
-  logic [255:0] written_beats [int];
+  read_t        read_queue     [$];
+  logic [255:0] written_beats  [int];
 
-  longint       aw_count;
-  longint       b_count;
+  longint       aw_count     = 0;
+  longint       b_count      = 0;
+  logic         header_seen  = 1'b0;
+  logic         b_presenting = 1'b0;
+  logic         r_presenting = 1'b0;
+  logic         ar_seen      = 1'b0;
 
   // previous cycle, for the stability checks
-  logic         aw_held;
-  logic [34:0]  aw_held_addr;
-  logic         w_held;
-  logic [255:0] w_held_data;
-  logic         ar_held;
-  logic [34:0]  ar_held_addr;
-  logic [7:0]   ar_held_id;
-  logic         ar_seen;
-  logic         header_seen;
-  logic         b_presenting;
-  logic         r_presenting;
-
-  initial begin
-    awready = 1'b0;
-    wready  = 1'b0;
-    arready = 1'b0;
-    bvalid  = 1'b0;
-    bresp   = 2'b00;
-    rvalid  = 1'b0;
-    rid     = 8'd0;
-    rdata   = '0;
-    rresp   = 2'b00;
-    aw_held = 1'b0;
-    w_held  = 1'b0;
-    ar_held = 1'b0;
-    ar_seen = 1'b0;
-    header_seen  = 1'b0;
-    b_presenting = 1'b0;
-    r_presenting = 1'b0;
-    aw_held_addr = '0;
-    w_held_data  = '0;
-    ar_held_addr = '0;
-    ar_held_id   = '0;
-    aw_count = 0;
-    b_count  = 0;
-  end
+  logic         aw_held      = 1'b0;
+  logic [34:0]  aw_held_addr = '0;
+  logic         w_held       = 1'b0;
+  logic [255:0] w_held_data  = '0;
+  logic         ar_held      = 1'b0;
+  logic [34:0]  ar_held_addr = '0;
+  logic [7:0]   ar_held_id   = '0;
 
   // --------------------------------------------------------------------------
   // A write reaches the memory: classify and keep it until its response
@@ -155,7 +129,7 @@ module tme_tb_axi_memory (
     reads_accepted++;
   endfunction
 
-  // oldest due read whose ID has nothing older waiting; with reorder, any such
+  // due reads with nothing older of their ID, the oldest unless reordering
   function automatic int pick_read();
     int choices [$];
     int pick;
@@ -183,6 +157,8 @@ module tme_tb_axi_memory (
   // --------------------------------------------------------------------------
   // One cycle, seen at the falling edge
   // --------------------------------------------------------------------------
+  // Valids and payloads seen here hold through the next rising edge, and the
+  // readies driven here are sampled there, so each handshake is decided here.
   always @(negedge clk) begin
     logic  aw_fire;
     logic  w_fire;
@@ -207,14 +183,14 @@ module tme_tb_axi_memory (
       response_queue.delete();
       read_queue.delete();
       written_beats.delete();
-      aw_held = 1'b0;
-      w_held  = 1'b0;
-      ar_held = 1'b0;
-      ar_seen = 1'b0;
-      header_seen = 1'b0;
-      aw_count = 0;
-      b_count  = 0;
-      writes_open = 0;
+      aw_held      = 1'b0;
+      w_held       = 1'b0;
+      ar_held      = 1'b0;
+      ar_seen      = 1'b0;
+      header_seen  = 1'b0;
+      aw_count     = 0;
+      b_count      = 0;
+      writes_open  = 0;
     end else begin
 
       // stability of valid and payload until the handshake
@@ -277,7 +253,7 @@ module tme_tb_axi_memory (
         write_arrived(head, data_queue.pop_front());
       end
 
-      // write responses in order; the write is committed with its response
+      // write responses in order, each committing its write
       if (!b_presenting) begin
         bvalid = 1'b0;
         if (response_queue.size() > 0 && response_queue[0].due <= core_cycle) begin

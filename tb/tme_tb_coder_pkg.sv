@@ -33,7 +33,7 @@ package tme_tb_coder_pkg;
 
     // encoder: returns the code length in bits
     static function automatic int encode_line(input logic [511:0] line, inout dict_t dict,
-                                       output logic [CODE_BITS-1:0] code);
+                                              output logic [CODE_BITS-1:0] code);
       dict_t      earlier;
       int         pos;
       logic [7:0] literal;
@@ -80,7 +80,7 @@ package tme_tb_coder_pkg;
 
     // stored form of one unique line: bytes, length, raw flag
     static function automatic void code_line(input logic [511:0] line, inout dict_t dict,
-                                      output logic [511:0] bytes, output int length, output bit raw);
+                                             output logic [511:0] bytes, output int length, output bit raw);
       logic [CODE_BITS-1:0] code;
       int                   bits;
 
@@ -97,7 +97,7 @@ package tme_tb_coder_pkg;
 
     // decoder: window holds the stored bytes from the line's offset on
     static function automatic string decode_line(input logic [511:0] window, input int length, input bit raw,
-                                          inout dict_t dict, output logic [511:0] line);
+                                                 inout dict_t dict, output logic [511:0] line);
       logic [CODE_BITS-1:0] code;
       dict_t                earlier;
       int                   pos;

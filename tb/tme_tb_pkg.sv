@@ -411,7 +411,7 @@ package tme_tb_pkg;
       return page;
     endfunction
 
-    // Vectors of a set: meta, beats, records and shared-store writes.
+    // Vectors of a set (meta, beats, records and shared-store writes).
     // Returns the first page, or -1 when a file is missing or malformed.
     static function automatic int load_vectors(input string name);
       string        suffix [4] = '{".meta.hex", ".beats.hex", ".record.hex", ".store.hex"};
@@ -549,7 +549,7 @@ package tme_tb_pkg;
         pointer_allowed[p] = pointer_allowed.exists(p) ? pointer_allowed[p] + 1 : 1;
     endfunction
 
-    // references into a purged extent are gone; unused pointers stay granted
+    // A purge drops references into the extent. Its unused pointers stay granted.
     static function automatic void extent_purged(input int base, input int length);
       for (int p = base; p < base + length; p++)
         if (pointer_line.exists(p))

@@ -8,14 +8,17 @@ package tme_tb_record_pkg;
   import tme_tb_pkg::*;
   import tme_tb_coder_pkg::*;
 
-  class record_checker;
+  // ==========================================================================
+  // Record layout in 32-byte beats
+  // ==========================================================================
+  localparam int BEAT_HEADER = 0;
+  localparam int BEAT_DESC   = 2;
+  localparam int BEAT_DATA   = 32;
 
-    // --------------------------------------------------------------------------
-    // Record layout in 32-byte beats
-    // --------------------------------------------------------------------------
-    localparam int BEAT_HEADER = 0;
-    localparam int BEAT_DESC   = 2;
-    localparam int BEAT_DATA   = 32;
+  // ==========================================================================
+  // Checker
+  // ==========================================================================
+  class record_checker;
 
     static function automatic bit record_beat_legal(input int beat);
       return beat == BEAT_HEADER || (beat >= BEAT_DESC && beat < BEAT_DESC + 16) ||
@@ -56,11 +59,9 @@ package tme_tb_record_pkg;
       end
     endfunction
 
-    // --------------------------------------------------------------------------
-    // Whole record, when its header arrives
-    // --------------------------------------------------------------------------
+    // whole record, when its header arrives
     static function automatic void check_record(input int page, input logic [255:0] header,
-                                         input logic [255:0] written);
+                                                input logic [255:0] written);
       logic [63:0]  desc [64];
       logic [7:0]   area [4096];
       logic [255:0] beat_value;
@@ -254,9 +255,8 @@ package tme_tb_record_pkg;
           endcase
         end
 
-        // one line reaching the count limit; copies in flight together may
-        // finish their updates out of order, so only copies well clear of
-        // the limit have a fixed outcome
+        // Copies in flight together may finish their updates out of order,
+        // so only copies well clear of the count limit have a fixed outcome.
         if (saturate_run) begin
           copy = 64 * page_number[page] + i;
           if (copy == 0 && (kind < 2'd2 || !inserted))
@@ -307,7 +307,7 @@ package tme_tb_record_pkg;
         end
       end
 
-      // done: release the record's beats
+      // release the record's beats
       for (int b = 0; b < 256; b++)
         if (memory.exists(record_beat(page, b)))
           memory.delete(record_beat(page, b));
