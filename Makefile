@@ -22,7 +22,7 @@ bench:
 	signoff run signoff/tme_top.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/tme_top.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/tme_top.toml --only mutants -j 12 --out build/signoff/mutants
 
 # ----------------------------------------------------------------------------
 # Early sign-off of each level and the project's own placement checks
@@ -51,7 +51,7 @@ checks: tme_slice-place
 # CI: function, the slice placed, early sign-off and placement checks
 # ----------------------------------------------------------------------------
 
-ci: model-test bench early checks
+ci: model-test bench mutants early checks
 
 place: flow-place
 

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/tme_slice.mk",
     "sdc": [
-      "constraints/tme_slice.func.sdc",
-      "constraints/tme_slice.shift.sdc"
+      "constraints/tme_slice.func.sdc"
     ]
   },
   "goal": {

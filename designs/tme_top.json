@@ -104,8 +104,7 @@
   "flow": {
     "config": "flow/tme_top.mk",
     "sdc": [
-      "constraints/tme_top.func.sdc",
-      "constraints/tme_top.shift.sdc"
+      "constraints/tme_top.func.sdc"
     ]
   },
   "goal": {

@@ -13,100 +13,110 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Cases R1 to
 R13 are the review's findings, and C1 to C5 are further cases found by reading
-the plan. Every case holds, and the plan was fixed as listed. The last column
-names the testbench run (+test=NAME) or the check that covers the case.
+the plan. The plan was fixed as listed. The column Covered by names the
+testbench run (+test=NAME) or the check that covers the case, and Status gives
+the state of the case in the design as built.
 
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| Case | Failing case                                 | Severity | Fix or reason for none               | Covered by         |
-+======+==============================================+==========+======================================+====================+
-| R1   | Lines 0 and 1 of a page are equal and new.   | serious  | A way stays pinned and owned until   | repeated,          |
-|      | Line 0 inserts at pointer P, and its         |          | its insert's write response. A hit   | collision          |
-|      | shared-store write waits for retire. Line 1  |          | on an owned way compares with the    |                    |
-|      | hits the way, reads P before the write       |          | owner's staged copy and issues no    |                    |
-|      | lands, gets old data and is stored again as  |          | read.                                |                    |
-|      | a collision.                                 |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R2   | A page of 64 random lines codes to about     | serious  | Rows and descriptors are written as  | random             |
-|      | 4,350 bytes plus its descriptors, more than  |          | they fill and the header last. A     |                    |
-|      | the 4,096-byte page buffer. With the record  |          | line that codes to more than 64      |                    |
-|      | written after the last line, the compressor  |          | bytes is stored raw.                 |                    |
-|      | stalls, retire stops and nothing drains.     |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R3   | Verify entries belong to one slice. At full  | serious  | Hits on an owned way share one read. | workload (cycles   |
-|      | rate a slice's hits in 250 cycles average 31 |          | The rate is stated per slice         | per line at        |
-|      | with a deviation near 5, and a page of one   |          | (Cottontail-TME Specification,       | 250-cycle reads),  |
-|      | repeated line sends every hit to one slice.  |          | Section 13).                         | repeated (cycles   |
-|      |                                              |          |                                      | recorded)          |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R4   | Two lines reach one bucket two cycles apart. | serious  | All bucket accesses share one port,  | same_bucket        |
-|      | The first replaces way 0, the second reads   |          | and a write is presented in the      |                    |
-|      | the old row, hits way 0 and later increments |          | cycle after its read, before any     |                    |
-|      | the first line's count.                      |          | other read. An update checks the     |                    |
-|      |                                              |          | way's tag and pointer.               |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R5   | A core reset alone in mid-burst leaves the   | serious  | core_rst_n is ARESETn of both AXI    | resets             |
-|      | memory controller waiting for write beats    |          | interfaces, so the partners reset    |                    |
-|      | and returns stale reads to new verify        |          | with the core domain.                |                    |
-|      | entries.                                     |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R6   | A plain two-flop reset lets s_axis_tready    | serious  | Synchronizers assert at once and     | resets, registers  |
-|      | stay high for three edges into a reset, and  |          | release after two edges. Ports       |                    |
-|      | an AHB write in the first cycle after        |          | refuse transfers from the first edge |                    |
-|      | fab_rst_n rises is lost.                     |          | of a reset, and the AHB slave holds  |                    |
-|      |                                              |          | an early address phase until it      |                    |
-|      |                                              |          | leaves reset.                        |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R7   | The bucket table is never initialized. The   | serious  | Each slice writes all 256 rows       | resets, four-state |
-|      | first lookup reads unknown data, and equal   |          | empty, with ranks 0 to 3, before     | simulation         |
-|      | ranks leave no victim.                       |          | s_axis_tready rises. The core        |                    |
-|      |                                              |          | reset's length counts the sweep.     |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R8   | A ready that only reaches a flop halves each | serious  | A ready input may steer the load     | workload           |
-|      | AXI channel. Writes run at one beat in two   |          | enable of the output register beside |                    |
-|      | cycles and the rate falls to about one line  |          | its pin.                             |                    |
-|      | per 3.4 cycles.                              |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R9   | Read data of different IDs may interleave,   | minor    | Each verify entry counts its own     | workload,          |
-|      | and pairing beats in turn compares beat 0 of |          | beats.                               | collision (the     |
-|      | one entry with bytes 32 to 63.               |          |                                      | memory model       |
-|      |                                              |          |                                      | interleaves)       |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R10  | Single free pointers written over AHB cannot | minor    | The free list holds extents of a     | free_list          |
-|      | keep up with one insert every four cycles.   |          | 24-bit base and an 8-bit length.     |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R11  | The top's unit budgets were short. The       | minor    | The top's budget is about 19,500     | first synthesis,   |
-|      | CRC-32C matrix of a 256-bit beat is about    |          | cells, and VERIFY_ENTRIES sizes the  | unit by unit       |
-|      | 4,100 XORs and the dictionary match about    |          | slices for 116,000 in all.           |                    |
-|      | 4,100 XNORs.                                 |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R12  | A gated register whose enable is low during  | minor    | Every clock gate is open during its  | four-state         |
-|      | reset gets no edge and stays unknown.        |          | domain's reset.                      | simulation         |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| R13  | scan_en cannot pass a port register at the   | minor    | Clocks, resets and scan ports are    | scan shift         |
-|      | slice edge.                                  |          | outside the port-register rule.      | simulation         |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| C1   | Firmware returns an extent with FREE_PUSH    | serious  | PURGE register. With the engine      | free_list          |
-|      | while a way still holds one of its pointers. |          | idle, every slice sweeps all its     |                    |
-|      | A new insert takes the pointer and           |          | buckets and clears the ways that     |                    |
-|      | overwrites a line that the old way still     |          | hold a pointer of the extent.        |                    |
-|      | names.                                       |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| C2   | A line hits a way pinned by an inserted line | serious  | An inserted line's slot is held      | repeated,          |
-|      | whose staging slot has been reused, and      |          | until its write acknowledge and      | collision          |
-|      | compares with another line's data.           |          | every waiter's compare.              |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| C3   | A page header reaches memory before the      | serious  | The header is issued only after the  | checked in every   |
-|      | page's rows or the lines its duplicates      |          | responses of every earlier write.    | run                |
-|      | point to.                                    |          |                                      |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| C4   | A reset of one domain alone during a         | serious  | Four-phase handshake. The core acts  | resets             |
-|      | FREE_PUSH crossing loses the extent or       |          | only on a rising request, and the    |                    |
-|      | applies it twice.                            |          | push gets ERROR while the core is    |                    |
-|      |                                              |          | not ready.                           |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
-| C5   | A miss in a slice that holds no pointer has  | minor    | The line is unique and not inserted, | free_list          |
-|      | nowhere to store the line.                   |          | and its bucket is unchanged.         |                    |
-+------+----------------------------------------------+----------+--------------------------------------+--------------------+
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| Case | Failing case                             | Severity | Fix or reason for none               | Covered by       | Status           |
++======+==========================================+==========+======================================+==================+==================+
+| R1   | Lines 0 and 1 of a page are equal and    | serious  | A way stays pinned and owned until   | repeated,        | fixed            |
+|      | new. Line 0 inserts at pointer P, and    |          | its insert's write response. A hit   | collision        |                  |
+|      | its shared-store write waits for retire. |          | on an owned way compares with the    |                  |                  |
+|      | Line 1 hits the way, reads P before the  |          | owner's staged copy and issues no    |                  |                  |
+|      | write lands, gets old data and is stored |          | read.                                |                  |                  |
+|      | again as a collision.                    |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R2   | A page of 64 random lines codes to about | serious  | Rows and descriptors are written as  | random           | fixed            |
+|      | 4,350 bytes plus its descriptors, more   |          | they fill and the header last. A     |                  |                  |
+|      | than the 4,096-byte page buffer. With    |          | line that codes to more than 64      |                  |                  |
+|      | the record written after the last line,  |          | bytes is stored raw.                 |                  |                  |
+|      | the compressor stalls, retire stops and  |          |                                      |                  |                  |
+|      | nothing drains.                          |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R3   | Verify entries belong to one slice. At   | serious  | Hits on an owned way share one read. | workload (cycles | fixed, the       |
+|      | full rate a slice's hits in 250 cycles   |          | VERIFY_ENTRIES is 24, and the rate   | per line at      | repeated page    |
+|      | average 31 with a deviation near 5, and  |          | is stated per slice (Cottontail-TME  | 250-cycle        | runs slower than |
+|      | a page of one repeated line sends every  |          | Specification, Section 13).          | reads), repeated | the plan's       |
+|      | hit to one slice.                        |          |                                      | (cycles          | estimate         |
+|      |                                          |          |                                      | recorded)        |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R4   | Two lines reach one bucket two cycles    | serious  | All bucket accesses share one port,  | same_bucket      | fixed            |
+|      | apart. The first replaces way 0, the     |          | and a write is presented in the      |                  |                  |
+|      | second reads the old row, hits way 0 and |          | cycle after its read, before any     |                  |                  |
+|      | later increments the first line's count. |          | other read. An update checks the     |                  |                  |
+|      |                                          |          | way's tag and pointer.               |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R5   | A core reset alone in mid-burst leaves   | serious  | core_rst_n is ARESETn of both AXI    | resets           | fixed            |
+|      | the memory controller waiting for write  |          | interfaces, so the partners reset    |                  |                  |
+|      | beats and returns stale reads to new     |          | with the core domain.                |                  |                  |
+|      | verify entries.                          |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R6   | A plain two-flop reset lets              | serious  | Synchronizers assert at once and     | resets,          | fixed            |
+|      | s_axis_tready stay high for three edges  |          | release after two edges. Ports       | registers        |                  |
+|      | into a reset, and an AHB write in the    |          | refuse transfers from the first edge |                  |                  |
+|      | first cycle after fab_rst_n rises is     |          | of a reset, and the AHB slave holds  |                  |                  |
+|      | lost.                                    |          | an early address phase until it      |                  |                  |
+|      |                                          |          | leaves reset.                        |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R7   | The bucket table is never initialized.   | serious  | Each slice writes all 256 rows       | resets,          | fixed            |
+|      | The first lookup reads unknown data, and |          | empty, with ranks 0 to 3, before     | four-state       |                  |
+|      | equal ranks leave no victim.             |          | s_axis_tready rises. The core        | simulation       |                  |
+|      |                                          |          | reset's length counts the sweep.     |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R8   | A ready that only reaches a flop halves  | serious  | A ready input may steer the load     | workload         | fixed            |
+|      | each AXI channel. Writes run at one beat |          | enable of the output register beside |                  |                  |
+|      | in two cycles and the rate falls to      |          | its pin.                             |                  |                  |
+|      | about one line per 3.4 cycles.           |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R9   | Read data of different IDs may           | minor    | Each verify entry counts its own     | workload,        | fixed            |
+|      | interleave, and pairing beats in turn    |          | beats.                               | collision (the   |                  |
+|      | compares beat 0 of one entry with bytes  |          |                                      | memory model     |                  |
+|      | 32 to 63.                                |          |                                      | interleaves)     |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R10  | Single free pointers written over AHB    | minor    | The free list holds extents of a     | free_list        | fixed            |
+|      | cannot keep up with one insert every     |          | 24-bit base and an 8-bit length.     |                  |                  |
+|      | four cycles.                             |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R11  | The top's unit budgets were short. The   | minor    | The top's budget is about 19,500     | first synthesis, | open, the        |
+|      | CRC-32C matrix of a 256-bit beat is      |          | cells, and VERIFY_ENTRIES sizes the  | unit by unit     | budgets were     |
+|      | about 4,100 XORs and the dictionary      |          | slices for 116,000 in all.           |                  | short by about a |
+|      | match about 4,100 XNORs.                 |          |                                      |                  | factor of two    |
+|      |                                          |          |                                      |                  | (Section 3)      |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R12  | A gated register whose enable is low     | minor    | Every clock gate is open during its  | four-state       | fixed            |
+|      | during reset gets no edge and stays      |          | domain's reset.                      | simulation       |                  |
+|      | unknown.                                 |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| R13  | scan_en cannot pass a port register at   | minor    | Clocks, resets and scan ports are    | scan shift       | fixed            |
+|      | the slice edge.                          |          | outside the port-register rule.      | simulation       |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| C1   | Firmware returns an extent with          | serious  | PURGE register. With the engine      | free_list        | fixed            |
+|      | FREE_PUSH while a way still holds one of |          | idle, every slice sweeps all its     |                  |                  |
+|      | its pointers. A new insert takes the     |          | buckets and clears the ways that     |                  |                  |
+|      | pointer and overwrites a line that the   |          | hold a pointer of the extent.        |                  |                  |
+|      | old way still names.                     |          | Firmware purges only extents it has  |                  |                  |
+|      |                                          |          | received back.                       |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| C2   | A line hits a way pinned by an inserted  | serious  | An inserted line's slot is held      | repeated,        | fixed            |
+|      | line whose staging slot has been reused, |          | until its write acknowledge and      | collision        |                  |
+|      | and compares with another line's data.   |          | every waiter's compare.              |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| C3   | A page header reaches memory before the  | serious  | The header is issued only after the  | checked in every | fixed            |
+|      | page's rows or the lines its duplicates  |          | responses of every earlier write.    | run              |                  |
+|      | point to.                                |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| C4   | A reset of one domain alone during a     | serious  | Four-phase handshake. The core acts  | resets           | fixed for a core |
+|      | FREE_PUSH crossing loses the extent or   |          | only on a rising request, and the    |                  | reset; open for  |
+|      | applies it twice.                        |          | push gets ERROR while the core is    |                  | a fabric reset   |
+|      |                                          |          | not ready. A push that reached the   |                  | during the       |
+|      |                                          |          | core before a fabric reset still     |                  | handshake        |
+|      |                                          |          | lands once, and firmware cannot      |                  |                  |
+|      |                                          |          | tell.                                |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| C5   | A miss in a slice that holds no pointer  | minor    | The line is unique and not inserted, | free_list        | fixed            |
+|      | has nowhere to store the line.           |          | and its bucket is unchanged.         |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 
 2 Points not changed
 ====================
@@ -121,3 +131,14 @@ Holding inserts back while the write queue is deep would raise the share of
 unique lines that the rate tolerates. It would also make the page record depend
 on write timing, which the reference model cannot predict, so the rate is
 stated against the mix instead (Cottontail-TME Specification, Section 13).
+
+3 First synthesis
+=================
+
+The first synthesis showed that the plan's cell budgets were short by about a
+factor of two (Cottontail-TME Specification, Section 15.6). The largest
+contributors are the flops of the 64-slot tables in each slice, the
+compressor's 8-place input FIFO and 8 by 16 word dictionary compare, the store
+port's write queue and write tags, and the retire unit's 256-entry order queue.
+The fix is an area reduction of the top's units and of the slice tables, and it
+has not yet been made. Until then the outline follows the placed area.

@@ -9,12 +9,17 @@ Cottontail-TME Integration Notes
 1 Block
 =======
 
-Cottontail-TME is a hard block of about 600 um by 150 um that sits between the
-CXL controller to the north and the memory controller to the south. The ingest
-stream enters on the north edge, the AXI4 store port leaves on the south edge,
-and the AHB-Lite control port, clocks, resets and scan ports are on the west
-edge. The ports are listed in the Interface Specification, Section 1, and the
-floorplan in the Cottontail-TME Specification, Section 15.
+Cottontail-TME is a hard block, about four times as wide as it is high, that
+sits between the CXL controller to the north and the memory controller to the
+south. The ingest stream enters on the north edge, the AXI4 store port leaves on
+the south edge, and the AHB-Lite control port, clocks, resets and scan ports are
+on the west edge. The ports are listed in the Interface Specification, Section
+1, and the floorplan in the Cottontail-TME Specification, Section 15.
+
+The block was planned at 600 um by 150 um. The first synthesis came to about
+twice the planned cell count (Cottontail-TME Specification, Section 15.6), so
+the outline is larger and follows the placed area. The README gives the placed
+outline with its run.
 
 2 Clocks and resets
 ===================
@@ -57,8 +62,11 @@ two cycles is held with HREADYOUT low and completes normally.
 The store port is one AXI4 master with 256-bit data, a 40-bit address (bits
 [39:5] as ports) and 8-bit read IDs. Every write uses ID 0, so the write ID
 port is left out and write responses must return in issue order. A read ID is
-{slice, entry}, and read data of different IDs may interleave. The signals
-below are not ports, and the interconnect ties them as shown.
+{slice, entry}, and read data of different IDs may interleave. m_axi_bready is
+high whenever the core domain is out of reset. On the workload mix the block
+keeps its full rate while write responses return within about 120 cycles and
+candidate reads within 250 cycles (Cottontail-TME Specification, Section 13). The signals below are not
+ports, and the interconnect ties them as shown.
 
 ===============================  ==================  =========================
 Signal                           Tie-off             Note
@@ -117,14 +125,18 @@ Firmware brings the block up in this order:
 4. Set IRQ_ENABLE, typically free_empty, framing_error and axi_error.
 5. Start the page stream.
 
-Commands wait on the bus until the core domain answers, and they end with ERROR
-while core_ready is 0. After a core reset alone, steps 1 to 3 are repeated,
-because the core copy of STORE_BASE and the free list are cleared. After a
-fabric reset alone, IRQ_ENABLE is written again.
+Every register access takes at least two wait states, and commands wait on the
+bus until the core domain answers. FREE_PUSH and PURGE end with ERROR while
+core_ready is 0, and STORE_BASE writes and PAGES reads while the core domain is
+in reset. After a core reset alone, steps 1 to 3 are repeated, because the core
+copy of STORE_BASE and the free list are cleared. After a fabric reset alone,
+IRQ_ENABLE is written again.
 
-The block never reuses a shared-store pointer by itself. When firmware knows
-that no page record refers to a shared line any more, it returns that line's
-extent in two steps:
+The block never reuses a shared-store pointer by itself. A slice keeps
+inserting from an extent it holds even after a purge of that extent, so
+firmware returns only an extent it has received back, one whose every pointer
+has appeared as an inserted line in a page record. When no page record refers
+to the extent's lines any more, firmware returns it in two steps:
 
 1. Write PURGE with the extent. The block stops taking lines, waits until it is
    idle, clears every way that holds a pointer of the extent and resumes.
@@ -132,7 +144,14 @@ extent in two steps:
    FREE_PUSH.
 
 An extent pushed before its purge has finished can still be named by a way.
+Each purge extent must end at or below the top of the 24-bit pointer space.
 STORE_BASE is changed only while the block is idle.
+
+A fabric reset during a FREE_PUSH abandons the AHB transfer, but if the request
+had already reached the core domain the push still lands once. Firmware cannot
+tell which happened, so it cannot safely push the extent again. This is an open
+weakness of the block (Interface Specification, Section 7.3). A reset of either
+domain sets no sticky STATUS bit.
 
 7 Power
 =======

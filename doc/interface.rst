@@ -168,19 +168,23 @@ header              B                                            header
 The two beats of a shared-store line or a record row are issued beat 0 first.
 Shared-store writes are issued in retire order, descriptor beats in order of k
 and record rows in order of r. The order between these four kinds is free, with
-one exception. A page's header is issued only after the write response of every
-write issued before it has returned. That covers the page's rows and
-descriptors and every shared-store write that its duplicates point to. Writes
-of later pages continue meanwhile.
+one exception. A page's header becomes ready once its record rows and the
+shared-store writes queued ahead of it have been issued. The header is issued
+only after the write response of every write issued before it became ready has
+returned. That covers its record rows and descriptor beats, every shared-store
+write that its descriptors refer to, and all earlier writes. Writes of later
+pages may be issued while the header waits. The testbench checks this order.
 
 3.3 Write responses
 -------------------
 
-m_axi_bready is a flop that is high while the store port can take a response.
-Responses return in issue order, because every write has ID 0. The response of
-beat 1 of a shared-store write is the write's acknowledge, which releases the
-line's slot in its slice. A BRESP other than OKAY sets STATUS.axi_error, and the
-write still counts as complete. The engine does not retry a write.
+m_axi_bready is a flop that is high whenever the core domain is out of reset.
+Responses return in issue order, because every write has ID 0. The full rate
+needs write responses within about 120 cycles (Cottontail-TME Specification,
+Section 13), and slower responses make writes wait. The response of beat 1 of a
+shared-store write is the write's acknowledge, which releases the line's slot in
+its slice. A BRESP other than OKAY sets STATUS.axi_error, and the write still
+counts as complete. The engine does not retry a write.
 
 3.4 Signals left out
 --------------------
@@ -211,13 +215,25 @@ address bits [4:0]               0                   beats are 32-byte aligned
 -------------
 
 An address phase is taken at a fab_clk edge with ahb_hsel, ahb_htrans and
-ahb_hready high. Only word accesses are legal. An ERROR response takes two
-cycles, as AHB-Lite requires, and has no effect.
+ahb_hready high. Only word accesses are legal. Every transfer takes at least
+two wait states, with ahb_hreadyout low in the two cycles after the address
+phase. An access that does not cross to the core domain completes in the third
+cycle.
 
 The commands (FREE_PUSH, PURGE, a STORE_BASE write) and a PAGES read cross to
 the core domain by a four-phase handshake. Their data phase waits with
 ahb_hreadyout low until the core side answers, and ends with ERROR if the core
-side refuses. Every other access completes without a wait state.
+side refuses.
+
+An ERROR response has no effect and takes two cycles, as AHB-Lite requires.
+
+=====  =============  =========  =========================================
+Cycle  ahb_hreadyout  ahb_hresp  Meaning
+=====  =============  =========  =========================================
+1      0              1          first ERROR cycle
+2      1              1          transfer ends, the next address phase may
+                                 be taken
+=====  =============  =========  =========================================
 
 4.2 Register map
 ----------------
@@ -287,7 +303,9 @@ slices, and a slice uses a pointer once. A PURGE stops line intake, waits for
 an idle engine, clears every way whose pointer lies in [base, base + length) in
 all four slices and then resumes. It takes about 512 core cycles once the
 engine is idle. purge_busy is high from the accepted write until the purge
-ends, and purge_done is set at its end.
+ends, and purge_done is set at its end. A PURGE extent must not run past the
+top of the 24-bit pointer space (base + length at most 2^24), and the rules for
+choosing it are in Section 6.3.
 
 STORE_BASE[9:0] holds the shared-store address bits [39:30]. The core domain
 keeps its own copy, which the reads and writes use, and the fabric copy serves
@@ -309,8 +327,9 @@ Case                                               Access
 ahb_haddr[1:0] not 0, or ahb_hsize not 3'b010      any
 address not in the register map                    any
 length 0                                           FREE_PUSH, PURGE
-core_ready is 0                                    FREE_PUSH, PURGE,
+the core domain is in reset                        FREE_PUSH, PURGE,
                                                    STORE_BASE write, PAGES read
+core_ready is 0 (in reset or sweeping)             FREE_PUSH, PURGE
 free list full                                     FREE_PUSH
 a purge is busy                                    PURGE
 a core reset during the handshake                  FREE_PUSH, PURGE,
@@ -384,7 +403,7 @@ scan_out             out  4      chain outputs (0 in RTL)
 
 store_kind is never 0 and never 3. The compressor decides whether a unique line
 is coded or raw. The outcome fields (kind, inserted, collision, pointer, slot)
-are read with beat 0.
+come with beat 0 only and are 0 on beat 1.
 
 5.2 Line and retire rules
 -------------------------
@@ -402,19 +421,20 @@ The top sends retire_valid to a slice under three rules:
 * at least 2 cycles after the previous retire_valid to any slice.
 
 Exactly 3 cycles after retire_valid is high at the slice pin, the slice drives
-store_valid for 2 cycles, beat 0 with store_first and the outcome, then beat 1.
-The four slices' store outputs are ORed at the top. retire_ack_valid with the
-slot follows the write response of beat 1 of an inserted line's shared-store
-write.
+store_valid for 2 cycles, beat 0 with store_first and the outcome, then beat 1
+in the next cycle. The four slices' store outputs are ORed at the top.
+retire_ack_valid with the slot follows the write response of beat 1 of an
+inserted line's shared-store write.
 
 5.3 Candidate and result rules
 ------------------------------
 
-The slice raises cand_valid for one cycle per request and has at most 2
-requests without a cand_credit. Its counter starts at 2 after reset. The top
-pulses cand_credit when it issues the request's first read. The top forwards a
-read beat with cand_rvalid only while it holds a credit for that slice. It
-starts with 4 and gets one back with each cand_rcredit.
+The slice raises cand_valid for one cycle per request and has at most 2 requests
+without a cand_credit. Its counter starts at 2 after reset. The top pulses
+cand_credit when the request leaves the store port's queue for that slice, which
+can be before the request's first read is issued. The top forwards a read beat
+with cand_rvalid only while it holds a credit for that slice. It starts with 4
+and gets one back with each cand_rcredit.
 
 result_valid pulses once per non-zero line, when its outcome is final, in any
 order. result_axi_error pulses for each candidate beat with cand_rerror.
@@ -427,6 +447,9 @@ than 2. The slice pulses result_extent_free when it has used the last pointer of
 an extent. A pointer_valid with pointer_purge goes to all four slices at once,
 only while no line is in flight and no write is outstanding. Each slice answers
 with result_swept when its 256 rows are done, about 512 cycles later.
+
+A purge clears ways only. A slice keeps inserting from an extent it already
+holds, even after a purge of that extent (Section 6.3).
 
 6 Shared resources and order
 ============================
@@ -454,6 +477,10 @@ insert. A hit on an owned way makes the line a waiter, which compares with the
 owner's staged copy and takes the owner's outcome when equal. A hit on a way
 with no owner issues a candidate read and makes the line the owner.
 
+A waiter keeps its pin on the way it hit until its slot is released. A line
+whose compare differs drops its pin when the compare result arrives, before its
+replacement runs, so the replacement may choose the way it hit as the victim.
+
 Several waiters of one owner, and several lines that verify one way one after
 another, each add 1 to the count through their own update. The order of these
 updates is free, and the final count is the same. A way's count is 1 at insert
@@ -472,9 +499,13 @@ and acknowledged before the duplicate's page header is issued.
 
 Evicting a way does not free its pointer. A pointer returns to use only by
 FREE_PUSH. Before an extent is returned, a PURGE of it must finish, so that no
-way still holds one of its pointers. A FREE_PUSH accepted while a purge waits
-for an idle engine can be granted before the sweep, and a way inserted with it
-would then be cleared. Push a purged extent after purge_done.
+way still holds one of its pointers. A slice keeps inserting from an extent it
+already holds after a purge of that extent, so firmware purges only an extent
+it has received back, one whose every pointer has appeared as an inserted line
+in a page record, and never one that may still be granted. A FREE_PUSH accepted
+while a purge waits for an idle engine can be granted before the sweep, and a
+way inserted with it would then be cleared. A purged extent is therefore pushed
+only after purge_done.
 
 6.4 One staging slot
 --------------------
@@ -502,8 +533,7 @@ one at a time and apply in AHB order. A STORE_BASE write applies to reads and
 writes issued after the core takes it, and traffic in flight at that moment
 can use either value. STORE_BASE is therefore changed only while the engine is
 idle. A core event that sets a sticky bit in the same cycle as a W1C write
-clears it leaves the bit set. A reset of either domain alone sets no sticky
-bit.
+clears it leaves the bit set.
 
 6.7 Outcomes that depend on timing
 ----------------------------------
@@ -536,7 +566,7 @@ values. These hold in every case:
 =====================
 
 The minimum reset lengths are given in the Cottontail-TME Specification,
-Section 11.
+Section 11. A reset of either domain alone sets no sticky STATUS bit.
 
 7.1 Core reset
 --------------
@@ -574,8 +604,14 @@ not recorded in STATUS.
 
 A core reset during a command or PAGES handshake ends the AHB transfer with
 ERROR, and the command has no effect once the core is out of reset. A fabric
-reset during a handshake abandons the transfer and drops the request level.
+reset during a handshake abandons the AHB transfer and drops the request level.
 The core side then drops its acknowledge, and it acts only on a request that
 rises after that. A command is therefore applied once or not at all, and never
 twice. When both resets are asserted together, both domains return to their
 reset state.
+
+If the request had already reached the core side when the fabric reset came,
+the command is still applied once, although its AHB transfer was abandoned.
+Firmware cannot tell whether it was applied. For a FREE_PUSH this means the
+extent may or may not be in the free list, and pushing it again can list it
+twice. This is an open weakness of the design.

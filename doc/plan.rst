@@ -50,7 +50,7 @@ top level              module ``tme_top``, signoff/tme_top.toml, designs/tme_top
 partition              module ``tme_slice``, instances u_slice0 to u_slice3,
                        signoff/tme_slice.toml, designs/tme_slice.json
 modes                  ``func`` (main) and ``shift``
-sizing parameter       ``VERIFY_ENTRIES`` in tme_slice_pkg, 32 (24 to 48 accepted)
+sizing parameter       ``VERIFY_ENTRIES`` in tme_slice_pkg, 24 (24 to 48 accepted)
 =====================  ==========================================================
 
 The three clocks are asynchronous to each other. The func constraints define
@@ -116,7 +116,8 @@ routing layers             slices M1 to M6, top M1 to M7, M8 and M9 power
 static IR drop             3% per rail in total, 1% in a slice, 2% at the top
 scan                       full scan, 4 chains per slice and 4 at the top
 clock gating               ICG cells, test enable on scan_en, open in reset
-outline                    about 4:1, near 600 um by 150 um (Section 15)
+outline                    about 4:1, larger than the planned 600 um by 150 um
+                           (Section 15.6)
 slice utilization          46%
 =========================  =====================================================
 
@@ -297,9 +298,11 @@ entry is free, even for a line that would not need one.
 
 A way is pinned while a line in flight in the slice holds it. A line holds one
 way at a time, from its lookup (cases 2, 3 and 4) until its slot is released.
-A collision moves the pin to the line's new way, or drops it when the line is
-not inserted. A pinned way is not chosen as a victim, so an update always finds
-its entry.
+A pinned way is not chosen as a victim, so an update always finds its entry.
+
+A waiter keeps its pin on the way it hit until its slot is released. A colliding
+line drops its pin when its compare result arrives, before its replacement op
+runs, and the replacement pins the new way only if it inserts.
 
 The owner of a way is the line that holds it by a remote verify or by an
 insert. A way has one owner at most. An inserted line stays the owner until its
@@ -319,7 +322,8 @@ own. An error response counts as not equal and raises the AXI error event.
 A local entry (a waiter) compares its own staged line with the owner's, both
 halves, and then waits until the owner's outcome is final. The staging macros
 serve these compare reads in the cycles that line writes and retire reads leave
-free.
+free. Remote and local compares share one compare path, which takes one
+staging read a cycle, so a waiter's compare needs four reads.
 
 The results are listed below.
 
@@ -357,14 +361,16 @@ Operation            Priority  Accesses
 reset sweep          1         write, one row a cycle
 update, replacement  2         read, then write in the next cycle
 purge                2         read, then write in the next cycle
-lookup               3         read, then write in the next cycle if it inserts
+lookup               3         read, next cycle held, written if it inserts
 ===================  ========  ================================================
 
-A write is presented in the cycle after its read, before any other read, so no
-read returns a row that an older operation is about to write. The row comes
-from the macro output and the new row goes to the macro input in the same cycle.
-This one-cycle read-modify-write (way compare, select, saturating increment and
-rank update) is the slice's critical path.
+Every read keeps the next cycle for its write, even when nothing is written, so
+every operation holds the port for two cycles. A write is thus presented in the
+cycle after its read, before any other read, and no read returns a row that an
+older operation is about to write. The row comes from the macro output and the
+new row goes to the macro input in the same cycle. This one-cycle
+read-modify-write (way compare, select, saturating increment and rank update) is
+the slice's critical path.
 
 6.7 Purge
 ---------
@@ -374,6 +380,14 @@ the count of every way whose pointer lies in [base, base + length). Ranks are
 kept. The purge takes 512 cycles (256 reads and 256 writes). The top starts a
 purge only on an idle engine, so no way is pinned. result_swept pulses when the
 last row is written, and also at the end of the reset sweep.
+
+A purge extent is 1 to 255 lines long and must not run past the top of the
+24-bit pointer space (base + length at most 2^24). A purge does not touch the
+extents a slice holds, and the slice goes on inserting from an extent it
+already holds even after that extent was purged. Firmware therefore purges only
+an extent it has received back, whose every pointer has appeared as an
+inserted line in a page record, and never one that may still be granted. A
+purged extent is pushed again only after STATUS.purge_done.
 
 6.8 Pointers
 ------------
@@ -394,7 +408,7 @@ input register and beat 1 to the high macro in the next. A retire reads the low
 macro in the cycle the request sits in the input register and the high macro in
 the next. The retire rules of the Interface Specification, Section 5.2, keep
 these two from meeting. The staged beats leave on the store bus, beat 0 with the
-outcome, then beat 1.
+outcome fields and beat 1 in the next cycle. The outcome fields are 0 on beat 1.
 
 6.10 Candidate path
 -------------------
@@ -424,7 +438,12 @@ counts, and hands descriptor beats and headers to the store port.
 --------------
 
 The compressor takes one beat (8 words) a cycle, and only unique lines pass it,
-in page order. It keeps a dictionary of 16 words of 32 bits per page, cleared
+in page order. Its input FIFO has 8 places, each holding a beat or a flush
+marker, and in_free counts them. A flush may arrive with a line's last beat. A
+flush with beat 0 of a page's first unique line ends the previous page, so it is
+queued ahead of that beat.
+
+The compressor keeps a dictionary of 16 words of 32 bits per page, cleared
 (all entries invalid) before the page's first unique line, with a replacement
 pointer that starts at 0. A line is coded as two groups of 8 words, beat 0 and
 then beat 1. Each group is matched against the dictionary as it stood before
@@ -463,7 +482,8 @@ in_last             in   beat 1 of the line
 in_page_first       in   first unique line of a page (with beat 0), clears the
                          dictionary
 in_free[3:0]        out  free places in the input FIFO
-flush_valid         in   end of page, after its last unique line or alone
+flush_valid         in   end of page, with or after its last unique line's
+                         beat 1, or alone
 res_valid           out  per line, in order, with res_offset[12:0],
                          res_length[6:0] and res_raw
 page_valid          out  per flushed page, after all its results, with
@@ -478,7 +498,8 @@ fakeram7_64x256 macros. The compressor writes full rows and the page's last
 partial row, padded with zero bytes. The store port reads each row as two beats
 together with its row index in the page's data area. A page with no data bytes
 writes no row, and its page_valid with page_bytes = 0 tells the store port not
-to wait for rows.
+to wait for rows. The macros are single-port, so while the compressor writes
+rows back to back the buffer drains at most two beats every three cycles.
 
 ==================  ===  =======================================================
 Signal              Dir  Meaning
@@ -504,8 +525,9 @@ out_ready           in   beat taken
 The store port is the AXI4 master. Each slice has a request FIFO of depth 2,
 served round robin. A candidate becomes two single-beat reads, beat 0 first,
 with ARID = {slice[1:0], entry[5:0]} and the address {STORE_BASE[9:0],
-pointer[23:0], beat, 5'b0}. The slice gets cand_credit when the first of the
-two is issued. Read beats go to the slice named by ARID[7:6]. The top holds 4
+pointer[23:0], beat, 5'b0}. The slice gets cand_credit when its request leaves
+the per-slice FIFO for the read address registers, which can be before the first
+read is issued. Read beats go to the slice named by ARID[7:6]. The top holds 4
 credits per slice, and m_axi_rready is a flop that is high only while every
 slice has at least 2 credits.
 
@@ -515,18 +537,29 @@ slice has at least 2 credits.
 Every write is one beat with ID 0, so write responses return in issue order. The
 sources are shared-store line writes (2 beats), record rows from the page buffer
 (2 beats), descriptor beats and headers. A tag FIFO in issue order tells which
-write each response completes. The response to the second beat of a
-shared-store write sends retire_ack to its slice and slot. The address and data
-of a write leave their own output registers, in the same cycle when both readies
-allow. A page header is held until the count of write responses equals the
-count of writes issued before it. Later pages' writes continue meanwhile.
+write each response completes. It holds 128 write tags, and 32 acknowledge tags
+name the slice and slot of the shared-store lines among them. No write is issued
+while the write tags are full, and no shared-store line while the acknowledge
+tags are full. The response to the second beat of a shared-store write sends
+retire_ack to its slice and slot. m_axi_bready is high whenever the core domain
+is out of reset. The address and data of a write leave their own output
+registers, in the same cycle when both readies allow.
+
+A page header becomes ready when the page's record rows and the shared-store
+writes queued ahead of it have been issued. The header is then held until the
+write response of every write issued before that point has returned. These
+cover its record rows and descriptor beats, every shared-store write that its
+descriptors refer to, and all earlier writes. Writes of later pages may be
+issued while the header waits.
 
 8.3 Free list
 -------------
 
 The free list is a FIFO of up to 256 extents in the 256x32 macro. FREE_PUSH
 fills it through the register crossing, and the dispatch takes extents from it.
-It reports empty, full and a 9-bit level.
+The head register is refilled by a macro read after each pop, so the list hands
+out at most one extent every three core cycles. It reports empty, full and a
+9-bit level.
 
 9 Page record
 =============
@@ -643,7 +676,8 @@ Reset       Effect
 ==========  ==================================================================
 core alone  The whole core domain, slices included, returns to its reset
             state. The free list and the bucket tables are emptied, STORE_BASE
-            in the core domain returns to 0 and a page in progress is lost.
+            in the core domain returns to 0 while the fabric copy (which reads
+            return) keeps its value, and a page in progress is lost.
             core_rst_n is ARESETn of both AXI interfaces, so the partners
             reset with it. After release each slice sweeps its 256 rows before
             s_axis_tready rises. The fabric domain keeps running, and a command
@@ -651,7 +685,8 @@ core alone  The whole core domain, slices included, returns to its reset
 fab alone   Registers return to their reset values (IRQ_ENABLE 0, the fabric
             copy of STORE_BASE 0), sticky bits clear and irq is low. The core
             domain keeps running and keeps its STORE_BASE. The request level
-            drops, so the core side never takes a command from a reset.
+            drops, so the core side never takes a command from a reset. A
+            command that had already reached the core side is applied once.
 ==========  ==================================================================
 
 The minimum lengths cover every clock, pipeline and handshake that a reset must
@@ -699,15 +734,18 @@ AHB access refused        ERROR response, no effect (Interface Specification,
 
 The rate is one line per two cycles, set by the ingest (two beats a line). It
 holds on the workload mix while candidate reads return within 250 cycles and
-each slice's hits held at one time stay within VERIFY_ENTRIES. At full rate a
-slice receives a line every 8 cycles, so 32 entries cover 256 cycles of read
-latency, and the tolerated latency scales with VERIFY_ENTRIES. The 64 slots let
-a line hold its slot for 512 cycles at full rate, and the 256 line ids cover the
-same time.
+each slice meets the following condition. In any window as long as the read
+latency, the slice's hits number at most VERIFY_ENTRIES. Waiters count as hits,
+because a waiter also takes a verify entry.
+
+At full rate a slice receives a line every 8 cycles, so the 24 entries cover
+192 cycles of read latency even when every line hits. The tolerated latency
+scales with VERIFY_ENTRIES. The 64 slots let a line hold its slot for 512
+cycles at full rate, and the 256 line ids cover the same time.
 
 Of the shared resources the write channel comes closest to its limit. Its cost
-per line is listed below, with 8-byte
-descriptors (a quarter beat a line) and a header beat per page (1/64 a line).
+per line is listed below, with 8-byte descriptors (a quarter beat a line) and a
+header beat per page (1/64 a line).
 
 ===============================  ==========================================  =====
 Line                             Write beats                                 Total
@@ -737,18 +775,35 @@ one repeated line per page         about 0.3       one slice does all the work
                                                    (see below)
 =================================  ==============  ==============================
 
-The limit in the second row is u = (2 - 0.27) / 2.875 = 0.60. A random line codes to
-16 literals (68 bytes) and is stored raw. On the workload the read channel
-carries 2 beats per remote verify, about 0.25 beats a cycle.
+The limit in the second row is u = (2 - 0.27) / 2.875 = 0.60. A random line
+codes to 16 literals (68 bytes) and is stored raw. On the workload the read
+channel carries 2 beats per remote verify, about 0.25 beats a cycle.
+
+The write path holds the full rate while write responses return within about
+120 cycles, which its 128 write tags and 32 acknowledge tags allow (Section
+8.2). Slower responses stall the writes, and at 250-cycle responses the
+testbench measured 2.2 cycles per line.
 
 A page of one repeated line sends every line to one slice, and after the first
-every line waits on the first line's way. Each waiter needs 3 bucket-port
-accesses (lookup read, update read, update write), so the bucket port limits
-the page to one line per 3 cycles. Each staging macro also serves 4 accesses
-per waiter (the line write, the retire read and the compare reads of the
-waiter's and the owner's copy), which can hold the page nearer one line per 4
-cycles. The README gives the measured cycles with the repeated run, and the
-measured rate of the workload with the workload run.
+every line waits on the first line's way. The plan estimated one line per 3 to
+4 cycles for such a page. Each waiter needs 3 bucket-port accesses (lookup
+read, update read, update write), and each staging macro serves 4 accesses per
+waiter (the line write, the retire read and the compare reads of the waiter's
+and the owner's copy).
+
+The design as built does not meet that estimate. Each waiting line needs four
+staging reads, and they pass the slice's one compare path one a cycle
+(Section 6.5). A lookup also holds the bucket port for two cycles, because
+every bucket read keeps the next cycle for its write (Section 6.6).
+
+The measured rates below come from the testbench's workload and repeated runs.
+
+========  ============================================  ===============
+Run       Condition                                     Cycles per line
+========  ============================================  ===============
+workload  workload mix, candidate reads in 250 cycles   2.00
+repeated  one repeated line per page                    5.57
+========  ============================================  ===============
 
 14 Latency plan
 ===============
@@ -778,9 +833,11 @@ figure with the latency run.
 15 Floorplan
 ============
 
-The sizes below are estimates derived from the macros, the pin counts and a
-cell budget. The outline is set at RTL freeze from the placed cell area, and
-the README gives the placed figures.
+The sizes below are the plan's estimates, derived from the macros, the pin
+counts and a cell budget. The first synthesis found about twice the budgeted
+cells (Section 15.6), so the outline is larger than 600 um by 150 um and
+follows the placed area. The README gives the placed outlines, each with its
+run.
 
 15.1 Die and slice row
 ----------------------
@@ -835,6 +892,9 @@ cell area at 46%                 3,219 um2
 cells                            about 24,000 at 0.134 um2 on average
 ===============================  ==============================================
 
+The slice came to about one and a half times this count at the first synthesis
+(Section 15.6), so its outline grows beyond 136 um by 95 um.
+
 15.3 Shared strip
 -----------------
 
@@ -857,8 +917,9 @@ bus wires pass over them on M6. From west to east the strip holds:
   10 um apart) at the east end, under the fourth slice.
 
 The store port registers run along the south edge under their pins, west of the
-page buffer. The top's cell area is small against the strip (utilization about
-8%, estimate), because the strip is sized by its wires.
+page buffer. The plan sized the strip by its wires and expected the top's cells
+to fill little of it. The top's own logic came to about four times its budget
+at the first synthesis (Section 15.6), so the strip grows with the outline.
 
 The ingest pins are on the north edge above the middle channel. The ingest
 input register and skid buffer stand at the north end of that channel, next to
@@ -895,6 +956,52 @@ grouped by bus under the logic that uses them.
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. The
 top needs M7 for the ingest bus over the slices.
+
+15.6 Cell counts
+----------------
+
+The plan budgeted about 116,000 cells for the design. The first synthesis
+(ORFS synthesis in ASAP7 at the slow corner) gave the counts below, which
+replace the plan's budgets.
+
+==============================  ==========  ===================================
+Level                           Budget      Cells, measured at first synthesis
+==============================  ==========  ===================================
+tme_slice, VERIFY_ENTRIES = 24  24,000      35,606
+tme_slice, VERIFY_ENTRIES = 32  24,000      37,308
+top's own logic (top netlist    19,500      77,766
+less the slices)
+==============================  ==========  ===================================
+
+The design is therefore well over its plan, at about 35,600 x 4 + 77,800 =
+220,000 synthesized cells. Four slices and the top exceed 116,000 at every
+accepted value of VERIFY_ENTRIES (24 to 48), and the smallest value comes
+nearest, so VERIFY_ENTRIES is 24.
+
+The top's units were also synthesized one at a time. These counts come from
+separate runs, so they do not add up to the top's own logic.
+
+===============  ==========  ===================================
+Unit             Budget      Cells, measured at first synthesis
+===============  ==========  ===================================
+tme_compress     8,000       about 30,000
+tme_store_port   2,000       about 14,000
+tme_retire       1,500       about 12,200
+tme_ingest       5,000       about 6,900
+tme_dispatch     800         about 1,100
+tme_page_buffer  600         about 1,000
+tme_regs         1,100       about 700
+tme_free_list    500         about 300
+===============  ==========  ===================================
+
+The largest contributors are listed below.
+
+* the flops of the 64-slot tables in each slice,
+* the compressor's 8-place input FIFO and its 8 by 16 word dictionary compare,
+* the store port's write queue and write tags,
+* the retire unit's 256-entry order queue.
+
+No area reduction has been made yet.
 
 16 Clocking
 ===========
@@ -982,10 +1089,11 @@ that run.
 =======
 
 The design is full scan. Following the LSSD evaluation report, Section 3.1.2,
-every storage element outside the 19 arrays is a scan flop on a chain. Each slice has 4 chains and the top has 4, so the top has
-20 chains. Slice k carries chains 4k to 4k+3 and chains 16 to 19 are the top's
-own. A chain stays within one clock tree, so chain 19 holds the fabric domain
-and chains 16 to 18 the top's core domain.
+every storage element outside the 19 arrays is a scan flop on a chain. Each
+slice has 4 chains and the top has 4, so the top has 20 chains. Slice k carries
+chains 4k to 4k+3 and chains 16 to 19 are the top's own. A chain stays within
+one clock tree, so chain 19 holds the fabric domain and chains 16 to 18 the
+top's core domain.
 
 =========  ===  =====  =========================================
 Port       Dir  Width  Use

@@ -267,8 +267,9 @@ proc place_edge {edge layers ports start end} {
 }
 
 if {$level eq "tme_slice"} {
-  set ports [ordered_ports $slice_pin_order]
-  set span  [expr {[llength $ports] * $slice_pin_pitch}]
+  set ports  [ordered_ports $slice_pin_order]
+  set tracks [expr {int(($die_width - 2 * $slice_pin_clear) / [llength $ports] / $slice_pin_track)}]
+  set span   [expr {[llength $ports] * $tracks * $slice_pin_track}]
   set start [expr {($die_width - $span) / 2.0}]
   place_edge south $slice_pin_layer $ports $start [expr {$start + $span}]
 } else {

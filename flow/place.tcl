@@ -19,6 +19,13 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -168,7 +175,7 @@ detailed_placement
 optimize_mirroring
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 detailed_placement
 optimize_mirroring

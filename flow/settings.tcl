@@ -120,9 +120,12 @@ set slice_macros {
 }
 
 # South edge, west to east. Narrow buses sit beside the 256-bit bus they
-# travel with, and the clock enters at the middle.
+# travel with, and the clock enters at the middle. The pins take as many
+# whole M5 tracks each as the edge allows, because the top's strip wiring
+# crowds at a dense pin row.
 set slice_pin_layer M5
-set slice_pin_pitch 0.096
+set slice_pin_track 0.048
+set slice_pin_clear 2.0
 set slice_pin_order {
   pointer_* retire_* result_*
   line_valid line_first line_id* line_bucket* line_tag* line_credit
@@ -222,10 +225,25 @@ if {$level eq "tme_slice"} {
 set scan_bands 8
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+if {$level eq "tme_slice"} {
+  set top_routing_layer M6
+} else {
+  set top_routing_layer M7
+}
+set routing_adjustment 0.25
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density 0.60
+
+# Longer wires get repeaters even where no slew limit binds, such as the
+# strip wires into a slice pin, whose model carries no limit.
+set max_wire_length 100
 
 # Spare cells for the late changes: gates with tied inputs, and flops on the
 # clock leaf and scan chain of a neighbour, near the logic each change

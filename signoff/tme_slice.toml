@@ -27,6 +27,40 @@ name = "shift"
 sdc  = ["constraints/tme_slice.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+# reset and scan ports reach the slice from the top's synchronizer and chains
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# every slice port is registered at both ends, so the top's side takes 70%
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -28,6 +28,18 @@ name = "shift"
 sdc  = ["constraints/tme_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports in functional mode
+# ----------------------------------------------------------------------------
+
+# scan_en is held at 0 in functional mode, but the chain ports keep a budget
+# so that no port is left without one
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.294]
+output_ns = [0.0, 0.294]
+
+# ----------------------------------------------------------------------------
 # Macros and the slice
 # ----------------------------------------------------------------------------
 

@@ -491,6 +491,219 @@ module tme_tb;
   endtask
 
   // ==========================================================================
+  // Runs under pressure, each from a fresh engine
+  // ==========================================================================
+
+  // a codable line whose fingerprint bits [9:0] equal target
+  function automatic int line_at(input logic [9:0] target);
+    logic [511:0] line;
+    for (int attempt = 0; attempt < 40000; attempt++) begin
+      line = stimulus::codable_line();
+      if (reference::bucket(line) == target)
+        return stimulus::add_line(line);
+    end
+    fail($sformatf("no line found for slice and bucket %h", target));
+    return 0;
+  endfunction
+
+  task automatic wait_accepted(input int page, input string what);
+    longint start;
+    start = core_cycle;
+    while (page_state[page] != PAGE_ACCEPTED && page_state[page] != PAGE_CHECKED) begin
+      @(posedge tb_core_clk);
+      if (core_cycle - start > 4000)
+        fail($sformatf("%s: page %0d not accepted after %0d core cycles", what, page, core_cycle - start));
+    end
+  endtask
+
+  // slice 2, buckets that differ only in bucket bit 4, four lines in each
+  task automatic pressure_buckets();
+    logic [9:0] low;
+    int         page;
+    int         copy;
+    start_engine(8, 10'h2A5);
+    axi_read_min = 10;
+    axi_read_max = 40;
+
+    low  = {8'(stim_range(0, 255)) & 8'hEF, 2'd2};
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++)
+      page_line[64 * page + i] = (i < 8) ? line_at(i < 4 ? low : low | 10'h040) : stimulus::add_line('0);
+    for (int i = 0; i < 8; i++)
+      expect_outcome[64 * page + i] = OUTCOME_INSERTED;
+    send(page);
+    wait_records(3000, "bucket pair first page");
+
+    copy = stimulus::copy_page(page);
+    for (int i = 0; i < 8; i++)
+      expect_outcome[64 * copy + i] = OUTCOME_DUPLICATE;
+    send(copy);
+    wait_records(3000, "bucket pair copies");
+  endtask
+
+  // slice 2, every verify entry busy with remote reads, then with waiters
+  task automatic pressure_verify();
+    logic [511:0] line;
+    logic [9:0]   spot;
+    bit           used [logic [9:0]];
+    int           source;
+    int           copy;
+    int           page;
+    start_engine(8, 10'h2A5);
+    axi_read_min = 20;
+    axi_read_max = 60;
+
+    source = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      do begin
+        line = stimulus::codable_line();
+        spot = reference::bucket(line);
+      end while (spot[1:0] != 2'd2 || used.exists(spot));
+      used[spot] = 1'b1;
+      page_line[64 * source + i] = stimulus::add_line(line);
+      expect_outcome[64 * source + i] = OUTCOME_INSERTED;
+    end
+    send(source);
+    wait_records(4000, "slice 2 source page");
+
+    // reads slower than the lookups fill the entries
+    axi_read_min     = 300;
+    axi_read_max     = 340;
+    axi_read_reorder = 1'b1;
+    copy = stimulus::copy_page(source);
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      page_line[64 * page + i] = page_line[64 * source + i / 16];
+      expect_outcome[64 * copy + i] = OUTCOME_DUPLICATE;
+      expect_outcome[64 * page + i] = OUTCOME_DUPLICATE;
+    end
+    send(copy);
+    send(page);
+    wait_records(6000, "slice 2 copies");
+
+    // one owner, its waiters in every other entry
+    page = stimulus::repeat_page(page_line[64 * source + 5]);
+    for (int i = 0; i < 64; i++)
+      expect_outcome[64 * page + i] = OUTCOME_DUPLICATE;
+    send(page);
+    wait_records(6000, "slice 2 waiters");
+    axi_read_reorder = 1'b0;
+  endtask
+
+  // PURGE written while the lines of a page still wait for their reads
+  task automatic pressure_purge();
+    logic [511:0] line;
+    int           source;
+    int           copy;
+    int           later;
+    int           target;
+    start_engine(8, 10'h2A5);
+    axi_read_min = 20;
+    axi_read_max = 60;
+
+    source = stimulus::unique_page();
+    send(source);
+    wait_records(3000, "page before the purge");
+
+    target = -1;
+    for (int i = 0; i < 64 && target < 0; i++) begin
+      line = page_data(source, i);
+      if (reference::bucket(line) % 4 == 3 && copy_pointer.exists(reference::hash(line)))
+        target = copy_pointer[reference::hash(line)] / 256 * 256;
+    end
+    if (target < 0) begin
+      fail("purge: no line of slice 3 was inserted");
+      return;
+    end
+
+    // lines decided before the purge keep their outcome
+    copy = stimulus::copy_page(source);
+    for (int i = 0; i < 64; i++)
+      if (copy_pointer.exists(reference::hash(page_data(source, i))))
+        expect_outcome[64 * copy + i] = OUTCOME_DUPLICATE;
+    axi_read_min = 600;
+    axi_read_max = 650;
+    send(copy);
+    wait_accepted(copy, "page ahead of the purge");
+    core_cycles(40);
+    reg_write(REG_PURGE, {8'd255, 24'(target)}, RESP_OKAY, "PURGE with lines in flight");
+    wait_status(STATUS_PURGE_DONE | STATUS_PURGE_BUSY, STATUS_PURGE_DONE, 4000, "purge with lines in flight");
+    wait_records(4000, "page across the purge");
+    scoreboard::extent_purged(target, 255);
+    reg_write(REG_STATUS, STATUS_PURGE_DONE, RESP_OKAY, "purge_done clear");
+
+    // no line may match a purged pointer any more
+    axi_read_min = 20;
+    axi_read_max = 60;
+    later = stimulus::copy_page(source);
+    send(later);
+    wait_records(3000, "page after the purge");
+  endtask
+
+  // extents pushed in a burst, then used up by short and long extents alike
+  task automatic pressure_refill();
+    int     total;
+    int     length;
+    longint earlier;
+    start_engine(0, 10'h2A5);
+    axi_read_min = 10;
+    axi_read_max = 40;
+
+    earlier = inserts_seen;
+    total   = 0;
+    for (int k = 0; k < 8; k++) begin
+      free_push(32'h2000 + 16 * k, 2, RESP_OKAY, "extent for a slice");
+      total += 2;
+    end
+    core_cycles(64);
+    for (int k = 0; k < 24; k++) begin
+      length = stim_range(1, 30);
+      free_push(32'h4000 + 32 * k, length, RESP_OKAY, "extent in the burst");
+      total += length;
+    end
+
+    for (int p = 0; p < 10; p++)
+      send(stimulus::unique_page());
+    wait_records(6000, "pages using up the burst");
+    if (inserts_seen - earlier != total)
+      fail($sformatf("burst of extents: %0d inserts, expected all %0d pointers used", inserts_seen - earlier, total));
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the burst");
+  endtask
+
+  // Write channel ready held low and high in runs, pages of unique lines.
+  // Without extents only record writes remain, so the record rows back up
+  // into the compressor input.
+  bit stalling = 1'b0;
+
+  task automatic pressure_stalls();
+    int unsigned levels [5] = '{0, 5, 30, 70, 100};
+    start_engine(0, 10'h2A5);
+    axi_read_min  = 20;
+    axi_read_max  = 120;
+    axi_write_min = 4;
+    axi_write_max = 40;
+
+    stalling = 1'b1;
+    fork
+      while (stalling) begin
+        axi_awready_pct = levels[memory_range(0, 4)];
+        axi_wready_pct  = levels[memory_range(0, 4)];
+        core_cycles(memory_range(10, 300));
+      end
+    join_none
+    for (int p = 0; p < 8; p++)
+      send(p % 2 ? stimulus::random_page() : stimulus::unique_page());
+    wait_records(10000, "pages under write stalls");
+    push_extents(0, 8, 255);
+    for (int p = 0; p < 4; p++)
+      send(stimulus::workload_page());
+    wait_records(10000, "pages under write stalls");
+    stalling        = 1'b0;
+    axi_awready_pct = 100;
+    axi_wready_pct  = 100;
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -613,7 +826,7 @@ module tme_tb;
 
   // random: uncodable pages back to back, write channel held back
   task automatic test_random();
-    watchdog(40000.0);
+    watchdog(80000.0);
     axi_read_min    = 20;
     axi_read_max    = 250;
     axi_write_min   = 4;
@@ -628,6 +841,8 @@ module tme_tb;
     for (int p = 0; p < 12; p++)
       send(stimulus::random_page());
     wait_records(8000, "random pages");
+
+    pressure_stalls();
   endtask
 
   // same_bucket: lines of one bucket two to four cycles apart
@@ -635,7 +850,7 @@ module tme_tb;
     int           family [8];
     logic [511:0] base;
     int           page;
-    watchdog(40000.0);
+    watchdog(80000.0);
     axi_read_min = 10;
     axi_read_max = 60;
     axis_gap_min = 0;
@@ -661,6 +876,9 @@ module tme_tb;
 
     // misses that meet pinned ways, checked by reconstruction
     run_vectors("pinned", 4000);
+
+    pressure_buckets();
+    pressure_verify();
   endtask
 
   // collision: equal fingerprints, read data of different IDs interleaved
@@ -889,7 +1107,7 @@ module tme_tb;
     int           x_pointer;
     int           y_line;
     logic [511:0] line;
-    watchdog(40000.0);
+    watchdog(80000.0);
     start_engine(0, 10'h2A5);
 
     // without extents every line is unique and not inserted
@@ -969,6 +1187,9 @@ module tme_tb;
     send(page);
     wait_records(3000, "page after the purge");
     reg_expect(REG_STATUS, STATUS_FREE_FULL, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the purge");
+
+    pressure_purge();
+    pressure_refill();
   endtask
 
   // registers: reset values, access rules, sticky bits, interrupts
