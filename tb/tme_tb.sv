@@ -581,7 +581,7 @@ module tme_tb;
     send(page);
     wait_records(6000, "slice 2 copies");
 
-    // one owner, its waiters in every other entry
+    // one owner, waiters in all other entries
     page = stimulus::repeat_page(page_line[64 * source + 5]);
     for (int i = 0; i < 64; i++)
       expect_outcome[64 * page + i] = OUTCOME_DUPLICATE;
