@@ -161,8 +161,10 @@ if {$level eq "tme_slice"} {
   set slice_y [expr {floor(($die_height - $top_edge_margin - $slice_height) / 0.048) * 0.048}]
   foreach entry [lsort -integer -index 0 $slices] {
     lassign $entry index inst
-    set x [expr {$top_end_margin + $index * ($slice_width + $top_channel)}]
-    set x [expr {floor($x / 0.432) * 0.432}]
+    # The pitch is rounded down to the placement grid, so no channel grows
+    # past its width.
+    set pitch [expr {floor(($slice_width + $top_channel) / 0.432) * 0.432}]
+    set x [expr {ceil($top_end_margin / 0.432) * 0.432 + $index * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
     lappend placed $inst R0
     set slice_x($index) $x

@@ -42,7 +42,6 @@ global_placement -skip_initial_place -density $place_density -timing_driven -rou
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# One tie cell per site feeds every spare input there.
 proc centroid {pattern} {
   set sum_x 0.0
   set sum_y 0.0
@@ -67,22 +66,11 @@ proc add_spare {master name x y} {
   return $inst
 }
 
-# The chain element after a flop, if the flop is not the first stage of a
-# pair that shifts straight into its functional successor.
+# The chain element after a flop: the next SI pin or the scan_out port.
 proc chain_successor {flop} {
   set net [[$flop findITerm QN] getNet]
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SI" || ![$iterm isInputSignal]} continue
-    set next [$iterm getInst]
-    set data [[$next findITerm D] getNet]
-    if {$data eq $net} { return "" }
-    foreach driver [$data getITerms] {
-      if {[$driver isOutputSignal] && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]] &&
-          [[[$driver getInst] findITerm A] getNet] eq $net} {
-        return ""
-      }
-    }
-    return $iterm
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
   }
   foreach bterm [$net getBTerms] {
     return $bterm
@@ -94,12 +82,11 @@ set step        [ord::microns_to_dbu 1.2]
 set site_index  0
 set gate_index  0
 set spare_count 0
-set scan_enable [[[$block findBTerm scan_en] getNet] getName]
-set scan_enable [$block findNet $scan_enable]
 set sites       [expr {[llength $spare_sites] / 2}]
 set spares      {}
 
 foreach {pattern flops} $spare_sites {
+  # One tie cell per site feeds every spare input there.
   lassign [centroid $pattern] centre_x centre_y
   set tie_net [odb::dbNet_create $block spare_tie_$site_index]
   set tie [add_spare TIELOx1_ASAP7_75t_L spare_tie_$site_index $centre_x $centre_y]
@@ -125,8 +112,8 @@ foreach {pattern flops} $spare_sites {
     }
   }
 
-  # Flops on the clock leaf and the chain of the nearest scan flop, shifted
-  # in right after it.
+  # Flops on the clock leaf and the chain of the nearest scan flop with an
+  # ungated clock, shifted in right after it.
   set candidates {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
@@ -137,6 +124,9 @@ foreach {pattern flops} $spare_sites {
   foreach entry [lsort -integer -index 0 $candidates] {
     if {$added == $flops} break
     set neighbour [lindex $entry 1]
+    if {[first_stage_partner $neighbour] ne ""} continue
+    set clock_driver [driver_of [[$neighbour findITerm CLK] getNet]]
+    if {$clock_driver ne "" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} continue
     set next [chain_successor $neighbour]
     if {$next eq ""} continue
     lassign [$neighbour getLocation] x y
@@ -145,7 +135,7 @@ foreach {pattern flops} $spare_sites {
     [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
     [$flop findITerm SI]  connect [[$neighbour findITerm QN] getNet]
     [$flop findITerm D]   connect $tie_net
-    [$flop findITerm SE]  connect $scan_enable
+    [$flop findITerm SE]  connect [[$neighbour findITerm SE] getNet]
     $next disconnect
     $next connect $shift_net
     [$flop findITerm QN]  connect $shift_net
@@ -176,6 +166,7 @@ optimize_mirroring
 
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+repair_timing -setup -skip_last_gasp
 
 detailed_placement
 optimize_mirroring

@@ -69,82 +69,11 @@ foreach inst [$block getInsts] {
 global_placement -density $place_density
 
 # ----------------------------------------------------------------------------
-# Clock domains
+# Clock domains and units
 # ----------------------------------------------------------------------------
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The port of the functional clock behind a clock pin, through buffers,
-# inverters, clock gates and the scan clock multiplexer (its A1 input).
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    switch -glob $master {
-      ICG*    { set pin CLK }
-      AO22*   { set pin A1 }
-      BUF*    -
-      INV*    -
-      HB*     { set pin A }
-      default { error "clock of [[$iterm getInst] getName] passes $master [$inst getName]" }
-    }
-    set net [[$inst findITerm $pin] getNet]
-  }
-  error "clock of [[$iterm getInst] getName] is too deep"
-}
 
 proc is_flop {inst} {
   return [regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]
-}
-
-# ----------------------------------------------------------------------------
-# Units
-# ----------------------------------------------------------------------------
-
-# A flop whose output feeds only the D pin of one other flop of its domain,
-# directly or through one inverter or buffer, shifts straight into it: the
-# first stage of a synchronizer never ends a chain or feeds another flop.
-proc single_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} { return "" }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
-  set load [lindex $loads 0]
-  set next [$load getInst]
-  if {[is_flop $next]} {
-    return [expr {[[$load getMTerm] getName] eq "D" ? $next : ""}]
-  }
-  if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} { return "" }
-  set net [[$next findITerm Y] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} { return "" }
-  set load [lindex $loads 0]
-  if {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
-    return [$load getInst]
-  }
-  return ""
 }
 
 set flops {}
@@ -155,8 +84,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The first stage of a synchronizer shifts straight into its second stage,
+# so it never ends a chain or feeds another flop.
 foreach inst $flops {
-  set next [single_successor $inst]
+  set next [first_stage_partner $inst]
   if {$next ne "" && $domain($next) eq $domain($inst) && ![info exists previous($next)]} {
     set successor($inst) $next
     set previous($next)  $inst
@@ -188,7 +119,7 @@ proc fixed_head {index} {
   return ""
 }
 
-# unit: members in shift order
+# Units, each in shift order
 set units {}
 foreach inst $flops {
   if {[info exists previous($inst)]} continue
@@ -240,7 +171,6 @@ foreach {clock indices} $scan_chains {
   # Equal shares, cut between units
   set share [expr {double($count) / [llength $indices]}]
   set taken 0
-  set piece 0
   foreach index $indices {
     set chain($index) {}
     if {$head($index) ne ""} {

@@ -242,8 +242,9 @@ set routing_adjustment 0.25
 set place_density 0.60
 
 # Longer wires get repeaters even where no slew limit binds, such as the
-# strip wires into a slice pin, whose model carries no limit.
-set max_wire_length 100
+# strip wires into a slice pin, whose model carries no limit. The length
+# still spans the slice row, whose channels must hold the repeaters.
+set max_wire_length 150
 
 # Spare cells for the late changes: gates with tied inputs, and flops on the
 # clock leaf and scan chain of a neighbour, near the logic each change
@@ -365,6 +366,101 @@ proc microns {dbu} {
 # Scan chains as stitched
 # ----------------------------------------------------------------------------
 
+# The flop that a flop's output alone feeds, at its D pin, through at most
+# three gates that each drive one load (an inverter and a reset gate in a
+# synchronizer). Empty when there is none.
+proc shift_partner {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    set master [$next getMaster]
+    if {[regexp {^(SDFH|DFFASRHQN)} [$master getName]]} {
+      return [expr {[[$load getMTerm] getName] eq "D" ? $next : ""}]
+    }
+    if {[$master isBlock]} { return "" }
+    set outputs {}
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $outputs] != 1} { return "" }
+    set net [[lindex $outputs 0] getNet]
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The port of the functional clock behind a clock pin, through buffers,
+# inverters, clock gates and the scan clock multiplexer (its A1 input).
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      ICG*    { set pin CLK }
+      AO22*   { set pin A1 }
+      BUF*    -
+      INV*    -
+      HB*     { set pin A }
+      default { error "clock of [[$iterm getInst] getName] passes $master [$inst getName]" }
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  error "clock of [[$iterm getInst] getName] is too deep"
+}
+
+# The second stage of a synchronizer whose first stage is this flop: a reset
+# synchronizer flop, or one whose D cone (three gates deep) holds a flop of
+# another clock. Empty for any other flop.
+proc first_stage_partner {flop} {
+  set partner [shift_partner $flop]
+  if {$partner eq ""} { return "" }
+  if {[string match DFFASRHQN* [[$flop getMaster] getName]]} { return $partner }
+  set clock [clock_root [$flop findITerm CLK]]
+  set front [list [[$flop findITerm D] getNet]]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[regexp {^(SDFH|DFFASRHQN)} [[$inst getMaster] getName]]} {
+        if {[clock_root [$inst findITerm CLK]] ne $clock} { return $partner }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
 # What a scan net shifts into: SI pins, reset synchronizer D pins, chain pins
 # of a slice and scan_out ports, through buffers and inverters and at most
 # one other gate (the synchronizer's own scan mux).
@@ -447,6 +543,22 @@ proc report_chains {} {
       set last [list $x $y]
       if {[llength $members] > 100000} {
         error "chain $index loops"
+      }
+    }
+    set position [dict create]
+    set i 0
+    foreach member $members {
+      dict set position $member $i
+      incr i
+    }
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst eq "NULL"} continue
+      set partner [first_stage_partner $inst]
+      if {$partner eq ""} continue
+      if {![dict exists $position [$partner getName]] ||
+          [dict get $position [$partner getName]] != [dict get $position $member] + 1} {
+        error "chain $index separates $member from [$partner getName], which it feeds alone"
       }
     }
     puts $listing "chain $index [llength $members]"

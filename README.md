@@ -17,13 +17,58 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-FIGURES_COMMIT
+The figures below come from commit FIGURES_SHA of main (the last commit that
+changed RTL or flow), from the runs named in the table. The design is not
+signed off: no level has passed a whole `signoff run`.
 
-STATUS_TEXT
+Closed:
+- the specification, interface, integration notes and design review (doc/);
+- the reference model with its tests, and six generated vector sets;
+- the full-size RTL of every unit (four slices with 24 verify entries each,
+  19 SRAMs behind wrappers), synthesized at both levels;
+- the self-checking testbench: `signoff run signoff/tme_top.toml --only
+  lock,design,bench` passes all 11 runs, and the mutant check passes (27 of
+  30 over all modules, 16 of 20 in control logic);
+- both levels floorplanned, gridded, scan-stitched and placed; the slice
+  meets placement timing at 850 MHz; `signoff run --early` passes on the
+  placed slice and on the top's netlist; the floorplan and scan check passes.
+
+Open:
+- the top's placed setup timing: TOP_WNS_TEXT (target at least -59 ps), with
+  the worst paths in the retire unit's order queue and the compressor's
+  dictionary update (runs/r03_top_placement.rst);
+- size: about 1.9 times the planned 116,000 cells (runs/r01_first_synthesis.rst),
+  so the outline is larger than the planned 600 by 150 um and the top's own
+  logic exceeds the sign-off size bar;
+- a page of one repeated line runs at 5.57 cycles a line (bench run repeated);
+- the saturation run (a count reaching 65,535) passes but takes 72 s, so it is
+  kept in the bench as `+test=saturate` and left out of the sign-off list;
+- a fabric reset during a FREE_PUSH handshake can still let the push land once
+  (doc/interface.rst, Section 7.3);
+- not run yet: clock trees, routing, extraction, GDS, LEF and Liberty
+  hand-off views beyond the slice's placement abstract, sign-off timing,
+  power and IR drop, DRC and LVS, coverage, gate-level simulation,
+  equivalence, the scan shift simulation, the four-state simulation, flat
+  timing, and both late changes.
 
 ## Targets and results
 
-TARGETS_TABLE
+The table holds each target of the specification against the figure
+measured, with the run that made it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice placed WNS +0.1 ps; top placed WNS TOP_WNS | R02, R03 (placement, ideal clocks) |
+| same-bucket update slack | at least 60 ps at SS | +151.8 ps | R02 |
+| rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
+| decision latency | at most 8 cycles | 8 | bench, +test=latency |
+| cells | about 116,000 placed | 36,635 per slice, TOP_CELLS at the top (about TOTAL_CELLS) | R02, R03 |
+| slice utilization | 46% | 46.5% | R02 |
+| outline | about 4:1, near 600 x 150 um | TOP_OUTLINE | R03 |
+| channels | at most 12 um | 12.0 um | R03 |
+| SLVT share | at most 35% of cells | 12.7% slice, TOP_SLVT top | R02, R03 |
+| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice; TOP_FLOPS at the top | R02, R03 |
+| hold, IR drop, DRC, LVS, power | specification Section 2 | not run | |
 
 ## Tools
 
