@@ -168,7 +168,9 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_last_gasp
 
-detailed_placement
+# Repeaters on the ingest bus crowd the middle channel; let them move
+# further to a free site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
