@@ -36,7 +36,11 @@ buffer_ports -inputs -outputs
 # ----------------------------------------------------------------------------
 
 # Continues from the locations that ordered the scan chains.
-global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
+set modes -timing_driven
+if {$place_routability} {
+  lappend modes -routability_driven
+}
+global_placement -skip_initial_place -density $place_density {*}$modes
 
 # ----------------------------------------------------------------------------
 # Spare cells

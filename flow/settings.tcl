@@ -241,6 +241,10 @@ set routing_adjustment 0.25
 
 set place_density 0.60
 
+# The top's bus congestion sends routability-driven placement into runaway
+# cell inflation (GPL-0305), so only the slice uses it.
+set place_routability [expr {$level eq "tme_slice"}]
+
 # Longer wires get repeaters even where no slew limit binds, such as the
 # strip wires into a slice pin, whose model carries no limit. The length
 # still spans the slice row, whose channels must hold the repeaters.

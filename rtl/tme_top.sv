@@ -13,7 +13,7 @@ module tme_top
   input  logic         fab_rst_n,
   input  logic         scan_mode,
   input  logic         scan_en,
-  // scan_in[19:18] are read only once the top's own chains are stitched
+  // scan_in[18:17] are read only once the top's own chains are stitched
   // verilator lint_off UNUSEDSIGNAL
   input  logic [19:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -97,7 +97,7 @@ module tme_top
     .rst_n_in  (fab_rst_n),
     .scan_mode (scan_mode),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[17]),
+    .scan_in   (scan_in[19]),
     .rst_n_out (fab_reset_n)
   );
 
