@@ -17,7 +17,7 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The figures below come from commit FIGURES_SHA of main (the last commit that
+The figures below come from commit ffab7ad of main (the last commit that
 changed RTL or flow), from the runs named in the table. The design is not
 signed off: no level has passed a whole `signoff run`.
 
@@ -34,9 +34,10 @@ Closed:
   placed slice and on the top's netlist; the floorplan and scan check passes.
 
 Open:
-- the top's placed setup timing: TOP_WNS_TEXT (target at least -59 ps), with
-  the worst paths in the retire unit's order queue and the compressor's
-  dictionary update (runs/r03_top_placement.rst);
+- timing margin at the top: placement meets setup with +0.1 ps only after
+  setup repair, 28 pins are up to 11 ps over the slew limit, and the retire
+  unit's order queue and the compressor's dictionary loop still need the RTL
+  changes of runs/r03_top_placement.rst;
 - size: about 1.9 times the planned 116,000 cells (runs/r01_first_synthesis.rst),
   so the outline is larger than the planned 600 by 150 um and the top's own
   logic exceeds the sign-off size bar;
@@ -58,16 +59,16 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice placed WNS +0.1 ps; top placed WNS TOP_WNS | R02, R03 (placement, ideal clocks) |
-| same-bucket update slack | at least 60 ps at SS | +151.8 ps | R02 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice placed WNS +7.6 ps; top placed WNS +0.1 ps | R02, R03b (placement, ideal clocks) |
+| same-bucket update slack | at least 60 ps at SS | +102.0 ps | R02 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 36,635 per slice, TOP_CELLS at the top (about TOTAL_CELLS) | R02, R03 |
-| slice utilization | 46% | 46.5% | R02 |
-| outline | about 4:1, near 600 x 150 um | TOP_OUTLINE | R03 |
-| channels | at most 12 um | 12.0 um | R03 |
-| SLVT share | at most 35% of cells | 12.7% slice, TOP_SLVT top | R02, R03 |
-| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice; TOP_FLOPS at the top | R02, R03 |
+| cells | about 116,000 placed | 36,677 per slice, 82,070 at the top (228,778 in all) | R02, R03b |
+| slice utilization | 46% | 46.6% | R02 |
+| outline | about 4:1, near 600 x 150 um | 724.1 x 172.0 um (4.2:1) | R03b |
+| channels | at most 12 um | 11.83 um | R03b |
+| SLVT share | at most 35% of cells | 12.6% slice, 11.6% top | R02, R03b |
+| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice; 13,806 of 13,806 at the top, 20 chains | R02, R03b |
 | hold, IR drop, DRC, LVS, power | specification Section 2 | not run | |
 
 ## Tools
