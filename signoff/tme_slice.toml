@@ -74,6 +74,11 @@ model = ["sim/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# the bench builds the whole top, free list memory included
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

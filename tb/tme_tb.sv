@@ -670,6 +670,58 @@ module tme_tb;
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the burst");
   endtask
 
+  // PURGE of a range that crosses a multiple of 256 pointers
+  task automatic pressure_purge_span();
+    localparam int SPAN_FIRST = 32'h30E0;
+    localparam int BOUNDARY   = 32'h3100;
+    localparam int PURGE_BASE = 32'h30F0;
+    localparam int PURGE_SIZE = 224;
+    int source [$];
+    int page;
+    int pointer;
+    int zone;
+    int zones  [4] = '{0, 0, 0, 0};
+    start_engine(0, 10'h2A5);
+    axi_read_min = 10;
+    axi_read_max = 40;
+
+    // eight extents end to end, all taken by the slices
+    for (int k = 0; k < 8; k++)
+      free_push(SPAN_FIRST + 32 * k, 32, RESP_OKAY, "extent near a boundary");
+    core_cycles(64);
+    for (int p = 0; p < 6; p++) begin
+      source.push_back(stimulus::unique_page());
+      send(source[p]);
+    end
+    wait_records(6000, "pages using up the extents");
+    reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "extents near a boundary taken");
+
+    // Stored lines on both sides of each end of the purged range. Zones 1
+    // and 2 lie inside it, below and above the boundary.
+    page = stimulus::new_page();
+    for (int k = 0; k < 64; k++) begin
+      pointer = (k < 32) ? BOUNDARY - 24 + k : BOUNDARY + 192 + k - 32;
+      if (!pointer_line.exists(pointer)) begin
+        page_line[64 * page + k] = stimulus::add_line('0);
+        continue;
+      end
+      page_line[64 * page + k] = pointer_line[pointer];
+      zone = (pointer < PURGE_BASE) ? 0 : (pointer < BOUNDARY) ? 1 : (pointer < PURGE_BASE + PURGE_SIZE) ? 2 : 3;
+      zones[zone]++;
+      expect_outcome[64 * page + k] = (zone == 1 || zone == 2) ? OUTCOME_UNIQUE : OUTCOME_DUPLICATE;
+    end
+    foreach (zones[z])
+      if (zones[z] == 0)
+        fail($sformatf("purge across a boundary: no stored line in zone %0d around the purged range", z));
+
+    reg_write(REG_PURGE, {8'(PURGE_SIZE), 24'(PURGE_BASE)}, RESP_OKAY, "PURGE across a boundary");
+    scoreboard::extent_purged(PURGE_BASE, PURGE_SIZE);
+    wait_status(STATUS_PURGE_DONE | STATUS_PURGE_BUSY, STATUS_PURGE_DONE, 3000, "purge across a boundary");
+    reg_write(REG_STATUS, STATUS_PURGE_DONE, RESP_OKAY, "purge_done clear");
+    send(page);
+    wait_records(3000, "page after the purge across a boundary");
+  endtask
+
   // Write channel ready held low and high in runs, pages of unique lines.
   // Without extents only record writes remain, so the record rows back up
   // into the compressor input.
@@ -1190,6 +1242,7 @@ module tme_tb;
 
     pressure_purge();
     pressure_refill();
+    pressure_purge_span();
   endtask
 
   // registers: reset values, access rules, sticky bits, interrupts
