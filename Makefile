@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 
-.PHONY: all ci bench mutants model-test early checks place signoff handoff clean
+.PHONY: all ci bench mutants model-test early checks place layout signoff own-checks flat-timing targets scan-shift four-state handoff clean
 
 all: place
 
@@ -52,6 +52,72 @@ checks: tme_slice-place
 # ----------------------------------------------------------------------------
 
 ci: model-test bench mutants early checks
+
+# ----------------------------------------------------------------------------
+# Sign-off: both levels from RTL to GDS, then the sign-off of each
+# ----------------------------------------------------------------------------
+
+FLOW_FINAL = build/tme_slice/final.gds build/tme_slice/reports/final_summary.rpt tme_slice-views \
+             build/tme_top/final.gds build/tme_top/reports/final_summary.rpt
+
+layout: $(FLOW_FINAL)
+
+# The top's IR drop and power count the slice's own run, so the slice goes
+# first. Every part runs even when one before it fails, and the target fails
+# if any did.
+signoff: layout
+	@status=0; \
+	signoff run signoff/tme_slice.toml || status=1; \
+	signoff run signoff/tme_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts, each seen to fail on a planted fault
+# ----------------------------------------------------------------------------
+
+TARGETS = openroad -no_init -threads 4 -exit scripts/targets.tcl
+
+own-checks: flat-timing targets scan-shift four-state
+
+flat-timing: layout
+	@mkdir -p build/flat_timing
+	@if FAULT=1 scripts/flat_timing.sh > build/flat_timing/fault.log 2>&1; then \
+	  echo "flat timing passed a planted fault"; exit 1; fi
+	@echo "flat timing fails on its planted fault, as it must"
+	scripts/flat_timing.sh
+
+targets: layout
+	@if LEVEL=tme_slice FAULT=1 $(TARGETS) > build/tme_slice/logs/targets_fault.log 2>&1; then \
+	  echo "targets passed a planted fault"; exit 1; fi
+	@echo "targets fails on its planted fault, as it must"
+	@status=0; \
+	LEVEL=tme_slice $(TARGETS) || status=1; \
+	LEVEL=tme_top $(TARGETS) || status=1; \
+	exit $$status
+
+# Each check first runs on a copy of the netlist with a planted fault, where
+# it must fail with the expected line, then on the netlist itself.
+GATESIM = $(PYTHON) scripts
+
+scan-shift: layout
+	@for level in tme_slice tme_top; do \
+	  chain=$$([ $$level = tme_slice ] && echo 3 || echo 19); \
+	  if $(GATESIM)/scan_shift.py --level $$level --fault > build/$$level/logs/scan_shift_fault.log 2>&1; then \
+	    echo "scan shift passed a planted fault at $$level"; exit 1; fi; \
+	  grep -q "^FAIL  chain $$chain " build/$$level/logs/scan_shift_fault.log || \
+	    { echo "scan shift failed at $$level for another reason than the planted fault"; exit 1; }; \
+	done
+	@echo "scan shift fails on its planted faults, as it must"
+	$(GATESIM)/scan_shift.py --level tme_slice
+	$(GATESIM)/scan_shift.py --level tme_top
+
+four-state: layout
+	@if $(GATESIM)/four_state.py --fault > build/tme_top/logs/four_state_fault.log 2>&1; then \
+	  echo "four-state simulation passed a planted fault"; exit 1; fi
+	@grep -q "^FAIL  s_axis_tready " build/tme_top/logs/four_state_fault.log
+	@echo "four-state simulation fails on its planted fault, as it must"
+	$(GATESIM)/four_state.py
 
 place: flow-place
 

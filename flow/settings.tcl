@@ -55,8 +55,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Macros
 # ----------------------------------------------------------------------------
 
-# The SRAM views are typical only, so one file serves every corner.
-set slice_views $build/../tme_slice/views
+# The SRAM views are typical only, so one file serves every corner. The
+# slice's abstract comes from its placed database up to the top's placement
+# (views_placed) and from its routed one after.
+set slice_views build/tme_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views build/tme_slice/$::env(SLICE_VIEWS)
+}
 
 if {$level eq "tme_slice"} {
   set macro_masters {fakeram_256x128 fakeram7_64x256}
@@ -271,6 +276,30 @@ if {$level eq "tme_slice"} {
 } else {
   set spare_sites {u_regs.* 4 u_retire.* 2}
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree runs on M5
+# (19 ohm/um).
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold repair works to this margin at FF (ps), which leaves room for the
+# difference between a level's own timing and flat timing. Most scan links
+# join neighbouring flops directly, so hold buffers may reach 40% of the
+# cells.
+set hold_margin         8
+set hold_buffer_percent 40
+set setup_margin        0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -583,4 +612,28 @@ proc report_chains {} {
   if {$total != $flops} {
     error "$flops flops, $total on chains"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Corners after placement
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, repaired together from the tree on.
+proc read_corners {} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach library [concat [cell_libraries $corner] [macro_libraries $corner]] {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+# Port budgets count from the built tree, so the constraints are read again
+# once it stands.
+proc read_constraints_after_tree {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }

@@ -21,7 +21,7 @@ export SDC_FILE           = $(TME_ROOT)/constraints/tme_top.func.sdc
 
 # The slice is a black box here. Its placed abstract gives the top its size,
 # pins and slow-corner arcs.
-export SLICE_VIEWS        = $(TME_ROOT)/build/tme_slice/views
+export SLICE_VIEWS        = $(TME_ROOT)/build/tme_slice/views_placed
 export SYNTH_BLACKBOXES   = tme_slice
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \

@@ -5,10 +5,15 @@
 source flow/settings.tcl
 
 set view  $::env(VIEW)
-set views $build/views
+set stage $::env(STAGE)
+switch $stage {
+  placed  { set views $build/views_placed }
+  cts     { set views $build/views_cts }
+  default { set views $build/views }
+}
 file mkdir $views
 
-read_stage placed
+read_stage $stage
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
@@ -28,10 +33,31 @@ regsub -all -line {^set_driving_cell .*$} $text {} text
 set file [open $views/$level.views.sdc w]
 puts -nonewline $file $text
 close $file
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_constraints $views/$level.views.sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# The placed abstract estimates its wires and has ideal clocks, the one
+# after the tree estimates them over the built tree, and the routed one reads
+# the extracted parasitics.
+switch $stage {
+  placed {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+  cts {
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+  }
+  default {
+    set_propagated_clock [all_clocks]
+    read_spef $build/final.spef
+    report_parasitic_annotation
+  }
+}
 
 # The model holds the slice's own latency only.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,205 @@
+# ============================================================================
+# cts_top.tcl : top clock trees, macro and slice clocks, repair
+# ============================================================================
+
+source flow/settings.tcl
+
+read_stage placed
+read_corners
+read_constraints $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# Shift paths need hold repair too, so the enable stays free.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAMs and slices on one macro tree, and balancing
+# the slices' own insertion there lengthens every register's clock. Their
+# clock pins come off now and go onto the built tree where its arrival suits
+# them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend macros [list $inst [$pin getNet]]
+  $pin disconnect
+}
+puts "macro clock pins detached: [llength $macros]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Macro clock pins onto the tree
+# ----------------------------------------------------------------------------
+
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Buffers of the tree below a net, reached through buffers alone: no macro
+# may land behind a clock gate.
+proc tree_buffers {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      lappend front [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
+# Mean register clock arrival of each clock, in ps
+set mean_arrival [dict create]
+foreach clock [all_clocks] {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count} {
+    dict set mean_arrival [get_name $clock] [expr {$sum / $count}]
+    puts [format "mean register clock arrival %-10s %6.1f ps over %d registers" [get_name $clock] [expr {$sum / $count}] $count]
+  }
+}
+
+# The slice's own insertion, from the slow view that the top is timed with
+proc slice_insertion {} {
+  global slice_views
+  set file [open $slice_views/tme_slice_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path on the slice's clock pin"
+  }
+  return $value
+}
+
+# A chain of buffers every clock_chain_step from a tree buffer to the pin.
+# Its delay is estimated as a buffer delay per step plus the wire (ps).
+set clock_chain_master BUFx12f_ASAP7_75t_L
+set clock_chain_step   100.0
+set clock_chain_buffer 25.0
+set clock_wire_delay   0.15
+
+proc chain_delay {distance} {
+  global clock_chain_step clock_chain_buffer clock_wire_delay
+  if {$distance < $clock_chain_step / 2} {
+    return [expr {$distance * $clock_wire_delay}]
+  }
+  return [expr {ceil($distance / $clock_chain_step) * $clock_chain_buffer + $distance * $clock_wire_delay}]
+}
+
+set chain_index 0
+foreach entry $macros {
+  lassign $entry macro net
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set target [dict get $mean_arrival core_clk]
+  if {[[$macro getMaster] getName] eq $top_slice_master} {
+    set target [expr {$target - [slice_insertion]}]
+  }
+
+  # Tree buffer whose arrival plus the chain meets the target best
+  set best ""
+  foreach buffer [tree_buffers $net] {
+    lassign [$buffer getLocation] x y
+    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]
+    set error [expr {abs($arrival + [chain_delay $distance] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $buffer
+      set best_error $error
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "no tree buffer below [$net getName] for [$macro getName]"
+  }
+
+  # Chain from the buffer towards the pin, the last stage beside the pin
+  set source [[$best findITerm Y] getNet]
+  set steps [expr {$best_distance < $clock_chain_step / 2 ? 0 : int(ceil($best_distance / $clock_chain_step))}]
+  lassign [$best getLocation] start_x start_y
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {round($start_x + ($pin_x - $start_x) * $step / double($steps))}]
+    set y [expr {round($start_y + ($pin_y - $start_y) * $step / double($steps))}]
+    set name clkchain_${chain_index}_$step
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $clock_chain_master] $name]
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    $stage setSourceType TIMING
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $source
+    [$stage findITerm Y] connect $output
+    set source $output
+  }
+  $pin connect $source
+  puts [format "%-40s on %-32s %6.1f um, %d chain buffers, arrival %6.1f ps + %5.1f ps for %6.1f ps" \
+    [$macro getName] [$best getName] $best_distance $steps $best_arrival [chain_delay $best_distance] $target]
+  incr chain_index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
+repair_clock_nets
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Hold buffers may be the kit's delay cells, which the platform otherwise
+# keeps out; a chain link between neighbouring flops needs one each.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_supplies
+report_chains
+save_stage cts
+
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  puts "corner $corner"
+  puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns -digits 1
+report_clock_skew -digits 1

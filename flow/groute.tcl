@@ -1,0 +1,67 @@
+# ============================================================================
+# groute.tcl : global route and repair on its parasitics
+# ============================================================================
+
+source flow/settings.tcl
+
+read_stage cts
+read_corners
+read_constraints_after_tree $sdc_func
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# The tree's non-default spacing rules left the slice's global route
+# relaxing them net by net for over half an hour, so the clock nets route
+# with the default rules. A 25% capacity reduction left 999 overflows after
+# ten iterations where 10% left 76, which the detailed router clears.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set route_adjustment 0.10
+
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  puts "global route, corner $corner"
+  puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Hold buffers may be the kit's delay cells, which the platform otherwise
+# keeps out; a chain link between neighbouring flops needs one each.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use
+
+# Wire repeaters in crowded rows need the wider window of placement too.
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  puts "after repair, corner $corner"
+  puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns -digits 1
+save_stage grouted
+

@@ -1,0 +1,129 @@
+# ============================================================================
+# report_final.tcl : routed timing at SS and FF, counts, picture
+# ============================================================================
+
+source flow/settings.tcl
+
+if {![gui::enabled]} {
+  error "report_final.tcl needs openroad -gui for the layout picture"
+}
+
+read_stage final
+read_corners
+read_constraints_after_tree $sdc_func
+read_spef $build/final.spef
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set timing $reports/final_timing.rpt
+report_checks -path_delay max -corner SS -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $timing
+report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_parasitic_annotation > $reports/final_annotation.rpt
+
+set setup_ss [worst_slack -max -corner SS]
+set tns_ss   [total_negative_slack -max -corner SS]
+set hold_ff  [worst_slack -min -corner FF]
+set hold_ss  [worst_slack -min -corner SS]
+set setup_ff [worst_slack -max -corner FF]
+
+# Clock skew and latency at SS
+utl::redirectStringBegin
+report_clock_skew -corner SS -digits 1
+report_clock_latency -corner SS -digits 1
+set clock_report [utl::redirectStringEnd]
+set file [open $reports/final_clock.rpt w]
+puts $file $clock_report
+close $file
+
+# ----------------------------------------------------------------------------
+# Cells, area and wires
+# ----------------------------------------------------------------------------
+
+set counts [dict create cells 0 flops 0 buffers 0 fill 0 taps 0 macros 0 L 0 R 0 SL 0]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} {
+    dict incr counts fill
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  dict incr counts cells
+  if {[regexp {^(SDFH|DFF)} $name]} { dict incr counts flops }
+  if {[regexp {^(BUF|INV|HB)} $name]} { dict incr counts buffers }
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
+  dict incr counts $flavour
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set die [$block getDieArea]
+
+set wire 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set net_wire [$net getWire]
+  if {$net_wire ne "NULL"} {
+    set wire [expr {$wire + [$net_wire getLength]}]
+  }
+}
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $reports/route_drc.rpt]]]
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+set summary [open $reports/final_summary.rpt w]
+puts $summary "stage            routed, extracted, propagated clocks, func mode"
+puts $summary "die              [format %.3f [microns [$die dx]]] x [format %.3f [microns [$die dy]]] um"
+puts $summary "setup WNS SS     [ps $setup_ss] ps"
+puts $summary "setup TNS SS     [ps $tns_ss] ps"
+puts $summary "setup WNS FF     [ps $setup_ff] ps"
+puts $summary "hold WNS FF      [ps $hold_ff] ps"
+puts $summary "hold WNS SS      [ps $hold_ss] ps"
+puts $summary "std cells        [dict get $counts cells] (taps [dict get $counts taps], fill [dict get $counts fill] apart)"
+puts $summary "flops            [dict get $counts flops]"
+puts $summary "buffers          [dict get $counts buffers]"
+puts $summary "macros           [dict get $counts macros]"
+puts $summary "flavours         LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] ([format %.1f [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]]%)"
+puts $summary "cell area        [format %.1f $cell_area] um2 with taps"
+puts $summary "utilization      [format %.1f $utilization]% of the core less macros"
+puts $summary "signal wire      [format %.0f [microns $wire]] um"
+puts $summary "router markers   $markers"
+close $summary
+puts [exec cat $reports/final_summary.rpt]
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area [list 0 0 [microns [$die dx]] [microns [$die dy]]] \
+  -resolution [expr {[microns [$die dx]] / ($level eq "tme_top" ? 3000.0 : 1600.0)}] $reports/final.png
