@@ -571,9 +571,10 @@ Section 11. A reset of either domain alone sets no sticky STATUS bit.
 7.1 Core reset
 --------------
 
-From the first core_clk edge at which core_rst_n is low, s_axis_tready,
+From the second core_clk edge at which core_rst_n is low, s_axis_tready,
 m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready and m_axi_rready are
-low. The AXI partners reset with core_rst_n, so a transfer in progress is
+low. The first edge passes the reset through its synchronizer, and the
+outputs hold their power-up values until then. The AXI partners reset with core_rst_n, so a transfer in progress is
 abandoned on both sides. After core_rst_n rises, s_axis_tready rises within 300
 core cycles.
 
@@ -590,8 +591,8 @@ IRQ_ENABLE keep their values.
 7.2 Fabric reset
 ----------------
 
-While fab_rst_n is low, ahb_hreadyout is high, ahb_hresp is OKAY and irq is
-low. STATUS sticky bits, IRQ_ENABLE and the fabric copy of STORE_BASE return to
+From the second fab_clk edge at which fab_rst_n is low, and as long as it
+stays low, ahb_hreadyout is high, ahb_hresp is OKAY and irq is low. STATUS sticky bits, IRQ_ENABLE and the fabric copy of STORE_BASE return to
 0. The core domain keeps running with its own STORE_BASE and free list.
 
 An address phase in the two fab_clk cycles after fab_rst_n rises is captured.

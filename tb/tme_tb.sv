@@ -77,17 +77,24 @@ module tme_tb;
   assign core_in_reset = !core_rst_n && !scan_mode;
   assign fab_in_reset  = !fab_rst_n && !scan_mode;
 
+  // Outputs are judged in reset from the second edge that samples it, once
+  // the reset synchronizer has passed it on: flops start at any value.
+  logic core_reset_held = 1'b0;
+  logic fab_reset_held  = 1'b0;
+
   always @(posedge tb_core_clk) begin
     core_cycle++;
-    if (core_in_reset && !core_reset_edge)
+    if (core_in_reset && !core_reset_held)
       scoreboard::core_reset_seen();
-    core_reset_edge = core_in_reset;
+    core_reset_edge = core_in_reset && core_reset_held;
+    core_reset_held = core_in_reset;
     core_armed      = core_armed || core_in_reset;
   end
 
   always @(posedge tb_fab_clk) begin
     fab_cycle++;
-    fab_reset_edge = fab_in_reset;
+    fab_reset_edge = fab_in_reset && fab_reset_held;
+    fab_reset_held = fab_in_reset;
     fab_armed      = fab_armed || fab_in_reset;
   end
 
