@@ -48,7 +48,14 @@ foreach net [$block getNets] {
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $filler_cells
+# Each row's implant needs fill of its own flavour.
+set fill_masters {}
+foreach cell $filler_cells {
+  foreach flavour $flavours {
+    lappend fill_masters [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 check_supplies
@@ -65,3 +72,6 @@ write_verilog $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+if {![file exists $build/final.spef] || [file size $build/final.spef] == 0} {
+  error "extraction wrote no parasitics"
+}

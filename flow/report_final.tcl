@@ -1,12 +1,8 @@
 # ============================================================================
-# report_final.tcl : routed timing at SS and FF, counts, picture
+# report_final.tcl : routed timing at SS and FF, and counts
 # ============================================================================
 
 source flow/settings.tcl
-
-if {![gui::enabled]} {
-  error "report_final.tcl needs openroad -gui for the layout picture"
-}
 
 read_stage final
 read_corners
@@ -36,14 +32,14 @@ set setup_ff [worst_slack -max -corner FF]
 # Clock skew and latency at SS
 utl::redirectStringBegin
 report_clock_skew -corner SS -digits 1
-report_clock_latency -corner SS -digits 1
+report_clock_latency
 set clock_report [utl::redirectStringEnd]
 set file [open $reports/final_clock.rpt w]
 puts $file $clock_report
 close $file
 
 # ----------------------------------------------------------------------------
-# Cells, area and wires
+# Cells and area
 # ----------------------------------------------------------------------------
 
 set counts [dict create cells 0 flops 0 buffers 0 fill 0 taps 0 macros 0 L 0 R 0 SL 0]
@@ -79,15 +75,6 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set die [$block getDieArea]
 
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set net_wire [$net getWire]
-  if {$net_wire ne "NULL"} {
-    set wire [expr {$wire + [$net_wire getLength]}]
-  }
-}
-
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline -line {^violation type} [exec cat $reports/route_drc.rpt]]]
@@ -112,18 +99,6 @@ puts $summary "macros           [dict get $counts macros]"
 puts $summary "flavours         LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] ([format %.1f [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]]%)"
 puts $summary "cell area        [format %.1f $cell_area] um2 with taps"
 puts $summary "utilization      [format %.1f $utilization]% of the core less macros"
-puts $summary "signal wire      [format %.0f [microns $wire]] um"
 puts $summary "router markers   $markers"
 close $summary
 puts [exec cat $reports/final_summary.rpt]
-
-# ----------------------------------------------------------------------------
-# Layout picture
-# ----------------------------------------------------------------------------
-
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -area [list 0 0 [microns [$die dx]] [microns [$die dy]]] \
-  -resolution [expr {[microns [$die dx]] / ($level eq "tme_top" ? 3000.0 : 1600.0)}] $reports/final.png

@@ -80,6 +80,22 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The candidate entry fields are six bits wide at the slice's ports, and a
+# slice with 24 verify entries issues and reads only the lower five.
+[[allow]]
+what   = "constant_output"
+names  = ["cand_entry[5]"]
+reason = "candidate entry numbers stay below 24, so bit 5 is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cand_rentry[5]"]
+reason = "returned entry numbers stay below 24, so bit 5 is never read"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
