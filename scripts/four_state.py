@@ -150,6 +150,9 @@ def main():
                         help="cut the D input of the s_axis_tready flop in the netlist copy; the check must then fail")
     options = parser.parse_args()
 
+    # Tools run inside the build folder, so its path must not be relative.
+    options.build = os.path.abspath(options.build)
+
     started = time.time()
     source = "scripts/four_state.py"
     folder = os.path.join(options.build, "tme_top", "gatesim", "four_state_fault" if options.fault else "four_state")

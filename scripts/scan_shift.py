@@ -871,6 +871,9 @@ def main():
                         help="bypass one flop of a chain in the netlist copy; the check must then fail")
     options = parser.parse_args()
 
+    # Tools run inside the build folder, so its path must not be relative.
+    options.build = os.path.abspath(options.build)
+
     started = time.time()
     source = "scripts/scan_shift.py"
     level = options.level
