@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 
-.PHONY: all ci bench mutants model-test early checks place layout signoff own-checks flat-timing targets scan-shift four-state handoff clean
+.PHONY: all ci bench mutants model-test early checks place layout signoff own-checks flat-timing targets scan-shift four-state clean
 
 all: place
 

@@ -166,8 +166,9 @@ its own share up to those pins. The SRAMs draw 102 mW in all (about 162 mA at
 8 Hand-off views
 ================
 
-The Makefile builds the views below with ``make handoff``, for the base and the
-ECO revision.
+The hand-off set is given below. ``make layout`` builds the GDS, the netlist
+and the SPEF of each level, and the slice's LEF and Liberty. The top's own
+LEF and Liberty have no Makefile target yet.
 
 =========  ==========================================================
 View       Content

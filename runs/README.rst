@@ -8,8 +8,9 @@ Runs
 
 Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
-clocks until the clock tree is built. A dash means that the stage was not
-reached.
+clocks until the clock tree is built and at FF after it. R05d's figures are
+sign-off's own (`signoff run signoff/tme_slice.toml`); the others are the
+flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 Run    Level       Stage      WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Cell area (um2)  Decided
@@ -18,4 +19,12 @@ R01    both        synthesis  --          --         --        --        --     
 R02    tme_slice   placed     +7.6        0.0        +11.2     --        --     6,199            slice meets placement timing at 850 MHz
 R03a   tme_top     placed     -372.2      -43,298.6  +10.9     --        --     13,884           retire and dictionary paths; needs repair
 R03b   tme_top     placed     +0.1        0.0        +13.2     --        --     12,835           setup repair closes the top at placement
+R04    tme_top     synthesis  --          --         --        --        --     --               retire and dictionary changes not adopted
+R05a   tme_slice   tree       --          --         -7.4      --        --     --               BUF-only hold repair stops at its cap
+R05b   tme_slice   tree       +0.4        0.0        +2.3      --        --     --               HB delay cells close hold at the tree
+R05c   tme_slice   groute     --          --         --        999       --     --               10% capacity reduction, rules off
+R05d   tme_slice   routed     -229.4      -8,046     -0.3      0         4,710  7,101.6          first sign-off: routing and slack open
+R06a   tme_top     tree       -159.5      --         --        --        --     --               slices off the macro tree
+R06b   tme_top     tree       -45.9       --         -0.5      --        --     --               macros hung by arrival; 720 ps tree
+R06c   tme_top     groute     -2,560.9    --         -143.9    20,831    --     --               before repair; top not routed this pass
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================

@@ -8,7 +8,7 @@ and writes each page record through one 256-bit AXI4 master. Control is a
 32-bit AHB-Lite slave on the fabric clock. It is built in ASAP7 for 850 MHz at
 the slow corner.
 
-![Placed top level](runs/img/tme_top_placed.png)
+![Routed slice](runs/img/tme_slice_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -17,40 +17,46 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The figures below come from commit ffab7ad of main (the last commit that
-changed RTL or flow), from the runs named in the table. The design is not
-signed off: no level has passed a whole `signoff run`.
+The design is not signed off. The slice has been through the whole sign-off
+once (`signoff run signoff/tme_slice.toml`, run R05d) and fails nine checks,
+listed in signoff/pending; the top has its clock tree and a global route
+(R06) but no detailed route and no sign-off run. The figures below come from
+commit faa316a of main, from the runs named in the table. The RTL is frozen
+as at commit 088a78b (runs/r04_rtl_timing_trial.rst).
 
 Closed:
 - the specification, interface, integration notes and design review (doc/);
 - the reference model with its tests, and six generated vector sets;
-- the full-size RTL of every unit (four slices with 24 verify entries each,
-  19 SRAMs behind wrappers), synthesized at both levels;
-- the self-checking testbench: `signoff run signoff/tme_top.toml --only
-  lock,design,bench` passes all 11 runs, and the mutant check passes (27 of
-  30 over all modules, 16 of 20 in control logic);
-- both levels floorplanned, gridded, scan-stitched and placed; the slice
-  meets placement timing at 850 MHz; `signoff run --early` passes on the
-  placed slice and on the top's netlist; the floorplan and scan check passes.
+- the full-size RTL of every unit, synthesized at both levels, and frozen;
+- the self-checking testbench: all 11 runs pass, coverage is 99.8% of lines
+  and 99.7% of branches at the slice, 99.8% and 99.6% at the top;
+- the flow from RTL to GDS as stage scripts (`make layout`, `make signoff`),
+  with clock trees at both levels and the slice's views written after its
+  tree and after routing, each corner in a session of its own;
+- at the slice: placement, grid, size, equivalence, RTL match, crossings,
+  macros, clocks, constraints, exceptions, corners, parasitics, power
+  (38.9 mW), IR drop (0.39%), coverage, bench and, after a bench fix, gatesim
+  pass in sign-off; the scan shift simulation passes through its 4 chains.
 
-Open:
-- timing margin at the top: placement meets setup with +0.1 ps only after
-  setup repair, 28 pins are up to 11 ps over the slew limit, and the retire
-  unit's order queue and the compressor's dictionary loop still need the RTL
-  changes of runs/r03_top_placement.rst;
-- size: about 1.9 times the planned 116,000 cells (runs/r01_first_synthesis.rst),
-  so the outline is larger than the planned 600 by 150 um and the top's own
-  logic exceeds the sign-off size bar;
-- a page of one repeated line runs at 5.57 cycles a line (bench run repeated);
-- the saturation run (a count reaching 65,535) passes but takes 72 s, so it is
-  kept in the bench as `+test=saturate` and left out of the sign-off list;
-- a fabric reset during a FREE_PUSH handshake can still let the push land once
-  (doc/interface.rst, Section 7.3);
-- not run yet: clock trees, routing, extraction, GDS, LEF and Liberty
-  hand-off views beyond the slice's placement abstract, sign-off timing,
-  power and IR drop, DRC and LVS, coverage, gate-level simulation,
-  equivalence, the scan shift simulation, the four-state simulation, flat
-  timing, and both late changes.
+Open (figures and causes in signoff/pending and the run records):
+- slice routing: the detailed router stops after its capped passes with
+  4,710 markers, which routing, drc and lvs report; most sit on a few complex
+  cells (R05);
+- slice timing: setup -229 ps at SS on the reset fanout and 309 pins over
+  the slew limit, after legalization moved repair buffers; the repair on
+  extracted parasitics (flow/eco.tcl) is written but not yet run;
+- slice mutants: 24 of 30 over all modules at the slice level (bar 26);
+- the top: global route leaves 20,831 overflows and -2.56 ns of setup slack
+  at SS; no detailed route, GDS or sign-off run (R06);
+- not run: flat timing across the levels, the top's scan shift and
+  four-state simulations, and the targets that need the routed top;
+- size: about 1.9 times the planned 116,000 cells; the top's own logic
+  (about 76,000 synthesized cells) is above 1.5 times its planned 32,000;
+- a page of one repeated line runs at 5.57 cycles a line;
+- the saturation run passes but takes 72 s and is kept out of the sign-off
+  list (`+test=saturate`);
+- a fabric reset during a FREE_PUSH handshake can still let the push land
+  once (doc/interface.rst, Section 7.3).
 
 ## Targets and results
 
@@ -59,17 +65,21 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice placed WNS +7.6 ps; top placed WNS +0.1 ps | R02, R03b (placement, ideal clocks) |
-| same-bucket update slack | at least 60 ps at SS | +102.0 ps | R02 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -229.4 ps (sign-off); top after its tree: -45.9 ps (flow), -2,560.9 ps at global route | R05d, R06b, R06c |
+| hold | no violation at FF | slice -0.3 ps (sign-off); top -0.5 ps after its tree | R05d, R06b |
+| same-bucket update slack | at least 60 ps at SS | +102.0 ps at placement; not read after routing | R02 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 36,677 per slice, 82,070 at the top (228,778 in all) | R02, R03b |
-| slice utilization | 46% | 46.6% | R02 |
+| cells | about 116,000 placed | 44,129 per routed slice; 82,070 at the placed top | R05d, R03b |
+| slice utilization | 46% | 46.6% placed, 53.9% routed (hold buffers and repair) | R02, R05d |
 | outline | about 4:1, near 600 x 150 um | 724.1 x 172.0 um (4.2:1) | R03b |
 | channels | at most 12 um | 11.83 um | R03b |
-| SLVT share | at most 35% of cells | 12.6% slice, 11.6% top | R02, R03b |
-| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice; 13,806 of 13,806 at the top, 20 chains | R02, R03b |
-| hold, IR drop, DRC, LVS, power | specification Section 2 | not run | |
+| SLVT share | at most 35% of cells | 10.7% slice routed, 11.6% top placed | R05d, R03b |
+| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice, shift simulation passes; 13,806 of 13,806 at the top, 20 chains | R05d, R03b |
+| clock | insertion and skew across levels | slice 306 ps latency, 64 ps skew; top registers 720 ps mean, slices hung at 439 ps | R05d, R06b |
+| IR drop | at most 3% for slice and top together | slice 0.39%; top not run | R05d |
+| power | specification Section 2 | slice 38.9 mW at TT; top not run | R05d |
+| DRC, LVS | clean | slice 235 judged DRC markers, 203 shorts; top not run | R05d |
 
 ## Tools
 
@@ -99,7 +109,7 @@ where it must fail, then on the placed slice).
 | model/ | the untimed Python reference model, its tests and the vector generator |
 | tests/cases/ | generated vectors (see tests/cases/README.rst) |
 | constraints/ | SDC by level and mode |
-| flow/ | synthesis settings and the stage scripts from floorplan to placement |
+| flow/ | synthesis settings and the stage scripts from floorplan to GDS |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations and the locked limits |
 | designs/ | design descriptions for sign-off |
@@ -110,7 +120,11 @@ where it must fail, then on the placed slice).
 
 | target | result |
 |---|---|
-| `make place` | both levels synthesized, placed and reported, with the slice's views |
+| `make place` | both levels synthesized, placed and reported, with the slice's placed views |
 | `make tme_slice-place`, `make tme_top-place` | one level through placement |
+| `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
+| `make layout` | both levels to GDS, with the final reports and the slice's views |
+| `make signoff` | `make layout`, then `signoff run` on the slice and on the top, then the own checks |
+| `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
 | `make early`, `make checks` | early sign-off and the floorplan and scan check |
