@@ -79,7 +79,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # Incremental detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_PASSES) -verbose 1
 
 global_connect
 check_supplies

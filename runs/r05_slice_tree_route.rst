@@ -146,10 +146,29 @@ The routed slice, cells with the wires above them:
 
 .. image:: img/tme_slice_routed.png
 
-6 Not run
+6 Repair on extracted parasitics
+================================
+
+flow/eco.tcl was tried once on the routed slice (it is not in the build).
+On the extracted parasitics, repair_design fixed the 91 slew and 1
+capacitance violations with 85 buffers, setup repair took the worst slack at
+SS from -251.7 ps to -86.9 ps (one endpoint left, on the reset fanout, where
+buffering failed with RSZ-0075), and hold repair added 140 buffers. The
+legalization log showed the cause of R05d's damage:
+
+::
+
+    [INFO DPL-0005] Max displacement: +/- 37037 sites horizontally, +/- 1481 rows vertically.
+
+The window of {2000 400} is read in microns, not in sites, so every
+legalization since placement could move a cell anywhere in the slice. The
+incremental detailed route after the repair then reported 901,954 markers at
+30% of its first pass and was stopped; the routed slice of R05d stands. The
+next pass sets the window in microns and reads why the incremental route
+fails before the ECO stage enters the build.
+
+7 Not run
 =========
 
-The repair on extracted parasitics (flow/eco.tcl) is written but was not
-run; it is the next step for the slice's slack and slew. Flat timing across
-the levels, the top's scan shift and the four-state simulation need the
+Flat timing across the levels, the top's scan shift and the four-state simulation need the
 routed top and were not run.
