@@ -677,11 +677,12 @@ module tme_tb;
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "free list after the burst");
   endtask
 
-  // PURGE of a range that crosses a multiple of 256 pointers
+  // PURGE of a range that crosses a multiple of 256 pointers, with pointer
+  // bit 20 set on both sides
   task automatic pressure_purge_span();
-    localparam int SPAN_FIRST = 32'h30E0;
-    localparam int BOUNDARY   = 32'h3100;
-    localparam int PURGE_BASE = 32'h30F0;
+    localparam int SPAN_FIRST = 32'h10_30E0;
+    localparam int BOUNDARY   = 32'h10_3100;
+    localparam int PURGE_BASE = 32'h10_30F0;
     localparam int PURGE_SIZE = 224;
     int source [$];
     int page;
@@ -760,6 +761,173 @@ module tme_tb;
     stalling        = 1'b0;
     axi_awready_pct = 100;
     axi_wready_pct  = 100;
+  endtask
+
+  // ==========================================================================
+  // Slot sequences of slice 0
+  // ==========================================================================
+  // Each page below is laid out by slot, because the lines of a slice take
+  // its slots in circular order from reset and a zero line takes none.
+  int slot_fill [logic [9:0]];
+
+  // a codable line of slice 0, kept out of bucket keep and of full buckets
+  function automatic int slot_line(input logic [9:0] keep);
+    logic [511:0] line;
+    logic [9:0]   spot;
+    do begin
+      line = stimulus::codable_line();
+      spot = reference::bucket(line);
+    end while (spot[1:0] != 2'd0 || spot == keep || (slot_fill.exists(spot) && slot_fill[spot] >= 3));
+    slot_fill[spot] = slot_fill.exists(spot) ? slot_fill[spot] + 1 : 1;
+    return stimulus::add_line(line);
+  endfunction
+
+  task automatic pressure_slots();
+    localparam int COPIES = 26;
+    logic [511:0] base;
+    logic [9:0]   keep;
+    int           family [4];
+    int           collider;
+    int           held;
+    int           page;
+    int           key;
+    start_engine(0, 10'h2A5);
+    axi_read_min     = 40;
+    axi_read_max     = 60;
+    axi_read_reorder = 1'b0;
+    axi_arready_pct  = 100;
+    slot_fill.delete();
+
+    // four tags of one bucket, and a line with the fingerprint of the first
+    do begin
+      base = stimulus::codable_line();
+      keep = reference::bucket(base);
+    end while (keep[1:0] != 2'd0);
+    family[0] = stimulus::add_line(base);
+    for (int k = 1; k < 4; k++)
+      family[k] = stimulus::add_line(base ^ reference::kernel(32'h0000_03FF, 1'b1));
+    collider = stimulus::add_line(base ^ reference::kernel(32'hFFFF_FFFF, 1'b0));
+
+    // slots 0 to 63 without extents, so every slot holds a plain outcome
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      page_line[64 * page + i] = slot_line(keep);
+      expect_outcome[64 * page + i] = OUTCOME_PLAIN;
+    end
+    send(page);
+    wait_records(3000, "slots without extents");
+
+    // every slice spends 43 pointers with bit 21 set, then pointers below it
+    for (int k = 0; k < 4; k++)
+      free_push(32'h20_0000 + 256 * k, 43, RESP_OKAY, "extent above pointer bit 21");
+    for (int k = 0; k < 4; k++)
+      free_push(32'h1100 + 256 * k, 255, RESP_OKAY, "extent below pointer bit 21");
+    core_cycles(64);
+
+    // slots 0 to 33: the bucket family, the line copied next, fresh lines
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      key = 64 * page + i;
+      if (i < 4)
+        page_line[key] = family[i];
+      else if (i < 34)
+        page_line[key] = slot_line(keep);
+      else
+        page_line[key] = stimulus::add_line('0);
+      if (i < 34)
+        expect_outcome[key] = OUTCOME_INSERTED;
+    end
+    held = page_line[64 * page + 4];
+    send(page);
+    wait_records(3000, "slots of the bucket family");
+    if (!copy_pointer.exists(reference::hash(line_pool[held])) || !copy_pointer[reference::hash(line_pool[held])][21])
+      fail("slot 4 of slice 0 was not inserted from its first extent");
+
+    // slot 34 reads its line back slowly, slots 35 to 59 wait on it
+    axi_read_min = 300;
+    axi_read_max = 320;
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      page_line[64 * page + i] = (i < COPIES) ? held : stimulus::add_line('0);
+      if (i < COPIES)
+        expect_outcome[64 * page + i] = OUTCOME_DUPLICATE;
+    end
+    send(page);
+    wait_records(4000, "copies waiting on slot 34");
+
+    // Slots 60 to 38 round the ring, with the colliding line in slot 13.
+    // A copy in slot 38 is the last compare before slot 38 comes round.
+    axi_read_min = 40;
+    axi_read_max = 60;
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      key = 64 * page + i;
+      if (i == 17) begin
+        page_line[key]      = collider;
+        expect_outcome[key] = OUTCOME_COLLISION;
+      end else if (i == 42) begin
+        page_line[key]      = family[3];
+        expect_outcome[key] = OUTCOME_DUPLICATE;
+      end else if (i < 42) begin
+        page_line[key]      = slot_line(keep);
+        expect_outcome[key] = OUTCOME_INSERTED;
+      end else begin
+        page_line[key] = stimulus::add_line('0);
+      end
+    end
+    send(page);
+    wait_records(3000, "collision in slot 13");
+
+    // Slots 39 to 38 with fresh lines, then a copy of slot 38 close behind
+    // it. The copy comes two lines later, where the pin of slot 38 is no
+    // longer forwarded from the outcome stage.
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      page_line[64 * page + i] = slot_line(keep);
+      expect_outcome[64 * page + i] = OUTCOME_INSERTED;
+    end
+    held = page_line[64 * page + 63];
+    send(page);
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      key = 64 * page + i;
+      if (i == 2) begin
+        page_line[key]      = held;
+        expect_outcome[key] = OUTCOME_DUPLICATE;
+      end else if (i < 35) begin
+        page_line[key]      = slot_line(keep);
+        expect_outcome[key] = OUTCOME_INSERTED;
+      end else begin
+        page_line[key] = stimulus::add_line('0);
+      end
+    end
+    send(page);
+    wait_records(3000, "copy behind slot 38");
+
+    // Slots 10 to 39 are written slowly. The copy of slot 39 arrives after
+    // that line retires and the earlier lines' writes are answered, but
+    // before its own write is answered, so it must still wait on it. The
+    // family lines must have survived the collision.
+    axi_write_min = 60;
+    axi_write_max = 64;
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      key = 64 * page + i;
+      if (i < 30) begin
+        page_line[key]      = slot_line(keep);
+        expect_outcome[key] = OUTCOME_INSERTED;
+      end else if (i == 58) begin
+        page_line[key]      = page_line[64 * page + 29];
+        expect_outcome[key] = OUTCOME_DUPLICATE;
+      end else if (i > 58 && i < 62) begin
+        page_line[key]      = family[i - 58];
+        expect_outcome[key] = OUTCOME_DUPLICATE;
+      end else begin
+        page_line[key] = stimulus::add_line('0);
+      end
+    end
+    send(page);
+    wait_records(3000, "copy behind slot 39");
   endtask
 
   // ==========================================================================
@@ -948,7 +1116,7 @@ module tme_tb;
     int           first;
     int           second;
     int           page;
-    watchdog(30000.0);
+    watchdog(60000.0);
     axi_read_min     = 4;
     axi_read_max     = 80;
     axi_read_reorder = 1'b1;
@@ -1001,6 +1169,8 @@ module tme_tb;
     if (reads_reordered == 0)
       fail("no read data was returned out of order across IDs");
     $display("collision: %0d read beats returned ahead of older reads of other IDs", reads_reordered);
+
+    pressure_slots();
   endtask
 
   // resets: each alone, both, minimum length, swept over a crossing
