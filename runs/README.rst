@@ -28,3 +28,7 @@ R06a   tme_top     tree       -159.5      --         --        --        --     
 R06b   tme_top     tree       -45.9       --         -0.5      --        --     --               macros hung by arrival; 720 ps tree
 R06c   tme_top     groute     -2,560.9    --         -143.9    20,831    --     --               before repair; top not routed this pass
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
+
+runs/signoff.csv holds the figures of the last whole sign-off run of each
+level. It is written by ``signoff run signoff/tme_slice.toml --record``, and
+the check record compares every later run with it.

@@ -124,7 +124,13 @@ of slew, the pattern of a buffer moved far by legalization. The gatesim
 failures came from the bench, which judged the AHB outputs at the first
 fabric edge of the reset; with that corrected the check passes 22 of 22. The
 structure failures are the unused top bit of the candidate entry fields,
-now listed with their reason.
+now listed with their reason. The mutant check at the slice level caught 24
+of 30 (bar 26); new bench sections for the slot, verify and purge survivors
+raise it to 28 of 30 and 19 of 20.
+
+Run again on the same layout at commit 9c685ea, the sign-off passes 23
+checks and fails routing, drc, lvs, slack and electrical, which
+signoff/pending lists.
 
 ============================  ====================
 Figure (sign-off)             R05d

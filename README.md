@@ -18,38 +18,44 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 ## Status
 
 The design is not signed off. The slice has been through the whole sign-off
-once (`signoff run signoff/tme_slice.toml`, run R05d) and fails nine checks,
-listed in signoff/pending; the top has its clock tree and a global route
-(R06) but no detailed route and no sign-off run. The figures below come from
-commit faa316a of main, from the runs named in the table. The RTL is frozen
-as at commit 088a78b (runs/r04_rtl_timing_trial.rst).
+(`signoff run signoff/tme_slice.toml`, run R05d): 23 checks pass, and
+routing, drc, lvs, slack and electrical fail, each with a row in
+signoff/pending (verdict SIGNOFF OPEN). The top has its clock tree and a
+global route (R06) but no detailed route and no sign-off run. The figures
+below come from commit 9c685ea of main (the layout from the flow at commit
+faa316a), from the runs named in the table. The RTL is frozen as at commit
+088a78b (runs/r04_rtl_timing_trial.rst).
 
 Closed:
 - the specification, interface, integration notes and design review (doc/);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels, and frozen;
-- the self-checking testbench: all 11 runs pass, coverage is 99.8% of lines
-  and 99.7% of branches at the slice, 99.8% and 99.6% at the top;
+- the self-checking testbench: all 11 runs pass; coverage is 99.8% of lines
+  and 99.7% of branches at the slice, 99.8% and 99.6% at the top; mutants
+  28 of 30 and 19 of 20 at the slice, 27 of 30 and 16 of 20 at the top;
 - the flow from RTL to GDS as stage scripts (`make layout`, `make signoff`),
   with clock trees at both levels and the slice's views written after its
   tree and after routing, each corner in a session of its own;
-- at the slice: placement, grid, size, equivalence, RTL match, crossings,
-  macros, clocks, constraints, exceptions, corners, parasitics, power
-  (38.9 mW), IR drop (0.39%), coverage, bench and, after a bench fix, gatesim
-  pass in sign-off; the scan shift simulation passes through its 4 chains.
+- at the slice, in sign-off: lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+  power (38.9 mW), ir (0.39%), corners, parasitics, clocks, sdc,
+  constrained, exceptions and record; the scan shift simulation passes through its 4
+  chains.
 
 Open (figures and causes in signoff/pending and the run records):
-- slice routing: the detailed router stops after its capped passes with
-  4,710 markers, which routing, drc and lvs report; most sit on a few complex
-  cells (R05);
-- slice timing: setup -229 ps at SS on the reset fanout and 309 pins over
-  the slew limit, after legalization moved repair buffers; the repair on
-  extracted parasitics (flow/eco.tcl) is written but not yet run;
-- slice mutants: 24 of 30 over all modules at the slice level (bar 26);
+- slice routing, drc and lvs: the detailed router stops after its capped
+  passes with 4,710 markers, most on a few complex cells (R05);
+- slice slack and electrical: setup -229 ps at SS on the reset fanout and
+  309 pins over the slew limit, after legalization (whose window was read in
+  microns) moved repair buffers; the repair on extracted parasitics
+  (flow/eco.tcl) recovers -87 ps but its incremental route fails, so it is
+  not in the build;
 - the top: global route leaves 20,831 overflows and -2.56 ns of setup slack
   at SS; no detailed route, GDS or sign-off run (R06);
 - not run: flat timing across the levels, the top's scan shift and
-  four-state simulations, and the targets that need the routed top;
+  four-state simulations, the top's targets and the summed IR drop; the
+  slice's targets check fails on utilization (53.9% against 46% after the
+  hold buffers);
 - size: about 1.9 times the planned 116,000 cells; the top's own logic
   (about 76,000 synthesized cells) is above 1.5 times its planned 32,000;
 - a page of one repeated line runs at 5.57 cycles a line;
