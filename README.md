@@ -22,8 +22,8 @@ The design is not signed off. The slice has been through the whole sign-off
 routing, drc, lvs, slack and electrical fail, each with a row in
 signoff/pending (verdict SIGNOFF OPEN). The top has its clock tree and a
 global route (R06) but no detailed route and no sign-off run. The figures
-below come from commit 9c685ea of main (the layout from the flow at commit
-faa316a), from the runs named in the table. The RTL is frozen as at commit
+below come from commit add7413 of main, from the runs named in the table;
+the slice's layout was built by the stage scripts as they stand there. The RTL is frozen as at commit
 088a78b (runs/r04_rtl_timing_trial.rst).
 
 Closed:
