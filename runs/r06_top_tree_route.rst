@@ -94,7 +94,9 @@ and -1,910.7 ps at FF, and hold to -143.9 ps. A slack that large at FF points
 at a net with a long detour rather than at logic, most likely a clock net
 (the slices' buffer chains or the tree's trunk across the strip) routed
 around the congestion; the worst paths were not read before the end of the
-session. The top was not routed in detail and has not been signed off.
+session. repair_design on the global routes then ran for 70 minutes
+without reporting a repaired net and was stopped, so no grouted database
+was saved. The top was not routed in detail and has not been signed off.
 
 4 Next
 ======
