@@ -91,10 +91,10 @@ strip:
 
 Timed on the global routes, the worst setup slack fell to -2,560.9 ps at SS
 and -1,910.7 ps at FF, and hold to -143.9 ps. A slack that large at FF points
-at a net with a long detour rather than at logic, most likely a clock net
-(the slices' buffer chains or the tree's trunk across the strip) routed
-around the congestion; the worst paths were not read before the end of the
-session. repair_design on the global routes then ran for 70 minutes
+at a net with a long detour around the congestion rather than at logic.
+The slices' clock chains were checked on the tree's database and span 90 um
+or less a stage; the worst paths themselves were not read before the end of
+the session. repair_design on the global routes then ran for 70 minutes
 without reporting a repaired net and was stopped, so no grouted database
 was saved. The top was not routed in detail and has not been signed off.
 
