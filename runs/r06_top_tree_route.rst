@@ -92,7 +92,7 @@ strip:
 Timed on the global routes, the worst setup slack fell to -2,560.9 ps at SS
 and -1,910.7 ps at FF, and hold to -143.9 ps. A slack that large at FF points
 at a net with a long detour around the congestion rather than at logic.
-The slices' clock chains were checked on the tree's database and span 90 um
+The slices' clock chains were checked on the tree's database and span 97 um
 or less a stage; the worst paths themselves were not read before the end of
 the session. repair_design on the global routes then ran for 70 minutes
 without reporting a repaired net and was stopped, so no grouted database
