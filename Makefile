@@ -62,15 +62,39 @@ FLOW_FINAL = build/tme_slice/final.gds build/tme_slice/reports/final_summary.rpt
 
 layout: $(FLOW_FINAL)
 
-# The top's IR drop and power count the slice's own run, so the slice goes
-# first. Every part runs even when one before it fails, and the target fails
-# if any did.
-signoff: layout
-	@status=0; \
-	signoff run signoff/tme_slice.toml || status=1; \
-	signoff run signoff/tme_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+# Both levels' sign-off and the own checks. The parts run side by side
+# (make -j3 inside), each as soon as its inputs are built: the slice's
+# sign-off while the top is laid out, and the own checks beside the top's
+# sign-off. The top's IR drop and power count the slice's own run, so the
+# top's sign-off waits for the slice's. Every part runs even when one before
+# it fails; each part's exit status is kept in build/signoff_status, and the
+# target fails if any part did.
+SIGNOFF_PARTS = signoff-slice signoff-top signoff-own-checks
+
+signoff:
+	@rm -rf build/signoff_status; mkdir -p build/signoff_status
+	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_PARTS) || true
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  if [ ! -f build/signoff_status/$$part ]; then \
+	    echo "$$part: did not run (a stage before it failed)"; status=1; \
+	  else \
+	    rc=$$(cat build/signoff_status/$$part); echo "$$part: exit status $$rc"; \
+	    [ "$$rc" = 0 ] || status=1; \
+	  fi; \
+	done; exit $$status
+
+.PHONY: $(SIGNOFF_PARTS)
+signoff-slice: build/tme_slice/final.gds build/tme_slice/reports/final_summary.rpt tme_slice-views
+	@mkdir -p build/signoff_status
+	@rc=0; signoff run -j 4 signoff/tme_slice.toml || rc=$$?; echo $$rc > build/signoff_status/$@
+
+signoff-top: layout signoff-slice
+	@mkdir -p build/signoff_status
+	@rc=0; signoff run -j 10 signoff/tme_top.toml || rc=$$?; echo $$rc > build/signoff_status/$@
+
+signoff-own-checks: layout
+	@mkdir -p build/signoff_status
+	@rc=0; $(MAKE) --no-print-directory -k own-checks || rc=$$?; echo $$rc > build/signoff_status/$@
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts, each seen to fail on a planted fault

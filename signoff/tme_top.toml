@@ -86,6 +86,17 @@ reason = "core status levels read by the fabric side"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_store_port.m_axi_bready"]
+to     = ["u_regs.u_core_alive_sync.stage1"]
+reason = "u_regs.core_alive and u_store_port.m_axi_bready are both cleared by the core reset and set on the next edge; synthesis merged the two registers under the second name, so this is the core-alive level into its own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.cand_entry[5]"]
+reason = "bit 5 of each slice's candidate entry number is constant 0 (24 verify entries need five bits of the six-bit port), and the slice drives it from a tie cell"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_regs.u_purge_done_event.toggle", "u_regs.u_framing_error_event.toggle", "u_regs.u_axi_error_event.toggle"]
 reason = "core events carried as toggles"
 
