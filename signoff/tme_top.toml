@@ -81,14 +81,14 @@ reason = "four-phase request and acknowledge of the register commands"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.core_alive", "u_regs.core_ready_q", "u_regs.purge_busy_q", "u_regs.free_empty_q", "u_regs.free_full_q"]
+from   = ["u_regs.core_ready_q", "u_regs.purge_busy_q", "u_regs.free_empty_q", "u_regs.free_full_q"]
 reason = "core status levels read by the fabric side"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_store_port.m_axi_bready"]
 to     = ["u_regs.u_core_alive_sync.stage1"]
-reason = "u_regs.core_alive and u_store_port.m_axi_bready are both cleared by the core reset and set on the next edge; synthesis merged the two registers under the second name, so this is the core-alive level into its own synchronizer"
+reason = "core-alive level read by the fabric side: u_regs.core_alive and u_store_port.m_axi_bready are both cleared by the core reset and set on the next edge, and synthesis merged the two registers under the second name, so u_regs.core_alive is no longer a register of the netlist"
 
 [[crossing]]
 scheme = "static"
