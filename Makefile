@@ -66,15 +66,17 @@ layout: $(FLOW_FINAL)
 # (make -j3 inside), each as soon as its inputs are built: the slice's
 # sign-off while the top is laid out, and the own checks beside the top's
 # sign-off. The top's IR drop and power count the slice's own run, so the
-# top's sign-off waits for the slice's. Every part runs even when one before
-# it fails; each part's exit status is kept in build/signoff_status, and the
-# target fails if any part did.
+# top's sign-off waits for the slice's; the targets script adds the two
+# levels' IR drop from their sign-off reports, so it runs last. Every part
+# runs even when one before it fails; each part's exit status is kept in
+# build/signoff_status, and the target fails if any part did.
 SIGNOFF_PARTS = signoff-slice signoff-top signoff-own-checks
 
 signoff:
 	@rm -rf build/signoff_status; mkdir -p build/signoff_status
 	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_PARTS) || true
-	@status=0; for part in $(SIGNOFF_PARTS); do \
+	@rc=0; $(MAKE) --no-print-directory targets || rc=$$?; echo $$rc > build/signoff_status/signoff-targets
+	@status=0; for part in $(SIGNOFF_PARTS) signoff-targets; do \
 	  if [ ! -f build/signoff_status/$$part ]; then \
 	    echo "$$part: did not run (a stage before it failed)"; status=1; \
 	  else \
@@ -94,7 +96,7 @@ signoff-top: layout signoff-slice
 
 signoff-own-checks: layout
 	@mkdir -p build/signoff_status
-	@rc=0; $(MAKE) --no-print-directory -k own-checks || rc=$$?; echo $$rc > build/signoff_status/$@
+	@rc=0; $(MAKE) --no-print-directory -k flat-timing scan-shift four-state || rc=$$?; echo $$rc > build/signoff_status/$@
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts, each seen to fail on a planted fault
