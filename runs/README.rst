@@ -9,9 +9,9 @@ Runs
 Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
-sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's
-and R08d's (`--only`, with hold from the shift mode); the others are the
-flow's. A dash means that the stage was not reached.
+sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
+R08d's (`--only`) and R09's (whole runs of both levels), with the top's hold
+from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 Run    Level       Stage      WNS (ps)    TNS (ps)   Hold      Overflow  DRC    Cell area (um2)  Decided
@@ -35,8 +35,11 @@ R07d   tme_slice   routed     -348.5      -10,840    -1.5      0         586    
 R08b   tme_top     tree       -457.6      -281,717   --        51,937    --     --               0.42: tree and trial route worse
 R08c   tme_top     groute     -456.2      --         -91.5     7,455     --     --               no setup repair; 10 extra iterations
 R08d   tme_top     routed     -713.7      --         -640.7    7,455     94,909 13,951.2         first routed top; --only sign-off
+R09    tme_slice   routed     -348.5      -10,840    -1.5      0         586    7,141.9          clean make signoff: R07's layout again
+R09    tme_top     routed     -713.7      --         -640.7    7,455     94,909 13,951.2         first whole top sign-off: rtl, drc fail
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
-level. It is written by ``signoff run signoff/tme_slice.toml --record``, and
-the check record compares every later run with it.
+level. It is written by ``signoff run signoff/tme_slice.toml --record`` (and
+the same for tme_top), and the check record compares every later run with
+it. The slice's row comes from R07d, the top's from R09's recording run.

@@ -158,6 +158,8 @@ The flat timing script (both netlists, SPEFs, one corner a session) read:
 and its planted fault (periods 60% shorter) failed as it must. The shift
 mode's hold misses come from scan links that the tree stage repaired at FF
 in the functional mode only, with scan_en free, and were not read further.
+(Corrected in R09: the worst are functional paths between the fabric and
+core trees, which shift mode times as paths of one clock, not scan links.)
 The slices' LEF differs from the routed slice's in its implant-layer
 obstructions: the top was placed and routed with the placed slice's
 abstract, and the difference was not judged beyond sign-off's line.

@@ -19,13 +19,20 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. The slice has been through the whole sign-off
-again (`signoff run signoff/tme_slice.toml`, run R07d): 22 checks pass, and
-routing, drc, lvs, slack and electrical are open, each with a row in
-signoff/pending (verdict SIGNOFF OPEN). The top has been routed in detail for the first time, with fill and GDS (R08), but has had no whole sign-off run: sign-off ran its layout and timing checks with `--only`, and its function checks earlier the same way. The figures of both levels
-come from the layouts built by the stage scripts of commit b1a1853 of main,
+The design is not signed off. Both levels have been built from a clean
+checkout and signed off whole by `make signoff` (run R09, 174 minutes):
+the slice's verdict is SIGNOFF OPEN (22 checks pass; routing, drc, lvs,
+slack and electrical open), the top's SIGNOFF FAIL (18 pass; rtl and drc
+fail, record had no row yet; size, macros, routing, lvs, slack, clocks,
+electrical and levels open). Every check that fails now has a row in
+signoff/pending with its figure and cause, and a second whole run of the
+top, which recorded its figures, reads SIGNOFF OPEN with 19 checks passing
+(lock among them) and size, rtl, macros, routing, drc, lvs, slack, clocks,
+electrical and levels open (R09, section 5). The layouts of R09 are byte for byte
+those of R07 and R08, so the figures below come from the layouts built by
+the stage scripts of commit 30007e2 of main (the same layouts as b1a1853's),
 from the runs named in the table. The RTL is frozen as at commit 088a78b
-(runs/r04_rtl_timing_trial.rst).
+(run record R04, RTL timing trial).
 
 Closed:
 - the specification, interface, integration notes and design review (doc/);
@@ -34,16 +41,21 @@ Closed:
 - the self-checking testbench: all 11 runs pass; coverage is 99.8% of lines
   and 99.7% of branches at the slice, 99.8% and 99.6% at the top; mutants
   28 of 30 and 19 of 20 at the slice, 27 of 30 and 16 of 20 at the top;
-- the flow from RTL to GDS as stage scripts (`make layout`, `make signoff`),
-  with clock trees at both levels and the slice's views written after its
-  tree and after routing, each corner in a session of its own;
+- the flow from RTL to GDS as stage scripts; `make signoff` rebuilds both
+  levels from a clean checkout, runs the sign-off of each and the own
+  checks (R09), and repeats its layouts exactly;
 - at the slice, in sign-off: lock, design, bench, coverage, mutants,
   gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
   power (38.9 mW), ir (0.39%), corners, parasitics, clocks, sdc,
-  constrained and exceptions (R07d); the scan shift simulation passes
-  through its 4 chains on the same layout (and fails on its planted fault);
-- at the top, in sign-off: lock, design, bench, coverage and mutants
-  (`--only`, not a whole run).
+  constrained, exceptions and record (R07d, R09);
+- at the top, in sign-off: lock, design, bench, coverage, mutants, gatesim
+  (22 of 22), equiv, structure, crossings, placement, grid, power
+  (202.6 mW), ir (1.87%), corners, parasitics, sdc, constrained, exceptions
+  and goals (R09); the static IR drop of both levels added per rail is
+  2.25% against 3% (targets script, R09);
+- own checks: the scan shift simulation passes through the slice's 4 chains
+  and the top's 20; the four-state simulation passes; each fails on its
+  planted fault (R09).
 
 Open (figures and causes in signoff/pending and the run records):
 - slice routing, drc and lvs: 586 router markers and 172 shorts after nine
@@ -54,27 +66,29 @@ Open (figures and causes in signoff/pending and the run records):
   314 pins over the slew limit; the repair on extracted parasitics
   (`make tme_slice-eco`, which routes the repaired netlist again) has not
   run to its end and is not read by the final stage;
-- the top: no whole sign-off run; of its layout and timing checks, routing
-  (94,909 violations after two passes, 7,455 global route overflows in the
-  strip), slack (setup -713.7 ps at SS, hold -126.8 ps in func and -640.7 ps
-  in shift), electrical (7,823 slew pins), clocks, macros and crossings
-  fail, each with a row in signoff/pending (R08); not run at the top:
-  gatesim, equiv, rtl, antenna, drc, lvs and record;
-- own checks at the top: flat timing ran and fails (setup -720.8 ps at SS,
-  hold -640.7 ps in shift); the top's scan shift and four-state simulations
-  and its targets were not run; the summed IR drop was not computed by the
-  targets script (sign-off's figures: 0.39% slice, 1.87% top);
-- `make signoff` from a clean checkout has not been run end to end;
+- top routing, drc and lvs: 94,909 rule violations after two detailed route
+  passes (7,455 global route overflows in the strip), 22,723 judged DRC
+  markers, 1,238 LVS shorts (R08, R09);
+- top rtl: 4,257 of 13,791 registers' next states differ from the RTL
+  behind five RTL registers that have no partner in the final netlist;
+  gate-level simulation of the same netlist passes (R09); not traced
+  further;
+- top slack (setup -713.7 ps at SS; hold -126.8 ps in func, -640.7 ps in
+  shift between the fabric and core trees), electrical (7,823 slew pins),
+  clocks (port skew, clock slew) and macros (the slice abstract that the top
+  was laid out with is the placed one) (R08, R09);
+- own checks: flat timing fails (setup -720.8 ps at SS); the targets check
+  fails on the slice's utilization (53.8% of the core less macros against
+  46% +- 4 points) and on the clock arrival of slices 1 and 2 against the
+  top's registers (-64.2 and -70.3 ps against +- 58.8);
 - size: the top's own logic is 69,984 cells in sign-off's count against at
   most 48,000 (1.5 times the planned 32,000); about 1.9 times the planned
   116,000 cells in all;
-- the slice's targets check fails on utilization: 53.8% of the core less
-  macros against 46% +- 4 points (R07a);
 - a page of one repeated line runs at 5.57 cycles a line;
 - the saturation run passes but takes 72 s and is kept out of the sign-off
   list (`+test=saturate`);
 - a fabric reset during a FREE_PUSH handshake can still let the push land
-  once (doc/interface.rst, Section 7.3).
+  once (Cottontail-TME Interface Specification, Section 7.3).
 
 ## Targets and results
 
@@ -83,21 +97,21 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -348.5 ps (sign-off); top routed: -713.7 ps (sign-off), -720.8 ps flat | R07d, R08d |
-| hold | no violation at FF | slice -1.5 ps (sign-off); top -154.3 ps at FF flat, -640.7 ps in shift | R07d, R08d |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -348.5 ps (sign-off); top routed: -713.7 ps (sign-off), -720.8 ps flat | R07d, R08d, R09 |
+| hold | no violation at FF | slice -1.5 ps (sign-off); top -154.3 ps at FF (sign-off and flat), -640.7 ps in shift at SS (sign-off) | R07d, R08d, R09 |
 | same-bucket update slack | at least 60 ps at SS | +102.0 ps at placement; not read after routing | R02 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 44,309 per routed slice; 93,012 at the routed top | R07d, R08d |
 | slice utilization | 46% | 53.8% routed (targets check fails) | R07a |
 | outline | about 4:1, near 600 x 150 um | 725.4 x 172.3 um (4.2:1) | R08d |
-| channels | at most 12 um | 11.83 um | R03b |
-| SLVT share | at most 35% of cells | 10.8% slice routed, 10.0% top routed | R07a, R08d |
-| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice, shift simulation passes; 13,806 of 13,806 at the top, 20 chains, shift simulation not run | R07a, R03b |
-| clock | insertion and skew across levels | slice 293 ps latency, 74 ps skew; top 867 ps latency, 851 ps skew (sign-off), slices hung at 399 ps | R07d, R08c, R08d |
-| IR drop | at most 3% for slice and top together | slice 0.39%, top 1.87% (sign-off, each alone; not summed by the targets script) | R07d, R08d |
+| channels | at most 12 um | 11.93 um routed | R09 |
+| SLVT share | at most 35% of cells | 10.8% slice routed, 10.0% top routed | R07a, R08d, R09 |
+| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice, shift simulation passes on 4 chains; 13,806 of 13,806 at the top, shift simulation passes on 20 chains (16 through the slices) | R07a, R03b, R09 |
+| clock | insertion and skew across levels | slice 293 ps latency, 74 ps skew; top 867 ps latency, 851 ps skew (sign-off); slices' registers against the top's mean arrival -0.2, -64.2, -70.3 and +40.0 ps (+- 58.8: slices 1 and 2 fail, targets) | R07d, R08d, R09 |
+| IR drop | at most 3% for slice and top together | 2.25% on VDD (0.38% + 1.87%) and on VSS (0.39% + 1.86%), summed by the targets script from both sign-off runs | R09 |
 | power | specification Section 2 | slice 38.9 mW, top 202.6 mW at TT (sign-off) | R07d, R08d |
-| DRC, LVS | clean | slice 25 judged DRC markers, 60 shorts; top not run | R07d |
+| DRC, LVS | clean | slice 25 judged DRC markers, 60 shorts; top 22,723 judged DRC markers (263 of 1,314 windows), 1,238 shorts | R07d, R09 |
 
 ## Tools
 
@@ -143,7 +157,7 @@ where it must fail, then on the placed slice).
 | `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
 | `make tme_slice-eco` | the repair on extracted parasitics and a second route, as a stage of its own (not read by the final stage) |
 | `make layout` | both levels to GDS, with the final reports and the slice's views |
-| `make signoff` | `make layout`, then `signoff run` on the slice and on the top, then the own checks |
+| `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, and the own checks; the parts run side by side as their inputs are built, the targets script last (about 3 hours; up to about 25 GB of memory at once) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
 | `make early`, `make checks` | early sign-off and the floorplan and scan check |
