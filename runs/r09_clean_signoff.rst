@@ -90,7 +90,11 @@ The three that failed without a pending row:
   The differing registers include the compressor's whole datapath
   (u_compress.s1_data, page_nibbles, res_length), which lies after
   line_first. Gate-level simulation of the same netlist passes its 22 runs.
-  The cause was not traced further in this pass.
+  In the synthesized netlist six flip-flops have no name (DFFHQNx1
+  _134280_ to _134285_), and the net line_first is driven through gates
+  (INVx1 _071267_) rather than by a named register, so the check's
+  register pairing may be what fails; this was read, not proven, and the
+  cause was not traced further in this pass.
 - drc: the deck's markers lie at the router's unresolved markers in the
   strip (M4 spacing 7,727 and 3,510, M4 bends 4,230, M5 spacing 2,338, M6
   spacing 852); the routing row already gives their cause.
