@@ -37,6 +37,7 @@ R08c   tme_top     groute     -456.2      --         -91.5     7,455     --     
 R08d   tme_top     routed     -713.7      --         -640.7    7,455     94,909 13,951.2         first routed top; --only sign-off
 R09    tme_slice   routed     -348.5      -10,840    -1.5      0         586    7,141.9          clean make signoff: R07's layout again
 R09    tme_top     routed     -713.7      --         -640.7    7,455     94,909 13,951.2         first whole top sign-off: rtl, drc fail
+R10    tme_slice   eco        -150.2      -3,084     +3.7      --        682    --               ECO to the end: better, not yet adopted
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

@@ -64,8 +64,10 @@ Open (figures and causes in signoff/pending and the run records):
 - slice slack and electrical: setup -348.5 ps at SS and -24.2 ps at TT on
   an unbuffered way-select net into an SRAM chip enable, hold -1.5 ps at FF,
   314 pins over the slew limit; the repair on extracted parasitics
-  (`make tme_slice-eco`, which routes the repaired netlist again) has not
-  run to its end and is not read by the final stage;
+  (`make tme_slice-eco`, which routes the repaired netlist again) ran to
+  its end on R09's slice and reads -150.2 ps at SS, +3.7 ps hold at FF and
+  203 slew pins in sign-off (`--only`), with 682 router violations and 79
+  shorts (R10), and is not yet read by the final stage;
 - top routing, drc and lvs: 94,909 rule violations after two detailed route
   passes (7,455 global route overflows in the strip), 22,723 judged DRC
   markers, 1,238 LVS shorts (R08, R09);
