@@ -159,7 +159,7 @@ where it must fail, then on the placed slice).
 | `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
 | `make tme_slice-eco` | the repair on extracted parasitics and a second route, as a stage of its own (not read by the final stage) |
 | `make layout` | both levels to GDS, with the final reports and the slice's views |
-| `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, and the own checks; the parts run side by side as their inputs are built, the targets script last (about 3 hours; up to about 25 GB of memory at once) |
+| `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, and the own checks; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
 | `make early`, `make checks` | early sign-off and the floorplan and scan check |
