@@ -32,3 +32,8 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline: the 46% slice utilization of the frozen RTL's cells as placed, with 2% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max    = 20000

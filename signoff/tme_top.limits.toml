@@ -89,3 +89,8 @@ max    = 2.0
 [[goal]]
 figure = "bench_decision_cycles"
 max    = 8
+
+# outline: about 4:1 on the row of four slices with their 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 132000
