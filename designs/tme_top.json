@@ -20,6 +20,7 @@
     "rtl/tme_crc32c.sv",
     "rtl/tme_ingest.sv",
     "rtl/tme_dispatch.sv",
+    "rtl/tme_bus_join.sv",
     "rtl/tme_retire.sv",
     "rtl/tme_compress_fifo.sv",
     "rtl/tme_compress_match.sv",

@@ -220,7 +220,7 @@ two wait states, with ahb_hreadyout low in the two cycles after the address
 phase. An access that does not cross to the core domain completes in the third
 cycle.
 
-The commands (FREE_PUSH, PURGE, a STORE_BASE write) and a PAGES read cross to
+The commands (FREE_PUSH, PURGE, a STORE_BASE write) and a PAGES or PUSHES read cross to
 the core domain by a four-phase handshake. Their data phase waits with
 ahb_hreadyout low until the core side answers, and ends with ERROR if the core
 side refuses.
@@ -250,6 +250,7 @@ Address  Name        Access                      Reset
 0x0C     PURGE       WO (reads 0)
 0x10     STORE_BASE  RW                          0 (both copies)
 0x14     PAGES       RO                          counter 0 after a core reset
+0x18     PUSHES      RO                          counter 0 after a core reset
 =======  ==========  ==========================  ================================
 
 4.3 Register fields
@@ -315,11 +316,17 @@ PAGES[31:0] counts the page records completed since the last core reset. A
 record is complete when its header's write response has returned. The value is
 copied from the core on each read.
 
+PUSHES[15:0] counts the FREE_PUSH commands applied to the free list since the
+last core reset, modulo 65,536. Bits [31:16] read 0. A FREE_PUSH that ends with
+ERROR is not counted. The value is copied from the core on each read, as for
+PAGES, and writes are ignored with OKAY. Section 7.3 gives its use after a
+fabric reset.
+
 4.4 ERROR responses
 -------------------
 
 An access ends with ERROR, and has no effect, in the cases below. Writes to
-PAGES are ignored with OKAY.
+PAGES or PUSHES are ignored with OKAY.
 
 =================================================  ===========================
 Case                                               Access
@@ -328,12 +335,14 @@ ahb_haddr[1:0] not 0, or ahb_hsize not 3'b010      any
 address not in the register map                    any
 length 0                                           FREE_PUSH, PURGE
 the core domain is in reset                        FREE_PUSH, PURGE,
-                                                   STORE_BASE write, PAGES read
+                                                   STORE_BASE write, PAGES
+                                                   or PUSHES read
 core_ready is 0 (in reset or sweeping)             FREE_PUSH, PURGE
 free list full                                     FREE_PUSH
 a purge is busy                                    PURGE
 a core reset during the handshake                  FREE_PUSH, PURGE,
-                                                   STORE_BASE write, PAGES read
+                                                   STORE_BASE write, PAGES
+                                                   or PUSHES read
 =================================================  ===========================
 
 4.5 Interrupt
@@ -603,7 +612,7 @@ not recorded in STATUS.
 7.3 Resets during a crossing
 ----------------------------
 
-A core reset during a command or PAGES handshake ends the AHB transfer with
+A core reset during a command, PAGES or PUSHES handshake ends the AHB transfer with
 ERROR, and the command has no effect once the core is out of reset. A fabric
 reset during a handshake abandons the AHB transfer and drops the request level.
 The core side then drops its acknowledge, and it acts only on a request that
@@ -613,6 +622,11 @@ reset state.
 
 If the request had already reached the core side when the fabric reset came,
 the command is still applied once, although its AHB transfer was abandoned.
-Firmware cannot tell whether it was applied. For a FREE_PUSH this means the
-extent may or may not be in the free list, and pushing it again can list it
-twice. This is an open weakness of the design.
+For a FREE_PUSH, firmware tells the two outcomes apart by PUSHES. It keeps
+its own count of the FREE_PUSH transfers that ended OKAY. After a fabric reset
+that abandoned a FREE_PUSH, it reads PUSHES once the reset has ended. If PUSHES
+equals its count plus one, the abandoned push was applied and must not be
+repeated. If PUSHES equals its count, the push was not applied and can be
+issued again. An extent is then never listed twice. The same check holds for a
+fabric reset in any cycle of the handshake, because the core side applies a
+FREE_PUSH in one cycle and counts it in the same cycle.

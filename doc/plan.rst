@@ -430,7 +430,19 @@ For other lines it sends retire_valid when the line's result has arrived, and
 only when the compressor and the store port can take the line's two beats,
 counting retires still in flight. The store beats of unique lines go to the
 compressor, and those of inserted lines also go to the store port as a
-shared-store write with their slice and slot. The retire unit builds the
+shared-store write with their slice and slot.
+
+Each slice's store outputs are captured in a register beside its pins, with a
+clock gate that loads while the slice drives a beat and once more after it.
+An idle slice drives zeros, so a capture holds zeros between beats. The four
+captures join one OR chain, slice 0 first, whose stages are kit OR cells so
+that synthesis keeps the chain. The chain's output is the store beat that the
+compressor, the store port and the descriptor build read. The capture
+registers take the place of the single store register after the join, so the
+store beats keep their cycle (Section 14), and a single 292-bit bus runs the
+strip.
+
+The retire unit builds the
 descriptors (kinds 2 and 3 wait for the compressor's result) and the header
 counts, and hands descriptor beats and headers to the store port.
 
@@ -438,8 +450,15 @@ counts, and hands descriptor beats and headers to the store port.
 --------------
 
 The compressor takes one beat (8 words) a cycle, and only unique lines pass it,
-in page order. Its input FIFO has 8 places, each holding a beat or a flush
-marker, and in_free counts them. A flush may arrive with a line's last beat. A
+in page order. Its input FIFO has 6 places, each holding a beat or a flush
+marker, and in_free counts them. Line data waits in the staging macros until
+the retire unit has room for it, so the FIFO only covers the retire unit's
+reservation loop. A place reserved at the retire decision is returned to the
+retire unit 6 cycles later for beat 0 and 7 cycles later for beat 1, when the
+compressor has taken the beat, and a line needs two places. At one slice line
+every 2 cycles, of which some are not unique and free their places at beat 0,
+6 places hold the rate of the throughput workload (5 places gave 2.54 cycles
+a line and 4 places 2.96, run R12). A flush may arrive with a line's last beat. A
 flush with beat 0 of a page's first unique line ends the previous page, so it is
 queued ahead of that beat.
 
@@ -642,8 +661,8 @@ Three kinds of crossing join it to the core domain.
 =========================================  ==========  ========================
 Signal                                     Direction   Method
 =========================================  ==========  ========================
-FREE_PUSH, PURGE, STORE_BASE, PAGES read   fab > core  four-phase request and
-                                                       acknowledge
+FREE_PUSH, PURGE, STORE_BASE, PAGES and    fab > core  four-phase request and
+PUSHES reads                                           acknowledge
 core_ready, purge_busy, free_empty,        core > fab  tme_sync level
 free_full
 purge done, framing error, AXI error       core > fab  toggle, tme_sync, edge
@@ -652,7 +671,8 @@ purge done, framing error, AXI error       core > fab  toggle, tme_sync, edge
 
 For a command the fabric side holds the payload stable and raises a request
 level, which passes a tme_sync into the core domain. The core side acts on the
-rising edge, holds its answer (accepted or refused, and the PAGES value) stable
+rising edge, holds its answer (accepted or refused, and the PAGES or PUSHES
+value) stable
 and raises the acknowledge level, which passes a tme_sync back. The fabric side
 then completes the AHB data phase and drops the request, and the core side drops
 the acknowledge when it sees the request low. A new request waits until the
@@ -830,6 +850,15 @@ Cycle  Stage
 The decision latency is therefore 8 cycles. The README gives the measured
 figure with the latency run.
 
+Every slice output and every AXI port is driven by or captured in a flop next
+to its pin. The candidate request is the one slice output without a second
+register on the top's side: cand_valid, cand_entry and cand_pointer leave the
+slice's request output register (cycle 6) and are captured by the m_axi_ar
+output register (cycle 7). A capture register beside the slice's pins would
+add a cycle and give 9 cycles against the limit of 8. The path between the two
+registers crosses the strip, so the store port's read arbiter and request
+queues stand between the slice row and the m_axi_ar pins (Section 15.3).
+
 15 Floorplan
 ============
 
@@ -900,8 +929,9 @@ The slice came to about one and a half times this count at the first synthesis
 
 The strip is about 50 um high. Its height is set by the page buffer macros
 (46.8 um) and by the long buses. The busiest cut carries about 1,060 wires: the
-line bus (299), the read data bus (267), the ORed store bus (292) and the
-narrow per-slice buses of two slices (about 200). M4 and M6 give 36.5
+line bus (299), the read data bus (267), the store bus (292), which the
+slices join one after the other as an OR chain (Section 7.1), and the narrow
+per-slice buses of two slices (about 200). M4 and M6 give 36.5
 horizontal tracks per um, so 50 um holds 1,823 tracks and the buses take about
 58% of them.
 
@@ -997,11 +1027,18 @@ tme_free_list    500         about 300
 The largest contributors are listed below.
 
 * the flops of the 64-slot tables in each slice,
-* the compressor's 8-place input FIFO and its 8 by 16 word dictionary compare,
+* the compressor's input FIFO (8 places at the first synthesis, 6 from R12) and
+  its 8 by 16 word dictionary compare and literal insertion,
 * the store port's write queue and write tags,
 * the retire unit's 256-entry order queue.
 
-No area reduction has been made yet.
+The dictionary compare and insertion make most of the compressor. At 8 words a
+cycle each word is compared with 16 entries in bits [31:8] and [7:0], and each
+of the 16 entries selects its literal from 8 words, which is about 4,100
+XNORs and 4,100 AND-OR terms before the reduction trees (28,300 two-input
+gates when the unit is mapped alone, R12). The coding and the rate fix both,
+so the compressor stays above its budget. The reductions made and measured
+are in run R12, and the top's own logic remains above the size bar.
 
 16 Clocking
 ===========

@@ -11,6 +11,7 @@ tme_cdc_handshake.sv
 tme_crc32c.sv
 tme_ingest.sv
 tme_dispatch.sv
+tme_bus_join.sv
 tme_retire.sv
 tme_compress_fifo.sv
 tme_compress_match.sv

@@ -48,6 +48,7 @@ module tme_regs (
   localparam logic [2:0] INDEX_PURGE      = 3'd3;
   localparam logic [2:0] INDEX_STORE_BASE = 3'd4;
   localparam logic [2:0] INDEX_PAGES      = 3'd5;
+  localparam logic [2:0] INDEX_PUSHES     = 3'd6;
 
   typedef enum logic [2:0] {
     BUS_IDLE,
@@ -108,6 +109,7 @@ module tme_regs (
   logic        answer_refused;
   logic        push_allowed;
   logic        purge_allowed;
+  logic [15:0] push_count;
 
   // ==========================================================================
   // Fabric side: address phase
@@ -117,7 +119,7 @@ module tme_regs (
 
   assign address_invalid = (ahb_haddr[1:0] != 2'b00)
                          || (ahb_haddr[7:5] != 3'b000)
-                         || (ahb_haddr[4:3] == 2'b11)
+                         || (ahb_haddr[4:2] == 3'd7)
                          || (ahb_hsize != 3'b010);
 
   // These flops take no reset because an address phase must be captured while
@@ -141,7 +143,7 @@ module tme_regs (
   assign command_needed = write_q ? (index_q == INDEX_FREE_PUSH)
                                     || (index_q == INDEX_PURGE)
                                     || (index_q == INDEX_STORE_BASE)
-                                  : (index_q == INDEX_PAGES);
+                                  : (index_q == INDEX_PAGES) || (index_q == INDEX_PUSHES);
 
   assign length_zero = write_q
                     && ((index_q == INDEX_FREE_PUSH) || (index_q == INDEX_PURGE))
@@ -409,6 +411,7 @@ module tme_regs (
       push_valid  <= 1'b0;
       purge_valid <= 1'b0;
       store_base  <= 10'd0;
+      push_count  <= 16'd0;
     end else begin
       executing   <= destination_start;
       push_valid  <= executing && (command_kind == INDEX_FREE_PUSH) && push_allowed;
@@ -416,16 +419,21 @@ module tme_regs (
       if (executing && (command_kind == INDEX_STORE_BASE)) begin
         store_base <= core_data[9:0];
       end
+      if (push_valid) begin
+        push_count <= push_count + 16'd1;
+      end
     end
   end
 
-  // command data, then the answer for a PAGES read
+  // command data, then the answer for a PAGES or PUSHES read
   always_ff @(posedge core_clk) begin
     if (destination_start) begin
       command_kind <= destination_command[34:32];
       core_data    <= destination_command[31:0];
     end else if (executing && (command_kind == INDEX_PAGES)) begin
       core_data <= page_count;
+    end else if (executing && (command_kind == INDEX_PUSHES)) begin
+      core_data <= {16'd0, push_count};
     end
     if (executing) begin
       answer_refused <= ((command_kind == INDEX_FREE_PUSH) && !push_allowed)

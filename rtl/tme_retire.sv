@@ -293,45 +293,66 @@ module tme_retire
     logic [SLOT_BITS-1:0]    slot;
   } store_beat_t;
 
-  store_beat_t store_or;
-  store_beat_t store;
-  logic        store_valid;
-  logic        store_first;
-  logic        store_gclk;
+  store_beat_t [SLICES-1:0] slice_beat;
+  store_beat_t [SLICES-1:0] capture;
+  store_beat_t [SLICES-1:0] chain;
+  store_beat_t              store;
+  logic [SLICES-1:0]        capture_valid;
+  logic [SLICES-1:0]        capture_first;
+  logic                     store_valid;
+  logic                     store_first;
 
-  // slices drive zeros while idle, so the four buses are ORed
-  always_comb begin
-    store_or = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      store_or.data      = store_or.data | slice_store_data[k];
-      store_or.kind      = store_or.kind | slice_store_kind[k];
-      store_or.inserted  = store_or.inserted | slice_store_inserted[k];
-      store_or.collision = store_or.collision | slice_store_collision[k];
-      store_or.pointer   = store_or.pointer | slice_store_pointer[k];
-      store_or.slot      = store_or.slot | slice_store_slot[k];
+  // Each slice's beat is captured beside its pins. An idle slice drives
+  // zeros, and its capture loads them once after its last beat and in
+  // reset, so the captures join one OR chain and a single bus runs the
+  // strip.
+  for (genvar k = 0; k < SLICES; k++) begin : g_capture
+    logic capture_gclk;
+
+    assign slice_beat[k] = '{data:      slice_store_data[k],
+                             kind:      slice_store_kind[k],
+                             inserted:  slice_store_inserted[k],
+                             collision: slice_store_collision[k],
+                             pointer:   slice_store_pointer[k],
+                             slot:      slice_store_slot[k]};
+
+    tme_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (slice_store_valid[k] | capture_valid[k] | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (capture_gclk)
+    );
+
+    always_ff @(posedge capture_gclk) begin
+      capture[k] <= slice_beat[k];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_valid <= 1'b0;
-      store_first <= 1'b0;
+      capture_valid <= '0;
+      capture_first <= '0;
     end else begin
-      store_valid <= |slice_store_valid;
-      store_first <= |slice_store_first;
+      capture_valid <= slice_store_valid;
+      capture_first <= slice_store_first;
     end
   end
 
-  tme_clock_gate u_store_gate (
-    .clk         (clk),
-    .enable      ((|slice_store_valid) | !rst_n),
-    .test_enable (scan_en),
-    .gclk        (store_gclk)
-  );
+  assign chain[0] = capture[0];
 
-  always_ff @(posedge store_gclk) begin
-    store <= store_or;
+  for (genvar k = 1; k < SLICES; k++) begin : g_join
+    tme_bus_join #(
+      .WIDTH ($bits(store_beat_t))
+    ) u_join (
+      .bus_in  (chain[k-1]),
+      .beat    (capture[k]),
+      .bus_out (chain[k])
+    );
   end
+
+  assign store       = chain[SLICES-1];
+  assign store_valid = |capture_valid;
+  assign store_first = |capture_first;
 
   // ==========================================================================
   // Store beats
