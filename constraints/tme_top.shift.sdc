@@ -21,6 +21,15 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# With scan_en at 1 every scan flop takes SI, so its D input is not
+# captured in this mode. The kit's SDFH cells carry an unconditional check
+# on D beside the ones for SE low, which would time the functional paths
+# between the core and fabric domains as one clock here. Only the D pins of
+# the scan flops are cut; SI, SE, the reset synchronizers and the SRAM
+# inputs keep their checks. The scan shift simulation flushes every chain
+# with the functional logic live, which fails if any flop takes D.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

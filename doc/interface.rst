@@ -168,8 +168,9 @@ header              B                                            header
 The two beats of a shared-store line or a record row are issued beat 0 first.
 Shared-store writes are issued in retire order, descriptor beats in order of k
 and record rows in order of r. The order between these four kinds is free, with
-one exception. A page's header becomes ready once its record rows and the
-shared-store writes queued ahead of it have been issued. The header is issued
+one exception. A page's header becomes ready once its record rows, its 16
+descriptor beats and the shared-store writes queued ahead of it have been
+issued. The header is issued
 only after the write response of every write issued before it became ready has
 returned. That covers its record rows and descriptor beats, every shared-store
 write that its descriptors refer to, and all earlier writes. Writes of later
@@ -583,7 +584,8 @@ Section 11. A reset of either domain alone sets no sticky STATUS bit.
 From the second core_clk edge at which core_rst_n is low, s_axis_tready,
 m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready and m_axi_rready are
 low. The first edge passes the reset through its synchronizer, and the
-outputs hold their power-up values until then. The AXI partners reset with core_rst_n, so a transfer in progress is
+outputs hold their current values until then, so a transfer can still
+complete at that first edge. The AXI partners reset with core_rst_n, so a transfer in progress is
 abandoned on both sides. After core_rst_n rises, s_axis_tready rises within 300
 core cycles.
 
@@ -622,11 +624,21 @@ reset state.
 
 If the request had already reached the core side when the fabric reset came,
 the command is still applied once, although its AHB transfer was abandoned.
-For a FREE_PUSH, firmware tells the two outcomes apart by PUSHES. It keeps
-its own count of the FREE_PUSH transfers that ended OKAY. After a fabric reset
-that abandoned a FREE_PUSH, it reads PUSHES once the reset has ended. If PUSHES
-equals its count plus one, the abandoned push was applied and must not be
-repeated. If PUSHES equals its count, the push was not applied and can be
-issued again. An extent is then never listed twice. The same check holds for a
-fabric reset in any cycle of the handshake, because the core side applies a
-FREE_PUSH in one cycle and counts it in the same cycle.
+For a FREE_PUSH, firmware tells the two outcomes apart by PUSHES. A master
+that is not itself reset sees the abandoned transfer end with OKAY (Section
+7.2), so the response does not tell. Firmware keeps a count of the pushes known
+to be applied. It sets the count to PUSHES after each core reset and after each
+fabric reset, and adds one for each FREE_PUSH that ends OKAY with no fabric
+reset during it. After a fabric reset during a FREE_PUSH, it reads PUSHES once
+the reset has ended. If PUSHES equals the count plus one, modulo 65,536, the
+push was applied and must not be repeated. If PUSHES equals the count, the push
+was not applied and can be issued again. Either way the count is then set to
+PUSHES. An extent is therefore never listed twice. The check holds for a fabric
+reset in any cycle of the handshake, because the core side applies a FREE_PUSH
+in one cycle and counts it in the next. After a core reset PUSHES and the free
+list are both empty, so the count restarts at 0.
+
+A core reset in the one or two core cycles after the core side has answered a
+command can end the AHB transfer with OKAY or with ERROR, depending on whether
+the fabric side saw the acknowledge. The command's effect is lost with the
+reset either way.

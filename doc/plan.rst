@@ -256,7 +256,10 @@ these hold:
 * the line has retired,
 * for an inserted line, its shared-store write has been acknowledged
   (retire_ack_valid for the slot),
-* no verify entry of a waiting line names the slot as its owner.
+* no verify entry of a waiting line names the slot as its owner,
+* no bucket read of the last two cycles found the slot as an owner. A line
+  that finds an owner takes its verify entry two cycles after its bucket read,
+  so this holds the owner's slot until the waiter's entry names it.
 
 Release frees the pin too. Credits return in circular order, so a released slot
 behind an unreleased one waits. After the reset sweep the slice returns 64
@@ -436,8 +439,13 @@ Each slice's store outputs are captured in a register beside its pins, with a
 clock gate that loads while the slice drives a beat and once more after it.
 An idle slice drives zeros, so a capture holds zeros between beats. The four
 captures join one OR chain, slice 0 first, whose stages are kit OR cells so
-that synthesis keeps the chain. The chain's output is the store beat that the
-compressor, the store port and the descriptor build read. The capture
+that synthesis keeps the chain. Slices 0 to 2 join it from the west, and slice
+3 joins it last at its readers, which stand west of the page buffer, so the
+bus has no return leg. The chain's output is the store beat that the
+compressor, the store port and the descriptor build read. The path from a
+capture register through the chain to a reader's flop crosses up to about 550
+um of strip in one cycle, with the whole cycle less the readers' own logic as
+its budget. The capture
 registers take the place of the single store register after the join, so the
 store beats keep their cycle (Section 14), and a single 292-bit bus runs the
 strip.
@@ -450,15 +458,18 @@ counts, and hands descriptor beats and headers to the store port.
 --------------
 
 The compressor takes one beat (8 words) a cycle, and only unique lines pass it,
-in page order. Its input FIFO has 6 places, each holding a beat or a flush
+in page order. Its input FIFO has 8 places, each holding a beat or a flush
 marker, and in_free counts them. Line data waits in the staging macros until
 the retire unit has room for it, so the FIFO only covers the retire unit's
-reservation loop. A place reserved at the retire decision is returned to the
-retire unit 6 cycles later for beat 0 and 7 cycles later for beat 1, when the
-compressor has taken the beat, and a line needs two places. At one slice line
-every 2 cycles, of which some are not unique and free their places at beat 0,
-6 places hold the rate of the throughput workload (5 places gave 2.54 cycles
-a line and 4 places 2.96, run R12). A flush may arrive with a line's last beat. A
+reservation loop. Every slice line reserves two places at its retire decision,
+and the retire of a page's last line reserves one more for the flush. A place
+comes back 6 cycles after the decision for beat 0 and 7 cycles after it for
+beat 1, once the compressor has taken the beat, and a duplicate line returns
+both at beat 0. At one line every 2 cycles a unique line therefore holds 6.5
+places on average and a duplicate 6, so 8 places hold the rate for every mix
+of Section 13. Six places held the throughput workload at 2.00 cycles a line,
+but a mix of half unique and half duplicate lines needs 6.25 on average, so the
+FIFO keeps 8 (run R12). A flush and a beat may enter in one cycle. A flush may arrive with a line's last beat. A
 flush with beat 0 of a page's first unique line ends the previous page, so it is
 queued ahead of that beat.
 
@@ -564,8 +575,8 @@ retire_ack to its slice and slot. m_axi_bready is high whenever the core domain
 is out of reset. The address and data of a write leave their own output
 registers, in the same cycle when both readies allow.
 
-A page header becomes ready when the page's record rows and the shared-store
-writes queued ahead of it have been issued. The header is then held until the
+A page header becomes ready when the page's record rows, its 16 descriptor
+beats and the shared-store writes queued ahead of it have been issued. The header is then held until the
 write response of every write issued before that point has returned. These
 cover its record rows and descriptor beats, every shared-store write that its
 descriptors refer to, and all earlier writes. Writes of later pages may be
@@ -719,7 +730,9 @@ Reset       Minimum   Core cycles   Fab cycles  Ready after release
             low
 ==========  ========  ============  ==========  ===============================
 core_rst_n  20 ns     17            8           300 core cycles at most
-                                                (256-row sweep and 64 credits)
+                                                (256-row sweep, with the 64
+                                                slot credits returned during
+                                                it)
 fab_rst_n   20 ns     17            8           2 fabric cycles (an access is
                                                 held, Interface Specification,
                                                 Section 7)
@@ -759,7 +772,9 @@ latency, the slice's hits number at most VERIFY_ENTRIES. Waiters count as hits,
 because a waiter also takes a verify entry.
 
 At full rate a slice receives a line every 8 cycles, so the 24 entries cover
-192 cycles of read latency even when every line hits. The tolerated latency
+192 cycles of an entry's life even when every line hits. An entry lives about
+10 cycles longer than its read (issue, return, FIFO, compare and update), so
+about 180 cycles of read latency are tolerated then. The tolerated latency
 scales with VERIFY_ENTRIES. The 64 slots let a line hold its slot for 512
 cycles at full rate, and the 256 line ids cover the same time.
 
@@ -928,10 +943,13 @@ The slice came to about one and a half times this count at the first synthesis
 -----------------
 
 The strip is about 50 um high. Its height is set by the page buffer macros
-(46.8 um) and by the long buses. The busiest cut carries about 1,060 wires: the
+(46.8 um) and by the long buses. The busiest slice-row cut carries about 1,060 wires: the
 line bus (299), the read data bus (267), the store bus (292), which the
 slices join one after the other as an OR chain (Section 7.1), and the narrow
-per-slice buses of two slices (about 200). M4 and M6 give 36.5
+per-slice buses of two slices (about 200). West of the page buffer the page
+buffer's row bus to the compressor (514) and its beat bus to the store port
+(about 266) cross the cut as well, so the strip logic stands west of them.
+M4 and M6 give 36.5
 horizontal tracks per um, so 50 um holds 1,823 tracks and the buses take about
 58% of them.
 
@@ -955,7 +973,7 @@ The ingest pins are on the north edge above the middle channel. The ingest
 input register and skid buffer stand at the north end of that channel, next to
 their pins. The beat then crosses the slice row to the CRC in the channel and on
 M7 over the slices. The line bus and the read data bus run west and east from
-the centre, and the slices' store outputs join a gated OR bus, so one 256-bit
+the centre, and the slices' store outputs join a gated OR bus, so one 292-bit
 bus runs the length of the strip.
 
 15.4 Pins
@@ -1074,8 +1092,12 @@ clock's period, so the payload has settled when it is loaded.
 16.3 Partition port budgets
 ---------------------------
 
-Both sides of a slice port have a flop next to the pin, and the long wire is in
-the strip. The budget gives the top 70% of the period and the slice 30%.
+Every slice port has a flop next to its pin on the slice's side, and the top
+side has one too except on the candidate request (Section 14). The long wire
+is in the strip. The budget gives the top 70% of the period and the slice
+30%. On cand_valid, cand_entry and cand_pointer the top's 823 ps holds the
+strip wire, the store port's request queue bypass, its round-robin arbiter and
+the m_axi_ar multiplexer.
 
 ===================  =================  =======================================
 Slice ports          External delay     Meaning

@@ -69,21 +69,78 @@ proc tree_buffers {net} {
   return $found
 }
 
-# Mean register clock arrival of each clock, in ps
-set mean_arrival [dict create]
-foreach clock [all_clocks] {
+# Mean register clock arrival of a clock, in ps
+proc register_arrival {clock} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock_pins -clock $clock] {
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
     set sum [expr {$sum + $arrival}]
     incr count
   }
-  if {$count} {
-    dict set mean_arrival [get_name $clock] [expr {$sum / $count}]
-    puts [format "mean register clock arrival %-10s %6.1f ps over %d registers" [get_name $clock] [expr {$sum / $count}] $count]
+  if {!$count} {
+    error "no register arrival for $clock"
   }
+  puts [format "mean register clock arrival %-10s %6.1f ps over %d registers" $clock [expr {$sum / $count}] $count]
+  return [expr {$sum / $count}]
+}
+
+# A stage of master between a driver's output net and all its loads
+proc insert_root_stage {driver master name} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$driver getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  $stage setSourceType TIMING
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $output
+  return $stage
+}
+
+# ----------------------------------------------------------------------------
+# Fabric tree delay
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk drives both trees, and the fabric tree reached its
+# registers about 500 ps before the core tree (runs/r09), so the fabric's
+# shift ports and chains saw a skew that the core's did not. Delay cells at
+# the fabric root bring its registers to the core registers' mean arrival.
+# In the functional mode fab_clk is asynchronous to core_clk, and its ports
+# are timed against its own mean arrival, so the delay costs nothing there.
+set delay_master HB4xp67_ASAP7_75t_L
+set fabric_mux   [$block findInst u_fab_clock_mux.u_mux]
+if {$fabric_mux eq "NULL"} {
+  error "no fabric clock multiplexer"
+}
+set core_arrival   [register_arrival core_clk]
+set fabric_arrival [register_arrival fab_clk]
+set first [insert_root_stage $fabric_mux $delay_master fabric_delay_0]
+estimate_parasitics -placement
+set stage_delay [expr {[register_arrival fab_clk] - $fabric_arrival}]
+if {$stage_delay <= 0} {
+  error "a fabric delay stage adds no delay"
+}
+set stages [expr {max(1, round(($core_arrival - $fabric_arrival) / $stage_delay))}]
+for {set i 1} {$i < $stages} {incr i} {
+  insert_root_stage $fabric_mux $delay_master fabric_delay_$i
+}
+estimate_parasitics -placement
+puts [format "fabric root: %d delay stages of %.1f ps for %.1f ps" $stages $stage_delay [expr {$core_arrival - $fabric_arrival}]]
+
+set mean_arrival [dict create]
+foreach clock {core_clk fab_clk} {
+  dict set mean_arrival $clock [register_arrival $clock]
 }
 
 # The slice's own insertion, from the slow view that the top is timed with
@@ -163,6 +220,44 @@ foreach entry $macros {
   puts [format "%-40s on %-32s %6.1f um, %d chain buffers, arrival %6.1f ps + %5.1f ps for %6.1f ps" \
     [$macro getName] [$best getName] $best_distance $steps $best_arrival [chain_delay $best_distance] $target]
   incr chain_index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Slice clock pins, measured
+# ----------------------------------------------------------------------------
+
+# The chain's delay above is an estimate, and slices hung by it reached
+# their registers up to 70 ps early (runs/r09). Each slice pin that is
+# early by more than a stage gets delay stages before it.
+estimate_parasitics -placement
+set target [expr {[dict get $mean_arrival core_clk] - [slice_insertion]}]
+foreach entry $macros {
+  lassign $entry macro net
+  if {[[$macro getMaster] getName] ne $top_slice_master} continue
+  set pin [sta::find_pin [$macro getName]/clk]
+  set arrival [get_property $pin arrival_max_rise]
+  set early [expr {$target - $arrival}]
+  set added 0
+  while {$early > 0.6 * $stage_delay && $added < 8} {
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] slice_delay_[$macro getName]_$added]
+    lassign [[$macro findITerm clk] getAvgXY] ok x y
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    $stage setSourceType TIMING
+    set output [odb::dbNet_create $block slice_delay_[$macro getName]_${added}_net]
+    $output setSigType CLOCK
+    set source [[$macro findITerm clk] getNet]
+    [$macro findITerm clk] disconnect
+    [$stage findITerm A] connect $source
+    [$stage findITerm Y] connect $output
+    [$macro findITerm clk] connect $output
+    incr added
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {$target - $arrival}]
+  }
+  puts [format "%-10s clock pin %6.1f ps for %6.1f ps, %d delay stages" [$macro getName] $arrival $target $added]
 }
 global_connect
 

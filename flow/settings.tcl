@@ -156,7 +156,10 @@ set slice_pin_order {
 set top_channel      12.0
 set top_end_margin   10.0
 set top_edge_margin  2.5
-set top_strip        50.0
+# The strip is 59 um high: its logic is about four times the plan's, and
+# at 50 um its global route overflowed (runs/r08). 59 um keeps the die
+# within the locked 132,000 um2.
+set top_strip        59.0
 set top_margin       0.540
 
 set top_slice_master  tme_slice
@@ -170,19 +173,25 @@ set top_page_buffer    {fakeram7_64x256 *low* *high* R0}
 set top_page_gap       10.0
 
 # Pins: ingest on M7 over the middle channel, store port on M5 along the
-# south edge west of the page buffer, control, clocks, resets and scan on the
-# west edge.
+# south edge, control, clocks, resets and scan on the west edge. The read
+# channels serve all four slices, so they sit under the middle channel. The
+# write channels take the store bus, the page buffer rows and the
+# descriptors, which end at the east, so they sit just west of the page
+# buffer.
 set top_north_layer  M7
 set top_north_pitch  0.128
 set top_south_layer  M5
+set top_south_pitch  0.576
 set top_west_layers  {M4 M6}
 set top_north_order  {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast s_axis_tready}
-set top_south_order  {
-  m_axi_arid* m_axi_araddr* m_axi_arvalid m_axi_arready
+set top_read_order  {
   m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rvalid m_axi_rready
+  m_axi_arid* m_axi_araddr* m_axi_arvalid m_axi_arready
+}
+set top_write_order {
+  m_axi_bresp* m_axi_bvalid m_axi_bready
   m_axi_awaddr* m_axi_awvalid m_axi_awready
   m_axi_wdata* m_axi_wvalid m_axi_wready
-  m_axi_bresp* m_axi_bvalid m_axi_bready
 }
 set top_west_order {
   scan_in* scan_out* scan_mode scan_en

@@ -26,7 +26,7 @@ module tme_compress_fifo (
   // Storage
   // ==========================================================================
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 8;
 
   typedef struct packed {
     logic         flush;

@@ -148,7 +148,7 @@ if {$have_db && $level eq "tme_top" && $channel_limit ne ""} {
 if {$level eq "tme_slice"} {
   set edge_rules [list south $slice_pin_order]
 } else {
-  set edge_rules [list north $top_north_order south $top_south_order west $top_west_order]
+  set edge_rules [list north $top_north_order south [concat $top_read_order $top_write_order] west $top_west_order]
 }
 
 proc planned_edge {name} {
