@@ -19,10 +19,24 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	signoff run signoff/tme_top.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/tme_top.toml --only lock,design,bench,coverage --out build/signoff/bench
+	signoff run signoff/tme_slice.toml --only coverage --out build/signoff/bench_slice
 
 mutants:
 	signoff run signoff/tme_top.toml --only mutants -j 12 --out build/signoff/mutants
+
+# The saturation run (65,535 duplicates, about 72 s) is too long for the
+# bench's 40 s, so it runs on the bench that signoff builds, as the .cmd
+# files of the bench runs do. It passes only on its BENCH PASS line.
+SATURATE_OUT ?= build/signoff/saturate
+
+.PHONY: saturate
+saturate:
+	signoff run signoff/tme_top.toml --only bench --out $(SATURATE_OUT)
+	$(SATURATE_OUT)/bench/obj/bench +verilator+seed+1 +test=saturate +period_ns=1.176 > $(SATURATE_OUT)/saturate.log 2>&1
+	@if grep -q "BENCH FAIL" $(SATURATE_OUT)/saturate.log || ! grep -qx "BENCH PASS" $(SATURATE_OUT)/saturate.log; then \
+	  grep "BENCH" $(SATURATE_OUT)/saturate.log; echo "saturation run failed, see $(SATURATE_OUT)/saturate.log"; exit 1; fi
+	@grep "^saturate:" $(SATURATE_OUT)/saturate.log
 
 # ----------------------------------------------------------------------------
 # Early sign-off of each level and the project's own placement checks
@@ -96,7 +110,7 @@ signoff-top: layout signoff-slice
 
 signoff-own-checks: layout
 	@mkdir -p build/signoff_status
-	@rc=0; $(MAKE) --no-print-directory -k flat-timing scan-shift four-state || rc=$$?; echo $$rc > build/signoff_status/$@
+	@rc=0; $(MAKE) --no-print-directory -k flat-timing scan-shift four-state saturate || rc=$$?; echo $$rc > build/signoff_status/$@
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts, each seen to fail on a planted fault
@@ -144,6 +158,110 @@ four-state: layout
 	@grep -q "^FAIL  s_axis_tready " build/tme_top/logs/four_state_fault.log
 	@echo "four-state simulation fails on its planted fault, as it must"
 	$(GATESIM)/four_state.py
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO revision is a project root of its own: the checkout's sources
+# with every patch in eco/ applied in name order. Its layout stages start
+# from the base databases under ECO_BASE and write under ECO_ROOT/build, and
+# its sign-off runs from ECO_ROOT.
+ECO_ROOT    ?= build/eco
+ECO_BASE    ?= build
+ECO_DIRS    := rtl tb model doc designs signoff constraints sim tests scripts flow
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES  = $(shell find $(ECO_DIRS) -type f | sort) Makefile
+ECO_BUILD    = $(ECO_ROOT)/build
+ECO_START    = $(abspath $(ECO_BASE))
+
+# $(call eco_run,level,stage,command), in the ECO root
+define eco_run
+	@mkdir -p $(ECO_BUILD)/$(1)/logs
+	@echo "[eco $(1)] $(2)"
+	@start=$$(date +%s); \
+	if (cd $(ECO_ROOT) && LEVEL=$(1) $(3)) > $(ECO_BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	  echo "[eco $(1)] $(2) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(ECO_BUILD)/$(1)/logs/$(2).log; \
+	  echo "[eco $(1)] $(2) failed, see $(ECO_BUILD)/$(1)/logs/$(2).log"; \
+	  exit 1; \
+	fi
+endef
+
+# Patched copy
+$(ECO_ROOT)/src.stamp: flow-always
+	$(call flow_stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_ROOT)/patched: $(ECO_ROOT)/src.stamp
+	@rm -rf $(addprefix $(ECO_ROOT)/,$(ECO_DIRS) Makefile) $@
+	@cp -r $(ECO_DIRS) Makefile $(ECO_ROOT)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "[eco] $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_ROOT) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Synthesis of the patched RTL, for equivalence. The top is synthesized
+# against a copy of the base slice's placed abstract, whose pins the ECO
+# keeps. The copy is marked old (-o), or the ECO root would place a slice
+# of its own to remake it.
+ECO_SLICE_EARLY := $(foreach view,tme_slice.lef tme_slice_SS.lib tme_slice_TT.lib tme_slice_FF.lib,build/tme_slice/views_placed/$(view))
+
+eco-synth: $(ECO_ROOT)/patched
+	@mkdir -p $(ECO_BUILD)/tme_slice/views_placed
+	@cp $(addprefix $(ECO_BASE)/,$(subst build/,,$(ECO_SLICE_EARLY))) $(ECO_BUILD)/tme_slice/views_placed/
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) $(addprefix -o ,$(ECO_SLICE_EARLY)) build/tme_slice/1_synth.v build/tme_top/1_synth.v
+
+# $(call eco_level,level,script,inputs read from the ECO root's build)
+define eco_level
+
+$(ECO_BUILD)/$(1)/eco_change.stamp: $(ECO_ROOT)/patched flow-always $(3)
+	$$(call flow_stamp,$(ECO_BASE)/$(1)/final.odb $(ECO_BASE)/$(1)/final.spef \
+	  $$(addprefix $(ECO_ROOT)/flow/,$(2) eco_lib.tcl settings.tcl) $(ECO_ROOT)/constraints/$(1).func.sdc $(3),passes $$(FLOW_DRT_PASSES_$(1)) threads $$(FLOW_DRT_THREADS))
+
+$(ECO_BUILD)/$(1)/eco_change.odb: $(ECO_BUILD)/$(1)/eco_change.stamp
+	@ln -sfn $(ECO_START)/$(1)/final.odb $(ECO_BUILD)/$(1)/base.odb
+	$$(call eco_run,$(1),eco_change,ECO_START=$(ECO_START)/$(1)/final.odb DRT_PASSES=$$(FLOW_DRT_PASSES_$(1)) $$(FLOW_ROUTER) flow/$(2))
+
+$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/eco_change.odb
+	$$(call eco_run,$(1),final,SLICE_VIEWS=views FINAL_FROM=eco_change $$(FLOW_OPENROAD) flow/final.tcl)
+
+$(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.odb
+	$$(call eco_run,$(1),gds,flow/gds.sh $(1))
+
+$(ECO_BUILD)/$(1)/reports/final_summary.rpt: $(ECO_BUILD)/$(1)/final.odb
+	$$(call eco_run,$(1),report_final,SLICE_VIEWS=views $$(FLOW_OPENROAD) flow/report_final.tcl)
+
+endef
+
+ECO_SLICE_VIEWS := $(foreach view,tme_slice.lef tme_slice_SS.lib tme_slice_TT.lib tme_slice_FF.lib,$(ECO_BUILD)/tme_slice/views/$(view))
+
+$(eval $(call eco_level,tme_slice,eco_slice.tcl,))
+$(eval $(call eco_level,tme_top,eco_top.tcl,$(ECO_SLICE_VIEWS) $(ECO_BUILD)/tme_slice/final.gds))
+
+# The ECO slice's abstract and views for the ECO top, each in a session
+$(ECO_BUILD)/tme_slice/views/tme_slice.lef: $(ECO_BUILD)/tme_slice/final.odb
+	$(call eco_run,tme_slice,views_lef,STAGE=final VIEW=lef $(FLOW_OPENROAD) flow/views.tcl)
+
+$(ECO_BUILD)/tme_slice/views/tme_slice_%.lib: $(ECO_BUILD)/tme_slice/final.odb
+	$(call eco_run,tme_slice,views_$*,STAGE=final VIEW=$* $(FLOW_OPENROAD) flow/views.tcl)
+
+# The top's detailed route needs about 24 GB, so it waits for the slice's.
+$(ECO_BUILD)/tme_top/eco_change.odb: | $(ECO_BUILD)/tme_slice/final.odb
+
+.PHONY: eco-src eco-synth eco-slice eco-top eco-signoff-slice eco-signoff-top
+eco-src: $(ECO_ROOT)/patched
+
+eco-slice: $(ECO_BUILD)/tme_slice/final.gds $(ECO_BUILD)/tme_slice/reports/final_summary.rpt $(ECO_SLICE_VIEWS)
+
+eco-top: $(ECO_BUILD)/tme_top/final.gds $(ECO_BUILD)/tme_top/reports/final_summary.rpt
+
+eco-signoff-slice: eco-synth eco-slice
+	cd $(ECO_ROOT) && signoff run -j 4 signoff/tme_slice_eco.toml
+
+eco-signoff-top: eco-synth eco-top eco-signoff-slice
+	cd $(ECO_ROOT) && signoff run -j 10 signoff/tme_top_eco.toml
 
 place: flow-place
 

@@ -106,13 +106,14 @@ the state of the case in the design as built.
 |      | page's rows or the lines its duplicates  |          | responses of every earlier write.    | run              |                  |
 |      | point to.                                |          |                                      |                  |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
-| C4   | A reset of one domain alone during a     | serious  | Four-phase handshake. The core acts  | resets           | fixed for a core |
-|      | FREE_PUSH crossing loses the extent or   |          | only on a rising request, and the    |                  | reset; open for  |
-|      | applies it twice.                        |          | push gets ERROR while the core is    |                  | a fabric reset   |
-|      |                                          |          | not ready. A push that reached the   |                  | during the       |
-|      |                                          |          | core before a fabric reset still     |                  | handshake        |
-|      |                                          |          | lands once, and firmware cannot      |                  |                  |
-|      |                                          |          | tell.                                |                  |                  |
+| C4   | A reset of one domain alone during a     | serious  | Four-phase handshake. The core acts  | resets,          | fixed            |
+|      | FREE_PUSH crossing loses the extent or   |          | only on a rising request, and the    | registers        |                  |
+|      | applies it twice.                        |          | push gets ERROR while the core is    |                  |                  |
+|      |                                          |          | not ready. A push that reached the   |                  |                  |
+|      |                                          |          | core before a fabric reset still     |                  |                  |
+|      |                                          |          | lands once; PUSHES (0x18) counts the |                  |                  |
+|      |                                          |          | applied pushes, so firmware can tell |                  |                  |
+|      |                                          |          | (see V13).                           |                  |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 | C5   | A miss in a slice that holds no pointer  | minor    | The line is unique and not inserted, | free_list        | fixed            |
 |      | has nowhere to store the line.           |          | and its bucket is unchanged.         |                  |                  |
@@ -140,5 +141,91 @@ factor of two (Cottontail-TME Specification, Section 15.6). The largest
 contributors are the flops of the 64-slot tables in each slice, the
 compressor's 8-place input FIFO and 8 by 16 word dictionary compare, the store
 port's write queue and write tags, and the retire unit's 256-entry order queue.
-The fix is an area reduction of the top's units and of the slice tables, and it
-has not yet been made. Until then the outline follows the placed area.
+The store bus change of section 4 keeps the top's count about where it was
+(77,210 synthesized cells against 76,890), and the trials of run R12 showed
+that the compressor FIFO and the dictionary network cannot shrink without
+losing the rate, so the top's own logic stays above the size bar. The outline
+follows the placed area.
+
+4 Review of the changed plan
+============================
+
+The store bus, the compressor FIFO and the PUSHES register changed the plan
+after its first review. The changed specification was reviewed again by a
+reader who had no part in it and had only the requirements, the specification
+and the Interface Specification. The reader worked concrete cases through the
+budgets, the staging slot lifetime, the header order after write responses and
+resets in mid-traffic. Cases V1 to V16 are its findings, with the cases that
+were checked and hold listed too.
+
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| Case | Failing case                             | Severity | Fix or reason for none               | Covered by       | Status           |
++======+==========================================+==========+======================================+==================+==================+
+| V1   | Six FIFO places hold 2.00 cycles a line  | serious  | The FIFO keeps 8 places, and the     | workload; no run | fixed (8 places) |
+|      | on the workload, but a mix of half       |          | derivation is in Section 7.2 of the  | of that mix      |                  |
+|      | unique and half duplicate lines needs    |          | specification.                       |                  |                  |
+|      | 6.25 places on average and runs at about |          |                                      |                  |                  |
+|      | 2.25.                                    |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V2   | The flush marker takes a FIFO place that | serious  | The retire of a page's last line     | random,          | text fixed       |
+|      | the text did not reserve, so a full FIFO |          | reserves a third place, as the       | free_list        |                  |
+|      | could lose a page end.                   |          | retire unit already did; the         |                  |                  |
+|      |                                          |          | specification now says so.           |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V3   | The candidate request has no capture     | minor    | Section 16.3 names the exception and | latency; top     | text fixed       |
+|      | register on the top's side, which the    |          | what the top's 823 ps must hold.     | timing           |                  |
+|      | partition budget text denied.            |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V4   | Write channel and acknowledge tags       | minor    | None needed.                         | workload         | holds            |
+|      | recomputed: about 120 cycles of write    |          |                                      |                  |                  |
+|      | response hold only for the workload mix. |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V5   | The strip count left out the page        | minor    | Slice 3 joins the chain at its       | top global route | text fixed       |
+|      | buffer's buses and the chain's end near  |          | readers west of the page buffer; the | (R12)            |                  |
+|      | slice 3.                                 |          | count names the page buffer buses;   |                  |                  |
+|      |                                          |          | 292 bits, not 256.                   |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V6   | Slot lifetime across the new capture     | none     | None needed: staging is read once    | repeated,        | holds            |
+|      | registers and FIFO.                      |          | and the beats are held downstream.   | collision        |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V7   | A waiter's bucket read in the cycle of   | serious  | The slice holds the slot for two     | random,          | text fixed,      |
+|      | its owner's write acknowledge could see  |          | cycles after a bucket read finds it  | same_bucket; no  | directed test    |
+|      | the owner's slot released before its     |          | as an owner, and the lookup waits    | directed test    | open             |
+|      | verify entry names it.                   |          | for a free entry before the read;    |                  |                  |
+|      |                                          |          | Section 6.2 now says so.             |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V8   | The header ready rule did not name the   | serious  | The store port already counts them   | order check in   | text fixed       |
+|      | page's descriptor beats.                 |          | among the writes before the header;  | every run        |                  |
+|      |                                          |          | both documents now name them.        |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V9   | The capture registers and a core reset.  | none     | None needed: the captures load zeros | resets           | holds            |
+|      |                                          |          | in reset.                            |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V10  | Core reset: the documents disagreed on   | minor    | The interface states the second edge | resets           | text fixed       |
+|      | the first edge and said power-up values. |          | and current values.                  |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V11  | The ready time after a core reset did    | minor    | The credits return during the sweep; | resets           | text fixed       |
+|      | not add up (256 + 64).                   |          | the text says so.                    |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V12  | A fabric reset at minimum length in each | none     | None needed for the handshake        | resets (sweep of | holds            |
+|      | cycle of a FREE_PUSH.                    |          | itself.                              | every cycle)     |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V13  | The master sees an abandoned FREE_PUSH   | serious  | Firmware counts pushes known applied | registers,       | fixed in the     |
+|      | end with OKAY, so counting OKAY          |          | and sets its count to PUSHES after   | resets           | text; test being |
+|      | transfers misleads firmware; counts also |          | every reset; compares are modulo     |                  | written          |
+|      | drifted after an applied abandoned push. |          | 65,536 (Interface Section 7.3).      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V14  | Firmware cannot tell that a core reset   | serious  | Not changed in this revision: the    | none             | open, listed     |
+|      | happened, while the fabric copy of       |          | proposed fix clears the fabric copy, |                  |                  |
+|      | STORE_BASE keeps its value.              |          | or adds a sticky bit, when the core  |                  |                  |
+|      |                                          |          | domain leaves reset.                 |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V15  | A core reset just after the core answers | minor    | The interface states both outcomes.  | none             | text fixed       |
+|      | a command can end the transfer with OKAY |          |                                      |                  |                  |
+|      | or ERROR.                                |          |                                      |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+| V16  | The store port's write queue depth and   | minor    | The latency is restated as about 180 | workload         | partly fixed     |
+|      | the tolerated read latency at full hit   |          | cycles; the queue depth is listed    |                  |                  |
+|      | rate were not stated exactly.            |          | for the next revision of the text.   |                  |                  |
++------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
+

@@ -166,20 +166,103 @@ its own share up to those pins. The SRAMs draw 102 mW in all (about 162 mA at
 8 Hand-off views
 ================
 
-The hand-off set is given below. ``make layout`` builds the GDS, the netlist
-and the SPEF of each level, and the slice's LEF and Liberty. The top's own
-LEF and Liberty have no Makefile target yet.
+8.1 Views
+---------
 
-=========  ==========================================================
-View       Content
-=========  ==========================================================
-GDS        tme_top with the four slices merged
-LEF        abstract of tme_top, and of tme_slice
-Liberty    timing model of tme_top at the SS and FF corners
-netlist    Verilog of tme_top with the slice netlists, scan stitched
-SPEF       parasitics of tme_top at each corner
-SDC        constraints of tme_top for the func and shift modes
-=========  ==========================================================
+Each revision is handed off as the views below, written from the routed and
+extracted final database of each level. ``make views`` builds them for the
+base revision and ``make views-eco`` for the ECO revision, whose databases
+lie under build/eco/build. ``VIEWS_BUILD`` names another build root and
+``VIEWS_OUT`` another output folder. Each level's views go to
+build/handoff/REVISION/LEVEL, and they are rebuilt when the content of a
+database, script or constraint file that they come from changes. They are
+not kept in the repository.
+
+The views of each level (tme_slice and tme_top) are listed in the table.
+
+========  ====================  ==============================================  ===========================
+View      File                  Use                                             Written by
+========  ====================  ==============================================  ===========================
+GDS       LEVEL.gds             layout; tme_top holds the four slices           final stage (gds.sh), copied
+LEF       LEVEL.lef             abstract for placement and routing above it     write_abstract_lef
+Liberty   LEVEL_SS.lib,         timing model at each corner, one session a      write_timing_model
+          LEVEL_TT.lib,         corner, from the extracted parasitics
+          LEVEL_FF.lib
+netlist   LEVEL.v               scan-stitched Verilog with fill and taps;       final stage, copied
+                                tme_top instantiates tme_slice
+SPEF      LEVEL_SS.spef,        parasitics of each corner                       final stage, copied
+          LEVEL_TT.spef,
+          LEVEL_FF.spef
+SDC       LEVEL.func.sdc,       constraints of each mode, stand-alone           handoff_sdc.tcl
+          LEVEL.shift.sdc
+========  ====================  ==============================================  ===========================
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level are the same extraction. The Liberty models are written without
+the port driver of the constraints, which would otherwise enter every arc,
+and hold the level's own clock latency only. The models of tme_top read
+those of tme_slice of the same corner.
+
+The hand-off SDC sources no file. Each port budget that the flow measures
+against the mean register clock arrival names the register clock pin nearest
+that mean at every corner as its reference pin, and the file gives the mean
+and the pin's arrival at each corner in a comment. Sign-off picks the pin at
+each corner alone, so its pin can differ. In the base revision the chosen pin
+lies within 0.7 ps of the mean at every corner and mode. The hand-off SDC
+also propagates every clock.
+
+8.2 Checks
+----------
+
+``make views-check`` reads every view back, after each check has failed on a
+slice view with a planted fault (a pin removed from the abstract, the SS and
+FF models swapped, a port that the netlist lacks, parasitics cut off
+halfway). The checks are listed below.
+
+=========  ==============================================================
+View       Check
+=========  ==============================================================
+LEF        read by openroad with the tech LEF; every signal pin is a port
+           of the netlist and every port a pin; VDD and VSS present
+Liberty    read by sta without a warning; every clock-to-output arc is
+           shorter at FF than at SS; the range of setup values is narrower
+           at FF at both ends
+SDC        read by sta on the final netlist without a warning
+SPEF       read by sta on the final netlist without a warning; at most 1%
+           of the nets without parasitics
+=========  ==============================================================
+
+The base revision's views, built from the final databases of run R09, pass
+every check. The figures are given in the table.
+
+===============  ======================================  ======================================
+Figure           tme_slice                               tme_top
+===============  ======================================  ======================================
+LEF              952 signal pins, 167.346 x 117.18 um    1,027 signal pins, 725.382 x 172.26 um
+clock-to-output  341 arcs, largest 519.6 ps at SS        395 arcs, largest 1,865.7 ps at SS
+                 and 300.7 ps at FF                      and 1,197.5 ps at FF
+setup            607 arcs, -125.0 to 294.2 ps at SS,     625 arcs, -612.6 to 190.0 ps at SS,
+                 -93.7 to 233.9 ps at FF                 -379.6 to 184.5 ps at FF
+SPEF             43 of 45,649 nets without parasitics    46 of 95,518 nets without parasitics
+===============  ======================================  ======================================
+
+Most setup values are negative, because the clock's insertion delay inside
+the level exceeds the data path from the port. A setup value can grow at FF
+where the data path is mostly wire, whose delay is the same at every corner
+with one extraction corner. At tme_top this is the case for m_axi_wready
+(122.5 ps at SS, 184.5 ps at FF).
+
+8.3 Estimates
+-------------
+
+The kit's SRAM models (fakeram) have a typical view only, at 0.7 V and 25 C,
+and the same file serves the SS, TT and FF analysis. The constraints derate
+their cell delays by 10% either way. Every figure that times a path into or
+out of an SRAM (bucket and staging reads in the slices, page buffer and free
+list at the top) is an estimate at every corner. In the base revision the worst arc of every
+Liberty port starts or ends at a register, at SS, so the model figures above
+do not rest on an SRAM view. The kit's SRAMs have no layout, so the GDS
+holds an empty cell in place of each SRAM.
 
 The README gives the sign-off state of each revision, with the measured
 results.
