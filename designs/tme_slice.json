@@ -46,6 +46,7 @@
       "rtl/tme_store_port.sv",
       "rtl/tme_free_list.sv",
       "rtl/tme_regs.sv",
+      "rtl/tme_bus_join.sv",
       "rtl/tme_top.sv",
       "tb/tme_tb_pkg.sv",
       "tb/tme_tb_coder_pkg.sv",
