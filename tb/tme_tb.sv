@@ -252,6 +252,7 @@ module tme_tb;
   localparam logic [7:0] REG_PURGE      = 8'h0C;
   localparam logic [7:0] REG_STORE_BASE = 8'h10;
   localparam logic [7:0] REG_PAGES      = 8'h14;
+  localparam logic [7:0] REG_PUSHES     = 8'h18;
 
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
@@ -317,8 +318,14 @@ module tme_tb;
 
   task automatic free_push(input int base, input int length, input int expected, input string what);
     reg_write(REG_FREE_PUSH, {length[7:0], base[23:0]}, expected, what);
-    if (expected == RESP_OKAY)
+    if (expected == RESP_OKAY) begin
       scoreboard::extent_pushed(base, length);
+      epoch_pushes++;
+    end
+  endtask
+
+  task automatic expect_pushes(input string what);
+    reg_expect(REG_PUSHES, {16'd0, epoch_pushes[15:0]}, '1, what);
   endtask
 
   task automatic set_store_base(input logic [9:0] value);
@@ -426,6 +433,7 @@ module tme_tb;
 
   task automatic recover(input int extents, input int length, input string what);
     wait_core_ready(what);
+    expect_pushes({"PUSHES after the ", what});
     set_store_base(run_store_base);
     push_extents(0, extents, length);
   endtask
@@ -763,6 +771,127 @@ module tme_tb;
     axi_wready_pct  = 100;
   endtask
 
+  // Ingest stalls seen at the pins while order_watch is set: the longest run
+  // of cycles with a beat offered and refused, and the beats accepted before it
+  bit     order_watch       = 1'b0;
+  longint order_beats       = 0;
+  longint order_stall       = 0;
+  longint order_stall_most  = 0;
+  longint order_stall_beats = 0;
+
+  always @(posedge tb_core_clk) begin
+    if (order_watch && !core_in_reset) begin
+      if (s_axis_tvalid && !s_axis_tready) begin
+        order_stall++;
+        if (order_stall > order_stall_most) begin
+          order_stall_most  = order_stall;
+          order_stall_beats = order_beats;
+        end
+      end else begin
+        order_stall = 0;
+      end
+      if (s_axis_tvalid && s_axis_tready)
+        order_beats++;
+    end
+  end
+
+  // Retire's order queue filled: the first line of the stream waits for a
+  // slow candidate read, and 256 lines, most of them zero, fill the line ids
+  // behind it. No slice comes near its 64 slots or its verify entries, so the
+  // stall at the ingest is the order queue's.
+  task automatic pressure_order();
+    localparam int READ_CYCLES = 1500;
+    logic [511:0] line;
+    int           source;
+    int           stored [4][$];
+    int           slots  [4];
+    int           hits   [4];
+    int           pages  [$];
+    int           page;
+    int           key;
+    int           slice;
+    int           lines;
+    start_engine(8, 10'h2A5);
+    axi_read_min = 20;
+    axi_read_max = 20;
+    axis_gap_min = 0;
+    axis_gap_max = 0;
+
+    source = stimulus::unique_page();
+    for (int i = 0; i < 64; i++)
+      expect_outcome[64 * source + i] = OUTCOME_INSERTED;
+    if (!stimulus::fits_buckets(source))
+      for (int i = 0; i < 64; i++)
+        expect_outcome.delete(64 * source + i);
+    send(source);
+    wait_records(3000, "order queue source page");
+    for (int i = 0; i < 64; i++) begin
+      line = page_data(source, i);
+      if (copy_pointer.exists(reference::hash(line)))
+        stored[reference::bucket(line) % 4].push_back(page_line[64 * source + i]);
+    end
+
+    // Lines 0 to 299: a copy of a stored line every eighth line, taken from
+    // the slices in turn, a fresh line every eighth line, zero lines between
+    for (int k = 0; k < 4; k++) begin
+      slots[k] = 0;
+      hits[k]  = 0;
+    end
+    for (int p = 0; p < 5; p++) begin
+      page = stimulus::new_page();
+      for (int i = 0; i < 64; i++) begin
+        key   = 64 * page + i;
+        lines = 64 * p + i;
+        slice = (lines / 8) % 4;
+        if (lines % 8 == 0 && stored[slice].size() > 0) begin
+          page_line[key]      = stored[slice].pop_front();
+          expect_outcome[key] = OUTCOME_DUPLICATE;
+          if (lines < 260) begin
+            slots[slice]++;
+            hits[slice]++;
+          end
+        end else if (lines % 8 == 4) begin
+          page_line[key] = stimulus::add_line(stimulus::codable_line());
+          if (lines < 260)
+            slots[reference::bucket(line_pool[page_line[key]]) % 4]++;
+        end else begin
+          page_line[key] = stimulus::add_line('0);
+        end
+      end
+      pages.push_back(page);
+    end
+    if (expect_outcome[64 * pages[0]] != OUTCOME_DUPLICATE)
+      fail("order queue: no stored line of slice 0 for the first line");
+    foreach (slots[k])
+      if (slots[k] > 40 || hits[k] > 12)
+        fail($sformatf("order queue: bench puts %0d lines and %0d hits in flight in slice %0d", slots[k], hits[k], k));
+
+    axi_read_min      = READ_CYCLES;
+    axi_read_max      = READ_CYCLES;
+    order_beats       = 0;
+    order_stall       = 0;
+    order_stall_most  = 0;
+    order_stall_beats = 0;
+    order_watch       = 1'b1;
+    foreach (pages[p])
+      send(pages[p]);
+    wait_records(2 * READ_CYCLES + 4000, "pages behind the slow reads");
+    order_watch  = 1'b0;
+    axi_read_min = 20;
+    axi_read_max = 20;
+
+    $display("order queue: s_axis_tready held low for %0d cycles after %0d beats", order_stall_most,
+             order_stall_beats);
+    if (order_stall_most < READ_CYCLES / 2)
+      fail($sformatf("order queue: longest ingest stall %0d cycles, expected most of the %0d-cycle read",
+                     order_stall_most, READ_CYCLES));
+    // 256 lines in flight, one waiting at the dispatch and one behind it in
+    // the ingest's input register and skid buffer
+    if (order_stall_beats != 2 * 258)
+      fail($sformatf("order queue: the ingest stalled after %0d beats, expected 516 (256 lines in flight, two in the ingest)",
+                     order_stall_beats));
+  endtask
+
   // ==========================================================================
   // Slot sequences of slice 0
   // ==========================================================================
@@ -930,6 +1059,110 @@ module tme_tb;
     wait_records(3000, "copy behind slot 39");
   endtask
 
+  // A waiter of slice 0 held behind lower verify entries while the slot ring
+  // comes round. Line A is followed by line B, copies of B, the copy W of A
+  // and more copies of B. The copies of B take the lower entries and keep
+  // the compare path busy, so W compares about 300 cycles after A arrives.
+  // Writes are answered after 200 cycles, so W looks up while A still owns
+  // its way, and from A's response on W alone holds A's slot. A new line
+  // must not take that slot before W has compared. The number of copies
+  // ahead of W moves W through the entries, and A sits in slot 5 or 50.
+  task automatic pressure_waiter_ring();
+    int         lines [$];
+    int         owner;
+    int         other;
+    int         page;
+    int         placed;
+    int         target;
+    logic [9:0] spot;
+    bit         seen [int];
+    start_engine(8, 10'h2A5);
+    push_extents(8, 16, 255);
+    axi_read_min  = 8;
+    axi_read_max  = 16;
+    placed        = 0;
+
+    // Slots 0 to 26 stored, a line with the fingerprint of slot 0's in
+    // slot 27, then copies of the lines of slots 1 to 26. The collision must
+    // not mark the lines that retire after it.
+    slot_fill.delete();
+    seen.delete();
+    for (int k = 0; k < 27; k++)
+      lines.push_back(slot_line(10'h3FF));
+    send_slot_lines(lines, seen);
+    wait_records(3000, "lines stored ahead of the collision");
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      if (i < 27) begin
+        page_line[64 * page + i] = stimulus::add_line('0);
+      end else if (i == 27) begin
+        page_line[64 * page + i] = stimulus::add_line(line_pool[lines[0]] ^ reference::kernel(32'hFFFF_FFFF, 1'b0));
+        expect_outcome[64 * page + i] = OUTCOME_COLLISION;
+      end else begin
+        page_line[64 * page + i] = lines[1 + (i - 28) % 26];
+        expect_outcome[64 * page + i] = OUTCOME_DUPLICATE;
+      end
+    end
+    send(page);
+    wait_records(3000, "copies behind the collision in slot 27");
+    placed = 64;
+
+    axi_write_min = 200;
+    axi_write_max = 200;
+    for (int ahead = 8; ahead <= 20; ahead++)
+      for (int round = 0; round < 2; round++) begin
+        target = round == 0 ? 5 : 50;
+        slot_fill.delete();
+        seen.delete();
+        owner = slot_line(10'h3FF);
+        spot  = reference::bucket(line_pool[owner]);
+        slot_fill[spot] = 3;
+        other = slot_line(spot);
+        slot_fill[reference::bucket(line_pool[other])] = 3;
+
+        // fillers up to the owner's slot, answered before the owner arrives
+        lines.delete();
+        while ((placed + lines.size()) % 64 != target)
+          lines.push_back(slot_line(spot));
+        placed += lines.size();
+        send_slot_lines(lines, seen);
+        wait_records(4000, "fillers ahead of the owner");
+
+        lines.delete();
+        lines.push_back(owner);
+        lines.push_back(other);
+        for (int k = 0; k < ahead; k++)
+          lines.push_back(other);
+        lines.push_back(owner);
+        for (int k = ahead; k < 72; k++)
+          lines.push_back(other);
+        placed += lines.size();
+        send_slot_lines(lines, seen);
+        wait_records(4000, $sformatf("waiter of slot %0d behind %0d copies", target, ahead));
+      end
+    axi_write_min = 2;
+    axi_write_max = 12;
+  endtask
+
+  // lines of slice 0 in pages, zero lines after the last; the first copy of
+  // a line is inserted and the later ones are duplicates
+  task automatic send_slot_lines(input int lines [$], ref bit seen [int]);
+    int page;
+    for (int first = 0; first < lines.size(); first += 64) begin
+      page = stimulus::new_page();
+      for (int i = 0; i < 64; i++) begin
+        if (first + i >= lines.size()) begin
+          page_line[64 * page + i] = stimulus::add_line('0);
+        end else begin
+          page_line[64 * page + i] = lines[first + i];
+          expect_outcome[64 * page + i] = seen.exists(lines[first + i]) ? OUTCOME_DUPLICATE : OUTCOME_INSERTED;
+          seen[lines[first + i]] = 1'b1;
+        end
+      end
+      send(page);
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -960,9 +1193,11 @@ module tme_tb;
     cycles = page_last_cycle[pages[warm + measured - 1]] - page_first_cycle[pages[warm]] + 1;
     $display("FIGURE cycles_per_line %0.3f", real'(cycles) / real'(64 * measured));
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the workload");
+    expect_pushes("PUSHES after the workload");
   endtask
 
-  // latency: idle engine, lines that hit earlier lines
+  // latency: idle engine, lines that hit earlier lines, then the order queue
+  // filled behind slow reads
   task automatic test_latency();
     int           source;
     int           probe;
@@ -971,7 +1206,7 @@ module tme_tb;
     longint       accepted;
     longint       seen;
     logic [511:0] line;
-    watchdog(30000.0);
+    watchdog(60000.0);
     axi_read_min = 20;
     axi_read_max = 20;
     start_engine(8, 10'h2A5);
@@ -1012,6 +1247,8 @@ module tme_tb;
         worst = seen - accepted;
     end
     $display("FIGURE decision_cycles %0d", worst);
+
+    pressure_order();
   endtask
 
   // repeated: one repeated line, identical pages back to back
@@ -1116,7 +1353,7 @@ module tme_tb;
     int           first;
     int           second;
     int           page;
-    watchdog(60000.0);
+    watchdog(100000.0);
     axi_read_min     = 4;
     axi_read_max     = 80;
     axi_read_reorder = 1'b1;
@@ -1171,6 +1408,7 @@ module tme_tb;
     $display("collision: %0d read beats returned ahead of older reads of other IDs", reads_reordered);
 
     pressure_slots();
+    pressure_waiter_ring();
   endtask
 
   // resets: each alone, both, minimum length, swept over a crossing
@@ -1180,6 +1418,9 @@ module tme_tb;
     int          second;
     int          base;
     int          earlier;
+    int          abandoned_applied;
+    int          abandoned_lost;
+    int          finished_first;
     int          source;
     int          copy;
     watchdog(120000.0);
@@ -1293,21 +1534,29 @@ module tme_tb;
       wait_records(3000, $sformatf("page after the core reset at step %0d", step));
     end
 
-    // fabric reset swept over the cycles of a FREE_PUSH handshake
+    // Fabric reset swept over a FREE_PUSH, one cycle later each time, from
+    // its address phase until four transfers in a row have ended before the
+    // reset. As firmware does, PUSHES one above the count means the push was
+    // applied, and PUSHES equal to the count means it is pushed again.
     $display("resets: fabric reset sweep at core cycle %0d, %0d records", core_cycle, records_checked);
-    for (int step = 0; step < 12; step++) begin
-      base = 32'h8000 + 16 * step;
+    expect_pushes("PUSHES before the fabric reset sweep");
+    abandoned_applied = 0;
+    abandoned_lost    = 0;
+    finished_first    = 0;
+    for (int step = 0; step < 12 || finished_first < 4; step++) begin
+      if (step >= 40) begin
+        fail("fabric reset sweep: FREE_PUSH still unfinished 40 fabric cycles after its address phase");
+        break;
+      end
+      base    = 32'h8000 + 16 * step;
+      earlier = inserts_seen;
       fork
         reg_access(1'b1, REG_FREE_PUSH, {8'd2, base[23:0]}, value, response, 3'd2, 1'b0);
         begin
           @(ahb.address_phase);
           repeat (step)
             @(posedge fab_clk);
-          settle(1'b0, 1'b1);
-          fab_rst_n = 1'b0;
-          #20.0;
-          settle(1'b0, 1'b1);
-          fab_rst_n = 1'b1;
+          pulse_resets(1'b0, 1'b1, 20.0);
           reg_access(1'b0, REG_STATUS, 32'd0, value, second, 3'd2, 1'b1);
         end
       join
@@ -1316,13 +1565,51 @@ module tme_tb;
       if (second != RESP_OKAY)
         fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
                        response_name(second)));
-      // at most once, or its pointers are handed out twice
-      scoreboard::extent_pushed(base, 2);
+      reg_read(REG_PUSHES, value, $sformatf("PUSHES after the fabric reset at step %0d", step));
+
+      if (response == RESP_OKAY) begin
+        finished_first++;
+        epoch_pushes++;
+        scoreboard::extent_pushed(base, 2);
+        if (value != epoch_pushes)
+          fail($sformatf("fabric reset at step %0d: PUSHES %0d after a FREE_PUSH that ended OKAY, expected %0d",
+                         step, value, epoch_pushes));
+      end else begin
+        finished_first = 0;
+        if (value == epoch_pushes + 1) begin
+          abandoned_applied++;
+          epoch_pushes++;
+          scoreboard::extent_pushed(base, 2);
+        end else if (value == epoch_pushes) begin
+          abandoned_lost++;
+          free_push(base, 2, RESP_OKAY, $sformatf("FREE_PUSH again after the fabric reset at step %0d", step));
+        end else begin
+          fail($sformatf("fabric reset at step %0d: PUSHES %0d, firmware count %0d", step, value, epoch_pushes));
+        end
+      end
+      $display("resets: fabric reset %0d fabric cycles after the address phase, push %s, PUSHES %0d", step,
+               response == RESP_OKAY ? "ended OKAY" : value == epoch_pushes ? "applied though abandoned" : "abandoned and pushed again",
+               value);
+      expect_pushes($sformatf("PUSHES once the push of step %0d is settled", step));
       reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a fabric reset");
+
+      // the extent is listed once: granted, then used up by exactly its two inserts
+      wait_status(STATUS_FREE_EMPTY, STATUS_FREE_EMPTY, 200, $sformatf("extent of step %0d granted", step));
       send(stimulus::unique_page());
       wait_records(3000, $sformatf("page after the fabric reset at step %0d", step));
+      if (inserts_seen - earlier != 2 || !pointer_line.exists(base) || !pointer_line.exists(base + 1))
+        fail($sformatf("fabric reset at step %0d: %0d inserts after the push of pointers %h and %h, expected both once",
+                       step, inserts_seen - earlier, base, base + 1));
+      reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY | STATUS_FREE_FULL,
+                 $sformatf("free list after the page of step %0d", step));
     end
+    $display("resets: fabric reset sweep, %0d pushes applied though abandoned, %0d abandoned before the core took them",
+             abandoned_applied, abandoned_lost);
+    if (abandoned_applied == 0 || abandoned_lost == 0)
+      fail($sformatf("fabric reset sweep: %0d abandoned pushes applied and %0d lost, expected some of each",
+                     abandoned_applied, abandoned_lost));
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
+    expect_pushes("PUSHES after the resets");
   endtask
 
   // free_list: exhausted, refilled, full, purged
@@ -1379,6 +1666,7 @@ module tme_tb;
       if (response != RESP_OKAY)
         fail("FREE_PUSH got no response");
       scoreboard::extent_pushed(32'h10_0000 + count, 1);
+      epoch_pushes++;
       count++;
       if (count > 300)
         break;
@@ -1386,6 +1674,7 @@ module tme_tb;
     if (count != 256)
       fail($sformatf("free list took %0d extents before refusing, expected 256", count));
     reg_expect(REG_STATUS, STATUS_FREE_FULL, STATUS_FREE_EMPTY | STATUS_FREE_FULL, "full free list");
+    expect_pushes("PUSHES after the refused push to a full list");
 
     // purge the extent of one stored line, keep another
     line = page_data(probe, 0);
@@ -1430,8 +1719,8 @@ module tme_tb;
     int          page;
     bit          busy_seen;
     longint      start;
-    logic [7:0]  unaligned [9] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h0A, 8'h11, 8'h16};
-    logic [7:0]  unmapped  [6] = '{8'h18, 8'h1C, 8'h20, 8'h40, 8'h80, 8'hFC};
+    logic [7:0]  unaligned [11] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h0A, 8'h11, 8'h16, 8'h19, 8'h1A};
+    logic [7:0]  unmapped  [7] = '{8'h1C, 8'h1D, 8'h20, 8'h24, 8'h40, 8'h80, 8'hFC};
     logic [2:0]  sizes     [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
     watchdog(30000.0);
 
@@ -1447,6 +1736,9 @@ module tme_tb;
     reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE reset value");
     reg_write(REG_FREE_PUSH, {8'd4, 24'h100}, RESP_ERROR, "FREE_PUSH with the core in reset");
     reg_write(REG_PURGE, {8'd4, 24'h100}, RESP_ERROR, "PURGE with the core in reset");
+    reg_error(1'b0, REG_PAGES, 3'd2, "PAGES read with the core in reset");
+    reg_error(1'b0, REG_PUSHES, 3'd2, "PUSHES read with the core in reset");
+    reg_write(REG_PUSHES, 32'h0000_0005, RESP_OKAY, "write to PUSHES with the core in reset");
     settle(1'b1, 1'b0);
     core_rst_n = 1'b1;
     check_ready_rise("core reset release");
@@ -1457,6 +1749,7 @@ module tme_tb;
     reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE reset value");
     reg_expect(REG_STORE_BASE, 32'd0, '1, "STORE_BASE reset value");
     reg_expect(REG_PAGES, 32'd0, '1, "PAGES reset value");
+    reg_expect(REG_PUSHES, 32'd0, '1, "PUSHES reset value");
     reg_expect(REG_FREE_PUSH, 32'd0, '1, "FREE_PUSH read");
     reg_expect(REG_PURGE, 32'd0, '1, "PURGE read");
     expect_irq(1'b0, "irq after reset");
@@ -1473,6 +1766,8 @@ module tme_tb;
     reg_expect(REG_STORE_BASE, 32'h155, '1, "STORE_BASE");
     reg_write(REG_PAGES, 32'h1234, RESP_OKAY, "write to PAGES");
     reg_expect(REG_PAGES, 32'd0, '1, "PAGES after a write");
+    reg_write(REG_PUSHES, 32'hFFFF_FFFF, RESP_OKAY, "write to PUSHES");
+    reg_expect(REG_PUSHES, 32'd0, '1, "PUSHES after a write");
     reg_write(REG_STATUS, 32'hFFFF_FFFF, RESP_OKAY, "write to STATUS");
     reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS after a write");
 
@@ -1492,6 +1787,8 @@ module tme_tb;
     end
     reg_write(REG_FREE_PUSH, {8'd0, 24'h100}, RESP_ERROR, "FREE_PUSH of length 0");
     reg_write(REG_PURGE, {8'd0, 24'h100}, RESP_ERROR, "PURGE of length 0");
+    reg_error(1'b1, REG_FREE_PUSH, 3'd0, "FREE_PUSH of a byte");
+    expect_pushes("PUSHES after refused pushes");
     reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after refused writes");
     reg_expect(REG_STORE_BASE, 32'h155, '1, "STORE_BASE after refused writes");
     reg_expect(REG_STATUS, STATUS_READY | STATUS_FREE_EMPTY, '1, "STATUS after refused writes");
@@ -1503,6 +1800,9 @@ module tme_tb;
     reg_expect(REG_STATUS, STATUS_FREE_EMPTY, STATUS_FREE_EMPTY, "eight extents taken by the slices");
     free_push(8 * 256, 255, RESP_OKAY, "ninth extent");
     wait_status(STATUS_FREE_EMPTY, 32'd0, 200, "ninth extent waits in the free list");
+    expect_pushes("PUSHES after nine pushes");
+    reg_write(REG_PUSHES, 32'h0000_0001, RESP_OKAY, "write to PUSHES");
+    expect_pushes("PUSHES after a write");
     reg_write(REG_IRQ_ENABLE, STATUS_FREE_EMPTY, RESP_OKAY, "IRQ_ENABLE");
     expect_irq(1'b0, "free_empty interrupt with an extent waiting");
 
@@ -1581,6 +1881,7 @@ module tme_tb;
     reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "reserved enable bit");
     reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FF40, "reserved STATUS bits");
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
+    expect_pushes("PUSHES at the end");
   endtask
 
   // saturate: one stored line reaches the count limit
