@@ -170,17 +170,14 @@ proc chain_delay {distance} {
   return [expr {ceil($distance / $clock_chain_step) * $clock_chain_buffer + $distance * $clock_wire_delay}]
 }
 
+# Hangs a macro's clock pin on the tree buffer whose arrival plus a chain
+# meets the target best, and returns the chain's buffers.
 set chain_index 0
-foreach entry $macros {
-  lassign $entry macro net
+proc hang_macro {macro net target} {
+  global block clock_chain_master clock_chain_step chain_index
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
-  set target [dict get $mean_arrival core_clk]
-  if {[[$macro getMaster] getName] eq $top_slice_master} {
-    set target [expr {$target - [slice_insertion]}]
-  }
 
-  # Tree buffer whose arrival plus the chain meets the target best
   set best ""
   foreach buffer [tree_buffers $net] {
     lassign [$buffer getLocation] x y
@@ -202,6 +199,7 @@ foreach entry $macros {
   set source [[$best findITerm Y] getNet]
   set steps [expr {$best_distance < $clock_chain_step / 2 ? 0 : int(ceil($best_distance / $clock_chain_step))}]
   lassign [$best getLocation] start_x start_y
+  set chain {}
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {round($start_x + ($pin_x - $start_x) * $step / double($steps))}]
     set y [expr {round($start_y + ($pin_y - $start_y) * $step / double($steps))}]
@@ -215,11 +213,33 @@ foreach entry $macros {
     [$stage findITerm A] connect $source
     [$stage findITerm Y] connect $output
     set source $output
+    lappend chain $stage
   }
   $pin connect $source
   puts [format "%-40s on %-32s %6.1f um, %d chain buffers, arrival %6.1f ps + %5.1f ps for %6.1f ps" \
     [$macro getName] [$best getName] $best_distance $steps $best_arrival [chain_delay $best_distance] $target]
   incr chain_index
+  return $chain
+}
+
+# Takes a macro's chain off again
+proc unhang_macro {macro chain} {
+  [$macro findITerm clk] disconnect
+  foreach stage $chain {
+    set output [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+}
+
+set chains [dict create]
+foreach entry $macros {
+  lassign $entry macro net
+  set target [dict get $mean_arrival core_clk]
+  if {[[$macro getMaster] getName] eq $top_slice_master} {
+    set target [expr {$target - [slice_insertion]}]
+  }
+  dict set chains [$macro getName] [hang_macro $macro $net $target]
 }
 global_connect
 
@@ -228,14 +248,25 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # The chain's delay above is an estimate, and slices hung by it reached
-# their registers up to 70 ps early (runs/r09). Each slice pin that is
-# early by more than a stage gets delay stages before it.
+# their registers up to 70 ps early (runs/r09) and, on the wider strip, up
+# to 80 ps late. A slice pin that is late is hung again on an earlier tap,
+# aimed early by its error, and one that is early gets delay stages.
 estimate_parasitics -placement
 set target [expr {[dict get $mean_arrival core_clk] - [slice_insertion]}]
 foreach entry $macros {
   lassign $entry macro net
   if {[[$macro getMaster] getName] ne $top_slice_master} continue
   set pin [sta::find_pin [$macro getName]/clk]
+  set aim $target
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set arrival [get_property $pin arrival_max_rise]
+    set late [expr {$arrival - $target}]
+    if {$late < 15.0} break
+    set aim [expr {$aim - $late}]
+    unhang_macro $macro [dict get $chains [$macro getName]]
+    dict set chains [$macro getName] [hang_macro $macro $net $aim]
+    estimate_parasitics -placement
+  }
   set arrival [get_property $pin arrival_max_rise]
   set early [expr {$target - $arrival}]
   set added 0

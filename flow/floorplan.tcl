@@ -301,53 +301,6 @@ if {$level eq "tme_slice"} {
   place_edge west $top_west_layers $ports $top_edge_margin [expr {$top_edge_margin + $top_strip}]
 }
 
-# ----------------------------------------------------------------------------
-# Store captures
-# ----------------------------------------------------------------------------
-
-# Each slice's store outputs are captured beside its store pins. Left to
-# the placer, the captures drifted up to 90 um toward the strip's centre,
-# which put several copies of the bus in one cut, so each slice's captures
-# and their clock gate are held in a band below its store pins.
-if {$level eq "tme_top"} {
-  set capture_band 8.0
-  set capture_bits 290
-  foreach entry [lsort -integer -index 0 $slices] {
-    lassign $entry index slice
-    set pins_x {}
-    foreach iterm [$slice getITerms] {
-      if {![string match store_* [[$iterm getMTerm] getName]]} continue
-      lassign [$iterm getAvgXY] ok x y
-      lappend pins_x $x
-    }
-    set x0 [expr {[tcl::mathfunc::min {*}$pins_x] - [ord::microns_to_dbu 4.0]}]
-    set x1 [expr {[tcl::mathfunc::max {*}$pins_x] + [ord::microns_to_dbu 4.0]}]
-    set y1 [expr {[[$slice getBBox] yMin] - [ord::microns_to_dbu 1.0]}]
-    set y0 [expr {$y1 - [ord::microns_to_dbu $capture_band]}]
-    set region [odb::dbRegion_create $block store_capture_$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region store_capture_$index]
-    set members 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[regexp {^u_retire\.capture\\\[(\d+)\\\]} $name -> bit]} {
-        if {$bit / $capture_bits != $index} continue
-      } elseif {[regexp {^u_retire\.g_capture\\\[(\d+)\\\]\.} $name -> gate]} {
-        if {$gate != $index} continue
-      } else {
-        continue
-      }
-      $group addInst $inst
-      incr members
-    }
-    if {$members != $capture_bits + 1} {
-      error "store capture band $index holds $members cells, expected [expr {$capture_bits + 1}]"
-    }
-    puts [format "store capture band %d: x %.1f to %.1f um, %d cells" $index [microns $x0] [microns $x1] $members]
-  }
-}
-
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -14,7 +14,7 @@ if {$level eq "tme_top"} {
 read_db $build/final.odb
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_outline_lef $views/$level.lef
   exit
 }
 

@@ -14,32 +14,8 @@ file mkdir $views
 
 read_stage $stage
 
-# The obstructions cover the whole outline on every layer. Bloated to the
-# shapes of each stage they stopped short of the edges by different amounts
-# in the placed and routed abstracts (runs/r09), and the top is laid out
-# with the first and signed off with the second.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  set die [[ord::get_db_block] getDieArea]
-  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [microns [$die xMin]] [microns [$die yMin]] \
-    [microns [$die xMax]] [microns [$die yMax]]]
-  set file [open $views/$level.lef]
-  set text [read $file]
-  close $file
-  set obstructions [string first "\n  OBS\n" $text]
-  if {$obstructions < 0} {
-    error "no OBS section in $views/$level.lef"
-  }
-  set head [string range $text 0 $obstructions]
-  set tail [string range $text [expr {$obstructions + 1}] end]
-  set count [regsub -all -line {^(\s+)RECT .*;$} $tail "\\1$outline" tail]
-  if {$count == 0} {
-    error "no obstruction rectangle in $views/$level.lef"
-  }
-  set file [open $views/$level.lef w]
-  puts -nonewline $file $head$tail
-  close $file
-  puts "obstructions set to the outline on $count layers"
+  write_outline_lef $views/$level.lef
   exit
 }
 
