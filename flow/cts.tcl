@@ -11,6 +11,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # Shift paths need hold repair too, so the enable stays free.
@@ -24,8 +25,8 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 # ----------------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on the macro tree, early against the
-# flops beside them. Their clock pins come off now and go onto the nearest
-# leaf of the register tree after it is built.
+# flops beside them. Their clock pins come off now and get a buffer of their
+# own on the register tree after it is built.
 set srams {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -65,13 +66,22 @@ proc tree_buffers {net} {
   return $found
 }
 
+# Clock gates have a CLK pin too, and their leaves come early.
 proc drives_flops {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
   }
   return 0
 }
 
+# Each SRAM clock pin gets a buffer beside it, driven from the net that
+# feeds the nearest leaf buffer, so the SRAM is clocked with the flops of
+# that leaf. Hung on the leaf's own net instead (R01 to R10), it came 54 ps
+# after the flops that drive it at FF (the leaf's load and 25 um of wire),
+# which the hold repair then padded on the SRAM inputs (runs/r11).
+set sram_buffer [$db findMaster [lindex $clock_buffers end]]
+set index 0
 foreach entry $srams {
   lassign $entry sram net
   set pin [$sram findITerm clk]
@@ -90,9 +100,27 @@ foreach entry $srams {
   if {$best eq ""} {
     error "no leaf buffer below [$net getName] for [$sram getName]"
   }
-  $pin connect [[$best findITerm Y] getNet]
-  puts [format "%-40s on %-30s %6.1f um away" [$sram getName] [$best getName] [microns $best_distance]]
+  set feed [[$best findITerm A] getNet]
+
+  # Outside the pin keep-out, on the pin's row
+  set clear [ord::microns_to_dbu [expr {$slice_pin_keepout + 0.5}]]
+  if {[$sram getOrient] eq "MY"} {
+    set x [expr {$pin_x + $clear}]
+  } else {
+    set x [expr {$pin_x - $clear - [$sram_buffer getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set leaf [odb::dbNet_create $block clk_sram_$index]
+  $leaf setSigType CLOCK
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  puts [format "%-40s on %-18s beside %-30s from %s" [$sram getName] [$buffer getName] [$best getName] [$feed getName]]
+  incr index
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

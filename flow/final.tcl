@@ -48,6 +48,15 @@ foreach net [$block getNets] {
 # Fill
 # ----------------------------------------------------------------------------
 
+# The slice's keep-outs at the macro pin edges come off first: unfilled,
+# they cut the n-well of a row from its end cap (145 wells without a tap in
+# R11b).
+if {$level eq "tme_slice"} {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Each row's implant needs fill of its own flavour.
 set fill_masters {}
 foreach cell $filler_cells {

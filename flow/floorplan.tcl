@@ -128,10 +128,9 @@ proc place_at {inst x y orientation} {
 set placed {}
 
 if {$level eq "tme_slice"} {
-  # Bucket macros span the height from the north edge down, leaving the
-  # south band for the port registers. The staging pair stands back to back
-  # on the centre line.
-  set centre [expr {floor(($core_x0 + $core_x1) / 2.0 / $site_width) * $site_width}]
+  # Macros hang from the north edge, leaving the south band for the port
+  # registers. West to east: bucket pair across its channel, staging pair
+  # across the rest of the width, the two inner backs abutting.
   foreach {role master pattern orientation} $slice_macros {
     set inst   [find_macro $master $pattern]
     set width  [microns [[$inst getMaster] getWidth]]
@@ -139,11 +138,12 @@ if {$level eq "tme_slice"} {
     set y [expr {floor(($core_y1 - $height) / 0.048) * 0.048}]
     switch $role {
       bucket_west  { set x $core_x0 }
-      bucket_east  { set x [expr {$core_x1 - $width}] }
-      staging_west { set x [expr {$centre - $width}] }
-      staging_east { set x $centre }
+      bucket_east  { set x [expr {$macro_end + $slice_bucket_channel}] }
+      staging_west { set x [expr {(ceil($macro_end / $site_width) + 0.5) * $site_width}] }
+      staging_east { set x [expr {$core_x1 - $width}] }
     }
     place_at $inst $x $y $orientation
+    set macro_end [microns [[$inst getBBox] xMax]]
     lappend placed $inst $orientation
   }
 } else {

@@ -32,6 +32,32 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
+# Keep-outs at the macro pin edges
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM pins lie on the master's west edge, so an MY macro has them
+# on its east edge. Rows end at the macro halo, rounded out to the site
+# grid, with an end cap that the blockage leaves out.
+if {$level eq "tme_slice"} {
+  set keepout [ord::microns_to_dbu $slice_pin_keepout]
+  set endcap  [ord::microns_to_dbu [expr {$macro_halo + $site_width}]]
+  set endcap  [expr {$endcap + [[$db findMaster $tap_master] getWidth]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] + $endcap}]
+      set x1 [expr {[$box xMax] + $keepout}]
+    } else {
+      set x0 [expr {[$box xMin] - $keepout}]
+      set x1 [expr {[$box xMin] - $endcap}]
+    }
+    odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+    puts [format "keep-out %-36s x %.3f to %.3f um" [$inst getName] [microns $x0] [microns $x1]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -165,7 +191,14 @@ suppress_message ODB 383
 # Detailed placement and repair
 # ----------------------------------------------------------------------------
 
-detailed_placement
+# Timing-driven placement leaves a few of its repeaters over the slice's
+# staging macros, further from a free site than the default window
+# (DPL-0036 in R11), so the slice legalizes with the wide fallback.
+if {$level eq "tme_slice"} {
+  legalize
+} else {
+  detailed_placement
+}
 optimize_mirroring
 
 estimate_parasitics -placement

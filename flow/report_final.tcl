@@ -23,6 +23,31 @@ report_checks -path_delay min -corner FF -group_path_count 3 -format full_clock_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_parasitic_annotation > $reports/final_annotation.rpt
 
+# Same-bucket update at SS: from the bucket macros and registers back into
+# them. The first figure takes the macros at both ends, as placement read it
+# (runs/r02).
+if {$level eq "tme_slice"} {
+  set bucket_macros [get_cells {u_bucket.u_ways_*.u_macro}]
+  set bucket_cells  $bucket_macros
+  foreach cell [get_cells {u_bucket.*}] {
+    if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} { lappend bucket_cells $cell }
+  }
+  if {[llength $bucket_macros] != 2} {
+    error "expected 2 bucket macros, found [llength $bucket_macros]"
+  }
+  proc bucket_slack {from to} {
+    set ends [find_timing_paths -path_delay max -corner SS -from $from -to $to -group_path_count 1]
+    if {![llength $ends]} {
+      error "no same-bucket path found"
+    }
+    return [get_property [lindex $ends 0] slack]
+  }
+  set bucket_macro_slack [bucket_slack $bucket_macros $bucket_macros]
+  set bucket_loop_slack  [bucket_slack $bucket_cells $bucket_cells]
+  report_checks -path_delay max -corner SS -from $bucket_cells -to $bucket_cells -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $timing
+}
+
 set setup_ss [worst_slack -max -corner SS]
 set tns_ss   [total_negative_slack -max -corner SS]
 set hold_ff  [worst_slack -min -corner FF]
@@ -75,10 +100,19 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set die [$block getDieArea]
 
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $reports/route_drc.rpt]]]
+# Markers of the route that the final stage read, as its stamp names it
+set file [open $build/final.stamp]
+set final_from [string trim [gets $file]]
+close $file
+set marker_files {routed route_drc.rpt eco eco_drc.rpt}
+if {![dict exists $marker_files $final_from]} {
+  error "final stage read $final_from, which has no marker file"
 }
+set marker_file $reports/[dict get $marker_files $final_from]
+if {![file exists $marker_file]} {
+  error "$marker_file is missing"
+}
+set markers [llength [regexp -all -inline -line {^violation type} [exec cat $marker_file]]]
 
 proc ps {value} {
   return [format %.1f $value]
@@ -89,6 +123,9 @@ puts $summary "stage            routed, extracted, propagated clocks, func mode"
 puts $summary "die              [format %.3f [microns [$die dx]]] x [format %.3f [microns [$die dy]]] um"
 puts $summary "setup WNS SS     [ps $setup_ss] ps"
 puts $summary "setup TNS SS     [ps $tns_ss] ps"
+if {$level eq "tme_slice"} {
+  puts $summary "same-bucket SS   [ps $bucket_macro_slack] ps macro to macro, [ps $bucket_loop_slack] ps with the bucket registers"
+}
 puts $summary "setup WNS FF     [ps $setup_ff] ps"
 puts $summary "hold WNS FF      [ps $hold_ff] ps"
 puts $summary "hold WNS SS      [ps $hold_ss] ps"
@@ -99,6 +136,6 @@ puts $summary "macros           [dict get $counts macros]"
 puts $summary "flavours         LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] ([format %.1f [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]]%)"
 puts $summary "cell area        [format %.1f $cell_area] um2 with taps"
 puts $summary "utilization      [format %.1f $utilization]% of the core less macros"
-puts $summary "router markers   $markers"
+puts $summary "router markers   $markers ($final_from, [file tail $marker_file])"
 close $summary
 puts [exec cat $reports/final_summary.rpt]

@@ -119,14 +119,26 @@ set slice_utilization 0.46
 set slice_aspect      [expr {136.0 / 95.0}]
 set slice_margin      0.540
 
-# Bucket macros at the west and east edges with their pins facing the
-# channels, staging pair back to back at the north centre.
+# Each pair of macros faces one channel along the north edge: the bucket
+# pair at the west end, where the bucket's ports are, and the staging pair
+# at the east end. The same-bucket update runs from both bucket macros back
+# into both, so its logic stays in the bucket channel. With the bucket pair
+# at the two ends of the slice (R01 to R10), the update crossed about
+# 130 um of staging logic and its way select left the router long nets
+# (runs/r11). The backs of the two inner macros abut, so no cells are
+# trapped between them.
 set slice_macros {
   bucket_west  fakeram_256x128 *ways_low*   MY
   bucket_east  fakeram_256x128 *ways_high*  R0
-  staging_west fakeram7_64x256 *stage_low*  R0
-  staging_east fakeram7_64x256 *stage_high* MY
+  staging_west fakeram7_64x256 *stage_high* MY
+  staging_east fakeram7_64x256 *stage_low*  R0
 }
+set slice_bucket_channel 28.0
+
+# Standard cells keep this far (um, halo included) from the macro pin
+# edges of the slice, so that the router can leave the M4 pins. The staging
+# macros have one on every M4 track.
+set slice_pin_keepout 5.0
 
 # South edge, west to east. Narrow buses sit beside the 256-bit bus they
 # travel with, and the clock enters at the middle. The pins take as many
@@ -270,9 +282,12 @@ set place_density 0.60
 set legalize_window      {30 6}
 set legalize_window_wide {108 108}
 
-# The top's bus congestion sends routability-driven placement into runaway
-# cell inflation (GPL-0305), so only the slice uses it.
-set place_routability [expr {$level eq "tme_slice"}]
+# Routability-driven placement is off at both levels. The top's bus
+# congestion sent it into runaway cell inflation (GPL-0305). The slice's
+# R07 pass inflated nothing and ended short of its target, and with the
+# macro pairs of R11 it inflated the cells by 71% and left 12 of them
+# without a site (DPL-0036).
+set place_routability 0
 
 # Longer wires get repeaters even where no slew limit binds, such as the
 # strip wires into a slice pin, whose model carries no limit. The length
