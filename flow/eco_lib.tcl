@@ -460,6 +460,22 @@ proc eco_buffer {signal wanted} {
   return $out
 }
 
+# A new cell of the master at the mean place of its input nets, its pins
+# on the nets given (pin -> net). Returns the net of the output pin.
+proc eco_cell {master output pins} {
+  set inst [odb::dbInst_create [eco_block] [[ord::get_db] findMaster $master] [eco_name]]
+  lassign [eco_centre [dict values $pins]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::eco_added $inst
+  dict for {pin net} $pins {
+    eco_connect [$inst findITerm $pin] $net
+  }
+  set out [eco_net]
+  eco_connect [$inst findITerm $output] $out
+  return $out
+}
+
 # ----------------------------------------------------------------------------
 # Cells left without loads
 # ----------------------------------------------------------------------------
@@ -585,15 +601,30 @@ proc eco_clone {net map} {
 # Flops
 # ----------------------------------------------------------------------------
 
-# The chain element after a flop: the next SI pin, "port" for a scan_out
-# port, or empty.
+# The chain element after a flop: the next SI pin, reached directly or
+# through the buffers and inverters that scan or hold repair put on the
+# link, "port" for a scan_out port, or empty.
 proc eco_chain_successor {flop} {
-  set net [[$flop findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
-  }
-  if {[llength [$net getBTerms]]} {
-    return port
+  set front [list [[$flop findITerm QN] getNet]]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[eco_output $inst] getNet]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return port }
+      }
+    }
+    set front $next
   }
   return ""
 }
@@ -613,7 +644,48 @@ proc eco_flop {template name} {
   return $flop
 }
 
-# Shifts the flops in, in the order given, right after the anchor flop.
+# Spare flops whose data input is still tied: free for a change
+proc eco_spare_flops {} {
+  set ::eco_spare_flops {}
+  foreach inst [[eco_block] getInsts] {
+    if {![string match spare_flop_* [$inst getName]]} continue
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![string match spare_tie_* [$data getName]]} continue
+    lappend ::eco_spare_flops $inst
+  }
+}
+
+# The free spare flop nearest the template (or the place given) among
+# those on a leaf of the template's clock, renamed as given, with its data
+# input freed; empty when there is none. It keeps its place, leaf and chain
+# place.
+proc eco_spare_flop {template name {near ""}} {
+  set root [clock_root [$template findITerm CLK]]
+  if {$near eq ""} {
+    set near [$template getLocation]
+  }
+  lassign $near x y
+  set best ""
+  foreach flop $::eco_spare_flops {
+    if {[clock_root [$flop findITerm CLK]] ne $root} continue
+    if {$best eq "" || [eco_distance $flop $x $y] < [eco_distance $best $x $y]} {
+      set best $flop
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set index [lsearch -exact $::eco_spare_flops $best]
+  set ::eco_spare_flops [lreplace $::eco_spare_flops $index $index]
+  puts "[$best getName] on $root serves as $name"
+  $best rename $name
+  eco_disconnect [$best findITerm D]
+  lappend ::eco_reused $best
+  return $best
+}
+
+# Shifts the flops in, in the order given, right after the anchor flop,
+# behind any buffer on the anchor's link.
 proc eco_chain_insert {anchor flops} {
   set successor [eco_chain_successor $anchor]
   if {$successor eq ""} {
@@ -622,7 +694,7 @@ proc eco_chain_insert {anchor flops} {
   if {$successor eq "port"} {
     error "[$anchor getName] ends its chain at a port; pick another anchor"
   }
-  set previous [[$anchor findITerm QN] getNet]
+  set previous [$successor getNet]
   foreach flop $flops {
     eco_connect [$flop findITerm SI] $previous
     set previous [[$flop findITerm QN] getNet]

@@ -250,21 +250,69 @@ for {set way 0} {$way < 4} {incr way} {
   deliver $result($way) $way_sinks($way) $all_freed
 }
 
-# The update's compare selects the way's new compare by rmw_way, in new
-# gates near its loads, each way's compare through a buffer of its own.
+# The update's compare selects the way's new compare by rmw_way. Each
+# way's compare reaches the mux through a buffer of its own beside it, and
+# the mux is two AOI22 and a NAND2 near the loads, so the compares pass two
+# gates. The selects are decoded from the rmw_way flops, which settle long
+# before the compares.
 if {[llength $update_sinks]} {
-  set terms {}
-  for {set way 0} {$way < 4} {incr way} {
-    set inputs [list [list [eco_buffer $result($way) pos] pos 0]]
-    for {set bit 0} {$bit < 2} {incr bit} {
-      set select [[[eco_register u_bucket.rmw_way\[$bit\]] findITerm QN] getNet]
-      lappend inputs [list $select [expr {(($way >> $bit) & 1) ? "neg" : "pos"}] 0]
-    }
-    lassign [eco_and $inputs 0] net polarity
-    lappend terms [list $net [expr {$polarity eq "pos" ? "neg" : "pos"}] 1]
+  # Each select bit reaches the decode through a buffer beside its flop.
+  # rmw_way[0] also starts the way select's critical path, which the
+  # decode's wire would load.
+  for {set bit 0} {$bit < 2} {incr bit} {
+    set flop [eco_register u_bucket.rmw_way\[$bit\]]
+    set select($bit) [eco_cell BUFx2_ASAP7_75t_R Y [dict create A [[$flop findITerm QN] getNet]]]
+    set gate [[eco_driver $select($bit)] getInst]
+    $gate setLocation {*}[$flop getLocation]
+    lappend ::eco_beside $gate
   }
-  lassign [eco_and $terms 0] net polarity
-  deliver [list $net [expr {$polarity eq "pos" ? "neg" : "pos"}]] $update_sinks $all_freed
+  for {set way 0} {$way < 4} {incr way} {
+    set inputs {}
+    for {set bit 0} {$bit < 2} {incr bit} {
+      lappend inputs [list $select($bit) [expr {(($way >> $bit) & 1) ? "neg" : "pos"}] 0]
+    }
+    set select_line($way) [eco_polarity [eco_and $inputs 0] pos 0]
+    set candidate($way) [eco_buffer $result($way) pos]
+  }
+  set halves {}
+  foreach {first second} {0 1 2 3} {
+    lappend halves [eco_cell AOI22x1_ASAP7_75t_R Y [dict create \
+      A1 $candidate($first) A2 $select_line($first) B1 $candidate($second) B2 $select_line($second)]]
+  }
+  set update [eco_cell NAND2x2_ASAP7_75t_R Y [dict create A [lindex $halves 0] B [lindex $halves 1]]]
+
+  # The AOI22 are x1 cells, so the mux sits at its loads and the buffers
+  # drive the long wires.
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sink $update_sinks {
+    set inst [[lindex $sink 0] getInst]
+    if {$inst in $all_freed} continue
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  foreach net [concat $halves [list $update]] {
+    set gate [[eco_driver $net] getInst]
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    lappend ::eco_beside $gate
+  }
+
+  # loads of the true compare read the NAND2 itself
+  set inverted {}
+  foreach sink $update_sinks {
+    lassign $sink load wanted
+    if {[$load getInst] in $all_freed} continue
+    puts "update load [[$load getInst] getName]/[[$load getMTerm] getName] reads $wanted"
+    if {$wanted eq "pos"} {
+      eco_connect $load $update
+    } else {
+      lappend inverted $load
+    }
+  }
+  if {[llength $inverted]} { eco_deliver [list $update pos] neg $inverted }
 }
 
 # Checks: each way's loads read count == 4,095, exhaustively, and the

@@ -53,38 +53,129 @@ report_checks -path_delay min -corner FF -to $changed_pins -format end -digits 1
 remove_fillers
 global_route -start_incremental
 eco_spares
+eco_spare_flops
 set reach [ord::microns_to_dbu 15]
 
-# New flops on their models' leaves
-set map [dict create]
-set flops [dict create]
-foreach {model name} $new_registers {
-  set template [eco_register $model]
-  set suffix [string range [$template getName] [string length [eco_escaped $model]] end]
-  set flop [eco_flop $template [eco_escaped $name]$suffix]
-  dict set flops $model $flop
-  dict set map [[$template findITerm QN] getNet] [[$flop findITerm QN] getNet]
-}
-
-# The collision pulse is the OR of the slices' results. It takes the place
-# of the AXI error register, whose inverted output the event logic reads.
-set slices {}
-foreach inst [$block getInsts] {
-  if {[string match $top_slice_pattern [$inst getName]]} { lappend slices [$inst getName] }
-}
+# Slice results and the places of their pins
 set results {}
-foreach name [lsort $slices] {
-  set pin [[$block findInst $name] findITerm result_collision]
+foreach inst [$block getInsts] {
+  if {![string match $top_slice_pattern [$inst getName]]} continue
+  set pin [$inst findITerm result_collision]
   if {[$pin getNet] eq "NULL"} {
-    set net [eco_net]
-    eco_connect $pin $net
+    eco_connect $pin [eco_net]
   }
-  lappend results [list [$pin getNet] neg 0]
+  set box [$pin getBBox]
+  lappend results [list [$pin getNet] [$box xCenter] [$box yMin]]
 }
 if {[llength $results] != 4} {
   error "[llength $results] slices found, not 4"
 }
-set no_collision [eco_polarity [eco_and $results $reach] pos $reach]
+
+set centre_x 0
+set centre_y 0
+foreach entry $results {
+  set centre_x [expr {$centre_x + [lindex $entry 1] / 4}]
+  set centre_y [expr {$centre_y + [lindex $entry 2] / 4}]
+}
+
+# A spare flop on the model's clock serves where one is free, and a new
+# flop on the model's leaf otherwise. The synchronizer's stages are always
+# new, so that they shift in together.
+set synchronizer {u_regs.u_axi_error_event.u_toggle_sync.stage1 u_regs.u_axi_error_event.u_toggle_sync.q}
+set map [dict create]
+set flops [dict create]
+set fresh {}
+foreach {model name} $new_registers {
+  set template [eco_register $model]
+  set suffix [string range [$template getName] [string length [eco_escaped $model]] end]
+  set flop ""
+  # The event's core side reads the slices' results, so its flops are the
+  # spares nearest the middle of the slice row.
+  set near ""
+  if {$model in {u_regs.u_axi_error_event.pending u_regs.u_axi_error_event.toggle}} {
+    set near [list $centre_x $centre_y]
+  }
+  if {$model ni $synchronizer} {
+    set flop [eco_spare_flop $template [eco_escaped $name]$suffix $near]
+  }
+  if {$flop eq ""} {
+    set flop [eco_flop $template [eco_escaped $name]$suffix]
+    lappend fresh $model
+  }
+  dict set flops $model $flop
+  dict set map [[$template findITerm QN] getNet] [[$flop findITerm QN] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Collision pulse
+# ----------------------------------------------------------------------------
+
+# The collision pulse is the OR of the slices' results. It takes the place
+# of the AXI error register, whose inverted output the event logic reads.
+
+# Repeaters spaced evenly on the straight line between two places, each
+# driving the next; returns the last one's net.
+proc repeaters {net from to spacing} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [eco_cell BUFx4_ASAP7_75t_R Y [dict create A $net]]
+    set gate [[eco_driver $net] getInst]
+    set share [expr {double($i) / ($count + 1)}]
+    $gate setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    lappend ::eco_beside $gate
+  }
+  return $net
+}
+
+# A repeater every 50 um keeps the wire delay near linear in its length.
+# The results of each side of the event's flops are ORed from the far
+# slice inwards, each gate with a buffer beside its slice's pin.
+set spacing [ord::microns_to_dbu 50]
+set below   [ord::microns_to_dbu 3.0]
+set event   [[dict get $flops u_regs.u_axi_error_event.pending] getLocation]
+set sides {}
+foreach side {east west} {
+  set members {}
+  foreach entry $results {
+    set east [expr {[lindex $entry 1] > [lindex $event 0]}]
+    if {$east == ($side eq "east")} {
+      lappend members [linsert $entry end [expr {abs([lindex $entry 1] - [lindex $event 0])}]]
+    }
+  }
+  set collision ""
+  set place ""
+  foreach entry [lsort -integer -decreasing -index 3 $members] {
+    lassign $entry result x y
+    set here [list $x [expr {$y - $below}]]
+    set gates {}
+    if {$collision eq ""} {
+      set joined $result
+    } else {
+      set collision [repeaters $collision $place $here $spacing]
+      set joined [eco_cell OR2x2_ASAP7_75t_R Y [dict create A $result B $collision]]
+      lappend gates $joined
+    }
+    set collision [eco_cell BUFx4_ASAP7_75t_R Y [dict create A $joined]]
+    lappend gates $collision
+    foreach net $gates {
+      set gate [[eco_driver $net] getInst]
+      $gate setLocation {*}$here
+      lappend ::eco_beside $gate
+    }
+    set place $here
+  }
+  if {$collision ne ""} {
+    lappend sides [repeaters $collision $place $event $spacing]
+  }
+}
+if {[llength $sides] == 2} {
+  set collision [eco_cell OR2x2_ASAP7_75t_R Y [dict create A [lindex $sides 0] B [lindex $sides 1]]]
+} else {
+  set collision [lindex $sides 0]
+}
+set no_collision [eco_cell INVx2_ASAP7_75t_R Y [dict create A $collision]]
 dict set map [output_net u_store_port.axi_error] $no_collision
 
 # The clear of bit 6 and the enable's write take data bit 6.
@@ -98,9 +189,18 @@ proc clone_into {flop net map} {
   eco_connect [$flop findITerm D] [eco_clone $net $names]
 }
 
+# The copied gates of the event's core side stay beside their flop: the
+# collision pulse arrives late, and their other inputs come from flops.
 foreach {model name} $new_registers {
   set template [eco_register $model]
+  set first [llength $::eco_added]
   clone_into [dict get $flops $model] [[$template findITerm D] getNet] $map
+  if {$model in {u_regs.u_axi_error_event.pending u_regs.u_axi_error_event.toggle}} {
+    foreach gate [lrange $::eco_added $first end] {
+      $gate setLocation {*}[[dict get $flops $model] getLocation]
+      lappend ::eco_beside $gate
+    }
+  }
 }
 
 # STATUS[6] and IRQ_ENABLE[6] read back as bit 5 does, with the register's
@@ -135,10 +235,10 @@ eco_connect [$irq findITerm D] [eco_gate OR [list $irq_next $irq_added] $x $y $r
 
 eco_tie_kept $freed
 
-# Scan: each new flop shifts in after its model, and the synchronizer's
-# two stages together after the model's second stage.
-set synchronizer {u_regs.u_axi_error_event.u_toggle_sync.stage1 u_regs.u_axi_error_event.u_toggle_sync.q}
-foreach {model name} $new_registers {
+# Scan: spare flops keep their chain places. Each new flop shifts in after
+# its model, and the synchronizer's two stages together after the model's
+# second stage.
+foreach model $fresh {
   if {$model in $synchronizer} continue
   eco_chain_insert [eco_register $model] [list [dict get $flops $model]]
 }
