@@ -27,8 +27,13 @@ set_case_analysis 1 [get_ports scan_en]
 # between the core and fabric domains as one clock here. Only the D pins of
 # the scan flops are cut; SI, SE, the reset synchronizers and the SRAM
 # inputs keep their checks. The scan shift simulation flushes every chain
-# with the functional logic live, which fails if any flop takes D.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+# with the functional logic live, which fails if any flop takes D. The
+# synthesized netlist has no scan flops yet, so there is nothing to cut.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+  # D of every scan flop, which scan_en deselects in this mode
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
 
 # ----------------------------------------------------------------------------
 # Derates

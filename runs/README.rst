@@ -38,6 +38,13 @@ R08d   tme_top     routed     -713.7      --         -640.7    7,455     94,909 
 R09    tme_slice   routed     -348.5      -10,840    -1.5      0         586    7,141.9          clean make signoff: R07's layout again
 R09    tme_top     routed     -713.7      --         -640.7    7,455     94,909 13,951.2         first whole top sign-off: rtl, drc fail
 R10    tme_slice   eco        -150.2      -3,084     +3.7      --        682    --               ECO to the end: better, not yet adopted
+R11a   tme_slice   groute     -37.9       --         --        0         --     --               macro pairs facing own channels; 5th try
+R11b   tme_slice   routed     -101.1      -9,870     -6.5      0         302    7,123.5          SRAM clock pins on buffers of their own
+R11c   tme_slice   routed     -70.6       --         -6.7      0         295    7,123.5          sign-off, whole: clocks and record fail
+R12b   tme_top     groute     --          --         --        60        --     --               trial: 59 um strip, one store bus
+R12c   tme_top     placed     -786.8      --         --        --        --     --               capture bands: placement diverged; dropped
+R12d   tme_top     groute     -410.5      --         -104.5    34        --     --               tree and global route, no repair
+R12e   tme_top     groute     --          --         --        --        --     --               repair's incremental route GRT-0232
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
