@@ -8,8 +8,6 @@ and writes each page record through one 256-bit AXI4 master. Control is a
 32-bit AHB-Lite slave on the fabric clock. It is built in ASAP7 for 850 MHz at
 the slow corner.
 
-![Routed slice](runs/img/tme_slice_routed.png)
-
 ![Routed top](runs/img/tme_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -19,78 +17,62 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. Both levels have been built from a clean
-checkout and signed off whole by `make signoff` (run R09, 174 minutes):
-the slice's verdict is SIGNOFF OPEN (22 checks pass; routing, drc, lvs,
-slack and electrical open), the top's SIGNOFF FAIL (18 pass; rtl and drc
-fail, record had no row yet; size, macros, routing, lvs, slack, clocks,
-electrical and levels open). Every check that fails now has a row in
-signoff/pending with its figure and cause, and a second whole run of the
-top, which recorded its figures, reads SIGNOFF OPEN with 19 checks passing
-(lock among them) and size, rtl, macros, routing, drc, lvs, slack, clocks,
-electrical and levels open (R09, section 5). The layouts of R09 are byte for byte
-those of R07 and R08, so the figures below come from the layouts built by
-the stage scripts of commit 30007e2 of main (the same layouts as b1a1853's),
-from the runs named in the table. The RTL is frozen as at commit 088a78b
-(run record R04, RTL timing trial).
+The design is not signed off. Neither level reaches SIGNOFF PASS, and the
+ECO revisions are not built by `make signoff`. The figures below name their
+run, and the commit of each run's scripts is given in its record; this text
+describes main at the commit that holds it.
+
+The top's RTL changed after the first freeze: each slice's store outputs
+are captured in a register of their own and joined by one OR chain, so one
+store bus runs the strip, and the PUSHES register (0x18) lets firmware tell
+whether a FREE_PUSH abandoned by a fabric reset was applied (runs R12a, R13;
+Design Review, section 4). The RTL is frozen again as at commit 2a2a003 with
+the compressor FIFO at 8 places (commit 4bc7bc6).
 
 Closed:
-- the specification, interface, integration notes and design review (doc/);
+- the specification, interface, integration notes and design review,
+  including a second review of the changed plan (cases V1 to V16);
 - the reference model with its tests, and six generated vector sets;
-- the full-size RTL of every unit, synthesized at both levels, and frozen;
-- the self-checking testbench: all 11 runs pass; coverage is 99.8% of lines
-  and 99.7% of branches at the slice, 99.8% and 99.6% at the top; mutants
-  28 of 30 and 19 of 20 at the slice, 27 of 30 and 16 of 20 at the top;
-- the flow from RTL to GDS as stage scripts; `make signoff` rebuilds both
-  levels from a clean checkout, runs the sign-off of each and the own
-  checks (R09), and repeats its layouts exactly;
-- at the slice, in sign-off: lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-  power (38.9 mW), ir (0.39%), corners, parasitics, clocks, sdc,
-  constrained, exceptions and record (R07d, R09);
-- at the top, in sign-off: lock, design, bench, coverage, mutants, gatesim
-  (22 of 22), equiv, structure, crossings, placement, grid, power
-  (202.6 mW), ir (1.87%), corners, parasitics, sdc, constrained, exceptions
-  and goals (R09); the static IR drop of both levels added per rail is
-  2.25% against 3% (targets script, R09);
-- own checks: the scan shift simulation passes through the slice's 4 chains
-  and the top's 20; the four-state simulation passes; each fails on its
-  planted fault (R09).
+- the full-size RTL of every unit, synthesized at both levels;
+- the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
+  decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
+  top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 16 of 20 at the
+  top, 30 of 30 and 19 of 20 at the slice; the retire order queue is filled
+  (256 lines) and a fabric reset is swept over every cycle of a FREE_PUSH;
+  the saturation run (65,535 duplicates) runs in `make signoff`;
+- the slice's same-bucket update: +113.3 ps at SS with its registers on the
+  routed slice (R11c), above the 60 ps that ECO 1 needs;
+- the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
+  netlists, SPEF and stand-alone SDC of each level, each read back;
+- both ECOs as patches and scripted stages: the ECO revision's bench passes
+  12 of 12 runs; ECO 1 on the R09 slice is equivalent to the patched RTL,
+  frozen holds and its update path reads +81.9 ps at SS (R13b).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice routing, drc and lvs: 586 router markers and 172 shorts after nine
-  detailed route passes, 25 judged DRC markers and 60 LVS shorts, beside
-  the bucket SRAMs (R07);
-- slice slack and electrical: setup -348.5 ps at SS and -24.2 ps at TT on
-  an unbuffered way-select net into an SRAM chip enable, hold -1.5 ps at FF,
-  314 pins over the slew limit; the repair on extracted parasitics
-  (`make tme_slice-eco`, which routes the repaired netlist again) ran to
-  its end on R09's slice and reads -150.2 ps at SS, +3.7 ps hold at FF and
-  203 slew pins in sign-off (`--only`), with 682 router violations and 79
-  shorts (R10), and is not yet read by the final stage;
-- top routing, drc and lvs: 94,909 rule violations after two detailed route
-  passes (7,455 global route overflows in the strip), 22,723 judged DRC
-  markers, 1,238 LVS shorts (R08, R09);
-- top rtl: 4,257 of 13,791 registers' next states differ from the RTL
-  behind five RTL registers that have no partner in the final netlist;
-  gate-level simulation of the same netlist passes (R09); not traced
-  further;
-- top slack (setup -713.7 ps at SS; hold -126.8 ps in func, -640.7 ps in
-  shift between the fabric and core trees), electrical (7,823 slew pins),
-  clocks (port skew, clock slew) and macros (the slice abstract that the top
-  was laid out with is the placed one) (R08, R09);
-- own checks: flat timing fails (setup -720.8 ps at SS); the targets check
-  fails on the slice's utilization (53.8% of the core less macros against
-  46% +- 4 points) and on the clock arrival of slices 1 and 2 against the
-  top's registers (-64.2 and -70.3 ps against +- 58.8);
-- size: the top's own logic is 69,984 cells in sign-off's count against at
-  most 48,000 (1.5 times the planned 32,000); about 1.9 times the planned
-  116,000 cells in all;
-- a page of one repeated line runs at 5.57 cycles a line;
-- the saturation run passes but takes 72 s and is kept out of the sign-off
-  list (`+test=saturate`);
-- a fabric reset during a FREE_PUSH handshake can still let the push land
-  once (Cottontail-TME Interface Specification, Section 7.3).
+- slice (R11c, whole sign-off, 21 checks pass): setup -70.6 ps at SS on the
+  line bus input registers, hold -6.7 ps at FF on scan links, 224 slew
+  pins, 295 router markers, 20 judged DRC markers, 35 LVS shorts, clock pin
+  slew 75.5 ps at TT on 11 pins, and runs/signoff.csv still holds R07d's
+  row; utilization 46.3% placed, 53.2% routed;
+- top (R12): the detailed route of four passes ended with 31,528 router
+  violations (R08d: 173,071 after two), after a global route with 34
+  overflows (R08c: 7,455); setup -410.5 ps and hold -104.5 ps at SS on
+  the global route, the worst path the core reset into slice 1, whose
+  synchronizer is clocked about 400 ps after the slice; the final stage,
+  GDS and the top's sign-off were not run on this route, so the top's
+  sign-off figures in signoff/pending are still R09's
+- top size: 72,349 cells against at most 48,000; the dictionary match at
+  8 words a cycle is most of it (R12a);
+- the top was laid out against R07's slice views; a clean `make signoff`
+  builds it against R11's slice, which has not been run;
+- the top's rtl check (unpaired registers, R09) was not run again;
+- ECO 2 has no detailed route and its equivalence was not shown on a base
+  with the PUSHES register; neither ECO was run on R11 or R12; `make
+  signoff` does not build or sign off the ECO revision;
+- a page of one repeated line runs at 5.57 cycles a line (stated in the
+  specification, Section 13, as outside the rate);
+- a core reset is not visible to firmware while the fabric copy of
+  STORE_BASE keeps its value (Design Review, V14).
 
 ## Targets and results
 
@@ -99,21 +81,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -348.5 ps (sign-off); top routed: -713.7 ps (sign-off), -720.8 ps flat | R07d, R08d, R09 |
-| hold | no violation at FF | slice -1.5 ps (sign-off); top -154.3 ps at FF (sign-off and flat), -640.7 ps in shift at SS (sign-off) | R07d, R08d, R09 |
-| same-bucket update slack | at least 60 ps at SS | +102.0 ps at placement; not read after routing | R02 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -70.6 ps (sign-off); top -410.5 ps at global route (flow), not signed off | R11c, R12 |
+| hold | no violation at FF | slice -6.7 ps (sign-off); top -104.5 ps at SS on the global route (flow), not signed off | R11c, R12 |
+| same-bucket update slack | at least 60 ps at SS | +113.3 ps routed, with the bucket registers (flow's extraction) | R11c |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 44,309 per routed slice; 93,012 at the routed top | R07d, R08d |
-| slice utilization | 46% | 53.8% routed (targets check fails) | R07a |
-| outline | about 4:1, near 600 x 150 um | 725.4 x 172.3 um (4.2:1) | R08d |
-| channels | at most 12 um | 11.93 um routed | R09 |
-| SLVT share | at most 35% of cells | 10.8% slice routed, 10.0% top routed | R07a, R08d, R09 |
-| scan | every flop on a chain, 4 chains a slice, 4 at the top | 8,818 of 8,818 in the slice, shift simulation passes on 4 chains; 13,806 of 13,806 at the top, shift simulation passes on 20 chains (16 through the slices) | R07a, R03b, R09 |
-| clock | insertion and skew across levels | slice 293 ps latency, 74 ps skew; top 867 ps latency, 851 ps skew (sign-off); slices' registers against the top's mean arrival -0.2, -64.2, -70.3 and +40.0 ps (+- 58.8: slices 1 and 2 fail, targets) | R07d, R08d, R09 |
-| IR drop | at most 3% for slice and top together | 2.25% on VDD (0.38% + 1.87%) and on VSS (0.39% + 1.86%), summed by the targets script from both sign-off runs | R09 |
-| power | specification Section 2 | slice 38.9 mW, top 202.6 mW at TT (sign-off) | R07d, R08d |
-| DRC, LVS | clean | slice 25 judged DRC markers, 60 shorts; top 22,723 judged DRC markers (263 of 1,314 windows), 1,238 shorts | R07d, R09 |
+| cells | about 116,000 placed | 44,089 per routed slice; 95,797 at the top after the tree | R11c, R12 |
+| slice utilization | 46% | 46.3% placed, 53.2% routed | R11c |
+| outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R11c, R12 |
+| SLVT share | at most 35% of cells | 11.3% slice routed | R11c |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,180 of 14,180 at the top (placed) | R11c, R12 |
+| clock | insertion and skew across levels | slice register insertion 337/368/405 ps; top core registers 700.7 ps mean, slice pins +48.5, +13.3, +5.0, +70.9 ps against their target (estimates at the tree) | R11, R12 |
+| IR drop | at most 3% for slice and top together | 2.25% per rail (0.38% + 1.87%), not measured again on R11 and R12 | R09 |
+| DRC, LVS | clean | slice 20 judged markers, 35 shorts; top 31,528 router violations, decks not run on R12 (R09: 22,723 judged markers, 1,238 shorts) | R11c, R12 |
 
 ## Tools
 
@@ -128,7 +108,7 @@ missing.
     make ci
 
 This runs the model's tests, `signoff run signoff/tme_top.toml --only
-lock,design,bench`, the mutant check, the slice from synthesis through
+lock,design,bench,coverage` and the slice's coverage, the mutant check, the slice from synthesis through
 placement, `signoff run --early` on the placed slice and on the top's netlist,
 and the floorplan and scan check (first on a database with planted faults,
 where it must fail, then on the placed slice).
@@ -148,6 +128,7 @@ where it must fail, then on the placed slice).
 | signoff/ | sign-off configurations and the locked limits |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, integration notes, design review |
+| eco/ | the two ECOs as patches to RTL, testbench, model and documents, applied to a copy by `make eco-src` |
 | runs/ | the runs table and records |
 
 ## Make targets
@@ -162,4 +143,7 @@ where it must fail, then on the placed slice).
 | `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, and the own checks; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
+| `make saturate` | the saturation run (65,535 duplicates), outside the bench's time limit |
+| `make views`, `make views-eco`, `make views-check` | hand-off views of a revision from its routed databases, and their read-back checks |
+| `make eco-src`, `make eco-slice`, `make eco-top` | the ECO revision's patched copy, and the ECO stages on the routed base databases |
 | `make early`, `make checks` | early sign-off and the floorplan and scan check |
