@@ -45,6 +45,7 @@ R12b   tme_top     groute     --          --         --        60        --     
 R12c   tme_top     placed     -786.8      --         --        --        --     --               capture bands: placement diverged; dropped
 R12d   tme_top     groute     -410.5      --         -104.5    34        --     --               tree and global route, no repair
 R12e   tme_top     groute     --          --         --        --        --     --               repair's incremental route GRT-0232
+R12f   tme_top     routed     --          --         --        34        31,528 --               four passes on R12d; not signed off
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
