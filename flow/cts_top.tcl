@@ -37,6 +37,91 @@ foreach inst [$block getInsts] {
 puts "macro clock pins detached: [llength $macros]"
 
 # ----------------------------------------------------------------------------
+# Core reset synchronizer in the middle of its loads
+# ----------------------------------------------------------------------------
+
+# The core reset reaches every core register of the top and the four
+# slices' rst_n pins, which lie along the whole strip. In R12 the
+# synchronizer sat near its port, and its release reached slice 1 through
+# 15 buffers and an inverter across the strip: 907 ps from its clock pin,
+# the worst setup path of the top at -410.5 ps (runs/r12). Its two flops and
+# the inverter after them move to the middle of the bounding box of the
+# reset's loads, and the placement's buffer tree on the reset, built for
+# the old place, is taken out, so that the repair below buffers the net
+# again from the middle.
+set reset_flops {}
+foreach name {u_core_reset_sync.u_stage1 u_core_reset_sync.u_stage2} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no core reset synchronizer flop $name"
+  }
+  lappend reset_flops $inst
+}
+set reset_cells $reset_flops
+set reset_buffers {}
+set reset_sinks {}
+set front {}
+foreach flop $reset_flops stage {1 2} {
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      lappend reset_cells $inst
+      if {$stage == 2} { lappend front [[$inst findITerm Y] getNet] }
+    }
+  }
+}
+while {[llength $front]} {
+  set front [lassign $front net]
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend reset_sinks [list [$box xMin] [$box yMin]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend reset_buffers [$inst getName]
+      lappend front [[$inst findITerm Y] getNet]
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [$inst getLocation] x y }
+    lappend reset_sinks [list $x $y]
+  }
+}
+if {![llength $reset_sinks]} {
+  error "the core reset synchronizer drives no loads"
+}
+set x_min 1e12; set y_min 1e12; set x_max -1e12; set y_max -1e12
+foreach point $reset_sinks {
+  lassign $point x y
+  set x_min [expr {min($x_min, $x)}]
+  set y_min [expr {min($y_min, $y)}]
+  set x_max [expr {max($x_max, $x)}]
+  set y_max [expr {max($y_max, $y)}]
+}
+set reset_x [expr {round(($x_min + $x_max) / 2.0)}]
+set reset_y [expr {round(($y_min + $y_max) / 2.0)}]
+set offset 0
+foreach inst $reset_cells {
+  $inst setLocation [expr {$reset_x + $offset}] $reset_y
+  $inst setPlacementStatus PLACED
+  incr offset [ord::microns_to_dbu 1.0]
+}
+puts [format "core reset synchronizer: %d cells to (%.1f, %.1f) um, %d loads, %d placement buffers removed" \
+  [llength $reset_cells] [microns $reset_x] [microns $reset_y] [llength $reset_sinks] [llength $reset_buffers]]
+# remove_buffers with a name that matches nothing takes out every buffer,
+# so each name is looked up first.
+if {[llength $reset_buffers]} {
+  if {[llength [get_cells $reset_buffers]] != [llength $reset_buffers]} {
+    error "core reset buffers: [llength [get_cells $reset_buffers]] of [llength $reset_buffers] names found"
+  }
+  remove_buffers {*}$reset_buffers
+}
+legalize
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -173,9 +258,9 @@ proc chain_delay {distance} {
 # Hangs a macro's clock pin on the tree buffer whose arrival plus a chain
 # meets the target best, and returns the chain's buffers.
 set chain_index 0
-proc hang_macro {macro net target} {
+proc hang_macro {macro net target {pin_name clk}} {
   global block clock_chain_master clock_chain_step chain_index
-  set pin [$macro findITerm clk]
+  set pin [$macro findITerm $pin_name]
   lassign [$pin getAvgXY] ok pin_x pin_y
 
   set best ""
@@ -243,6 +328,17 @@ foreach entry $macros {
 }
 global_connect
 
+# The core reset synchronizer's flops are hung early by reset_lead, so its
+# release has that much more time to cross the strip to the slices' rst_n
+# pins. Its loads inside the top are clocked later by the same amount,
+# which the hold repair below pads where it must.
+set reset_lead 200.0
+foreach flop $reset_flops {
+  [$flop findITerm CLK] disconnect
+  hang_macro $flop [lindex [lindex $macros 0] 1] [expr {[dict get $mean_arrival core_clk] - $reset_lead}] CLK
+}
+global_connect
+
 # ----------------------------------------------------------------------------
 # Slice clock pins, measured
 # ----------------------------------------------------------------------------
@@ -291,6 +387,17 @@ foreach entry $macros {
   puts [format "%-10s clock pin %6.1f ps for %6.1f ps, %d delay stages" [$macro getName] $arrival $target $added]
 }
 global_connect
+foreach flop $reset_flops {
+  puts [format "%-30s clock pin %6.1f ps, core register mean %6.1f ps" [$flop getName] \
+    [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise] [dict get $mean_arrival core_clk]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock-leaf order
+# ----------------------------------------------------------------------------
+
+source flow/restitch.tcl
+restitch_by_leaf
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

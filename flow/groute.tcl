@@ -59,9 +59,15 @@ save_stage groute_unrepaired
 
 # GROUTE_REPAIR=0 leaves the repair to the stage on extracted parasitics,
 # for a level whose repair here makes no progress.
+# The incremental route takes -allow_congestion as the first route did:
+# without it, the top's incremental route after repair stopped on GRT-0232
+# at 34 overflows (runs/r12), which the detailed router clears.
 if {$::env(GROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design -max_wire_length $max_wire_length
+  global_route -start_incremental -allow_congestion
+  # A margin on slew and load: in R11c, 224 pins were over the slew limit
+  # after routing on nets that were under it here, such as an INVx1 that
+  # drives about 86 um to the staging channel (runs/r11).
+  repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   # Hold buffers may be the kit's delay cells, which the platform otherwise
   # keeps out; a chain link between neighbouring flops needs one each.
@@ -72,7 +78,7 @@ if {$::env(GROUTE_REPAIR)} {
   # Wire repeaters in crowded rows may need the wide window of placement.
   legalize
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 } else {
   puts "repair on global-route parasitics left to the repair on extracted ones"
 }

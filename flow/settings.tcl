@@ -324,7 +324,10 @@ if {$level eq "tme_slice"} {
 # (19 ohm/um).
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# No BUFx4: in R11c the leaves that failed the clock slew limit at TT
+# (75.5 ps against 60 on 11 pins) were BUFx4 leaves under slot clock gates,
+# each driving 13 flops spread over 34 by 20 um (runs/r11).
+set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Hold repair works to this margin at FF (ps), which leaves room for the
 # difference between a level's own timing and flat timing. Most scan links
