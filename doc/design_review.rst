@@ -189,9 +189,9 @@ were checked and hold listed too.
 |      | registers and FIFO.                      |          | and the beats are held downstream.   | collision        |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 | V7   | A waiter's bucket read in the cycle of   | serious  | The slice holds the slot for two     | random,          | text fixed,      |
-|      | its owner's write acknowledge could see  |          | cycles after a bucket read finds it  | same_bucket; no  | directed test    |
-|      | the owner's slot released before its     |          | as an owner, and the lookup waits    | directed test    | open             |
-|      | verify entry names it.                   |          | for a free entry before the read;    |                  |                  |
+|      | its owner's write acknowledge could see  |          | cycles after a bucket read finds it  | same_bucket with | tested           |
+|      | the owner's slot released before its     |          | as an owner, and the lookup waits    | its owner        |                  |
+|      | verify entry names it.                   |          | for a free entry before the read;    | release sweep    |                  |
 |      |                                          |          | Section 6.2 now says so.             |                  |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 | V8   | The header ready rule did not name the   | serious  | The store port already counts them   | order check in   | text fixed       |

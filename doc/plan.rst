@@ -1165,7 +1165,11 @@ scan_out   out  20     chain outputs
 
 The reset synchronizers are two DFFASRHQNx1 flops with a scan multiplexer
 before D, so they shift with their domain's chain. The RTL leaves the chains
-unstitched, and stitching connects them after synthesis.
+unstitched, and stitching connects them after synthesis. Stitching first
+follows location. Once the clock tree is built, the flops between a chain's
+ends are put in order of their clock leaf, so that neighbours on a chain share
+a leaf and a shift link needs no hold buffer. Each chain keeps its flops and
+its length.
 
 19 Revisions
 ============

@@ -1,6 +1,22 @@
+diff --git a/designs/tme_top.json b/designs/tme_top.json
+index 038621e..d9da89d 100644
+--- a/designs/tme_top.json
++++ b/designs/tme_top.json
+@@ -90,7 +90,8 @@
+       "+test=resets +seed=11",
+       "+test=free_list",
+       "+test=registers",
+-      "+test=scan_clock"
++      "+test=scan_clock",
++      "+test=saturate"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff --git a/tb/tme_tb.sv b/tb/tme_tb.sv
+index 3759166..7b4642f 100644
 --- a/tb/tme_tb.sv
 +++ b/tb/tme_tb.sv
-@@ -1883,34 +1883,167 @@
+@@ -2010,34 +2010,167 @@ module tme_tb;
      expect_pushes("PUSHES at the end");
    endtask
  
@@ -190,10 +206,12 @@
 +    end
    endtask
  
-   // scan_clock: scan clock running, then the design on scan_clk alone
+   // owner_release: a copy's bucket read swept over its owner's write response
+diff --git a/tb/tme_tb_pkg.sv b/tb/tme_tb_pkg.sv
+index 8b22510..2c5648e 100644
 --- a/tb/tme_tb_pkg.sv
 +++ b/tb/tme_tb_pkg.sv
-@@ -168,8 +168,6 @@
+@@ -168,8 +168,6 @@ package tme_tb_pkg;
  
    bit           expect_no_collision = 1'b0;
    bit           expect_single_copy  = 1'b0;
@@ -202,7 +220,7 @@
    int           expect_outcome      [int];
  
    localparam int OUTCOME_DUPLICATE = 1;
-@@ -177,6 +175,7 @@
+@@ -177,6 +175,7 @@ package tme_tb_pkg;
    localparam int OUTCOME_INSERTED  = 3;
    localparam int OUTCOME_COLLISION = 4;
    localparam int OUTCOME_PLAIN     = 5;
@@ -210,9 +228,11 @@
  
    // ==========================================================================
    // Vectors of the reference model
+diff --git a/tb/tme_tb_record_pkg.sv b/tb/tme_tb_record_pkg.sv
+index fd0bb6c..7f9420a 100644
 --- a/tb/tme_tb_record_pkg.sv
 +++ b/tb/tme_tb_record_pkg.sv
-@@ -80,7 +80,6 @@
+@@ -80,7 +80,6 @@ package tme_tb_record_pkg;
        int           data_bytes;
        int           counts [8];
        int           key;
@@ -220,7 +240,7 @@
        logic [1:0]   kind;
        bit           inserted;
        bit           collision;
-@@ -251,24 +250,12 @@
+@@ -251,24 +250,12 @@ package tme_tb_record_pkg;
                fail($sformatf("%s line %0d: expected a collision, got %h", where, i, desc[i]));
              OUTCOME_PLAIN: if (kind < 2'd2 || inserted || collision)
                fail($sformatf("%s line %0d: expected unique and not inserted, got %h", where, i, desc[i]));
@@ -248,15 +268,3 @@
        end
  
        // padding of the last row
---- a/designs/tme_top.json
-+++ b/designs/tme_top.json
-@@ -90,7 +90,8 @@
-       "+test=resets +seed=11",
-       "+test=free_list",
-       "+test=registers",
--      "+test=scan_clock"
-+      "+test=scan_clock",
-+      "+test=saturate"
-     ]
-   },
-   "spec": "doc/plan.rst",

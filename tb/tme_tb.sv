@@ -893,20 +893,20 @@ module tme_tb;
   endtask
 
   // ==========================================================================
-  // Slot sequences of slice 0
+  // Slot sequences
   // ==========================================================================
   // Each page below is laid out by slot, because the lines of a slice take
   // its slots in circular order from reset and a zero line takes none.
   int slot_fill [logic [9:0]];
 
-  // a codable line of slice 0, kept out of bucket keep and of full buckets
-  function automatic int slot_line(input logic [9:0] keep);
+  // a codable line of the slice, kept out of bucket keep and of full buckets
+  function automatic int slot_line(input logic [9:0] keep, input logic [1:0] slice = 2'd0);
     logic [511:0] line;
     logic [9:0]   spot;
     do begin
       line = stimulus::codable_line();
       spot = reference::bucket(line);
-    end while (spot[1:0] != 2'd0 || spot == keep || (slot_fill.exists(spot) && slot_fill[spot] >= 3));
+    end while (spot[1:0] != slice || spot == keep || (slot_fill.exists(spot) && slot_fill[spot] >= 3));
     slot_fill[spot] = slot_fill.exists(spot) ? slot_fill[spot] + 1 : 1;
     return stimulus::add_line(line);
   endfunction
@@ -1144,8 +1144,134 @@ module tme_tb;
     axi_write_max = 12;
   endtask
 
-  // lines of slice 0 in pages, zero lines after the last; the first copy of
-  // a line is inserted and the later ones are duplicates
+  // Owner released in the cycle that a copy reads its bucket. Line A is
+  // followed by X, copies of X, the copy B of A and fresh lines, all in one
+  // slice. The copies of X hold the compare path, so B compares only after
+  // the fresh lines have come round to A's slot, where a release of A's slot
+  // ahead of B's verify entry would let a fresh line overwrite A's staged
+  // copy. The write response delay moves A's acknowledge across B's bucket
+  // read. B is a waiter of A while A owns its way and a remote verify after,
+  // and either way a duplicate of A's pointer.
+  localparam int OWNER_AHEAD      = 20;
+  localparam int OWNER_DELAY_LOW  = 27;
+  localparam int OWNER_DELAY_HIGH = 36;
+
+  task automatic owner_release_case(input logic [1:0] slice, input int delay, output int lag,
+                                    output bit waited);
+    int           lines [$];
+    bit           seen  [int];
+    int           owner;
+    int           other;
+    int           first;
+    int           pointer;
+    logic [9:0]   spot;
+    string        what;
+
+    slot_fill.delete();
+    owner = slot_line(10'h3FF, slice);
+    spot  = reference::bucket(line_pool[owner]);
+    slot_fill[spot] = 3;
+    other = slot_line(spot, slice);
+    slot_fill[reference::bucket(line_pool[other])] = 3;
+
+    lines.push_back(owner);
+    lines.push_back(other);
+    for (int k = 0; k < OWNER_AHEAD; k++)
+      lines.push_back(other);
+    lines.push_back(owner);
+    for (int k = 0; k < 64 - OWNER_AHEAD; k++)
+      lines.push_back(slot_line(spot, slice));
+
+    axi_write_min = delay;
+    axi_write_max = delay;
+    read_log_cycle.delete();
+    read_log_beat.delete();
+    first = page_state.size();
+    send_slot_lines(lines, seen);
+    what = $sformatf("copy of the owner in slice %0d, write responses after %0d cycles", slice, delay);
+    wait_records(4000, what);
+
+    // B waited on A unless it read A's line back
+    lag    = 0;
+    waited = 1'b0;
+    if (!copy_pointer.exists(reference::hash(line_pool[owner]))) begin
+      fail($sformatf("%s: owner not inserted", what));
+      return;
+    end
+    pointer = copy_pointer[reference::hash(line_pool[owner])];
+    lag     = memory_model.store_answered[pointer] - line_accept_cycle[64 * first + OWNER_AHEAD + 2];
+    waited  = 1'b1;
+    foreach (read_log_beat[r])
+      if (read_log_beat[r][34:1] == {store_base, pointer[23:0]})
+        waited = 1'b0;
+  endtask
+
+  task automatic pressure_owner_release();
+    int    lag;
+    bit    waited;
+    string kind;
+    int    earliest;
+    int    latest;
+    int    waiters;
+    int    remotes;
+    int    slice_waiters;
+    int    slice_remotes;
+    int    previous;
+    start_engine(8, 10'h2A5);
+    push_extents(8, 8, 255);
+    axis_gap_min    = 0;
+    axis_gap_max    = 0;
+    axi_read_min    = 8;
+    axi_read_max    = 16;
+    log_line_accept = 1'b1;
+    log_reads       = 1'b1;
+    earliest        = 1 << 30;
+    latest          = -(1 << 30);
+    waiters         = 0;
+    remotes         = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_waiters = 0;
+      slice_remotes = 0;
+      for (int delay = OWNER_DELAY_LOW; delay <= OWNER_DELAY_HIGH; delay++) begin
+        owner_release_case(2'(slice), delay, lag, waited);
+        kind = waited ? "waiter" : "remote verify";
+        if (verbose)
+          $display("owner_release: slice %0d, responses after %0d cycles, owner answered %0d cycles after the copy, %s",
+                   slice, delay, lag, kind);
+        earliest = lag < earliest ? lag : earliest;
+        latest   = lag > latest ? lag : latest;
+
+        // one cycle a step, and remote verifies only ahead of the release
+        if (delay > OWNER_DELAY_LOW && lag != previous + 1)
+          fail($sformatf("owner release in slice %0d: responses after %0d cycles moved the owner's response %0d cycles",
+                         slice, delay, lag - previous));
+        if (!waited && slice_waiters > 0)
+          fail($sformatf("owner release in slice %0d: remote verify at responses after %0d cycles, behind a waiter",
+                         slice, delay));
+        previous = lag;
+        if (waited)
+          slice_waiters++;
+        else
+          slice_remotes++;
+      end
+      // the release must fall well inside the sweep
+      if (slice_waiters < 3 || slice_remotes < 3)
+        fail($sformatf("owner release in slice %0d: %0d waiters and %0d remote verifies, the sweep is off the release",
+                       slice, slice_waiters, slice_remotes));
+      waiters += slice_waiters;
+      remotes += slice_remotes;
+    end
+    $display("owner_release: slices 0 to 3, write responses after %0d to %0d cycles, owner answered %0d to %0d cycles after the copy's last beat, %0d waiters and %0d remote verifies",
+             OWNER_DELAY_LOW, OWNER_DELAY_HIGH, earliest, latest, waiters, remotes);
+    log_line_accept = 1'b0;
+    log_reads       = 1'b0;
+    axi_write_min   = 2;
+    axi_write_max   = 12;
+  endtask
+
+  // lines of one slice in pages, zero lines after the last; the first copy
+  // of a line is inserted and the later ones are duplicates
   task automatic send_slot_lines(input int lines [$], ref bit seen [int]);
     int page;
     for (int first = 0; first < lines.size(); first += 64) begin
@@ -1914,6 +2040,13 @@ module tme_tb;
                      duplicates_seen, inserts_seen, count_limit - 1));
   endtask
 
+  // owner_release: a copy's bucket read swept over its owner's write response
+  task automatic test_owner_release();
+    watchdog(60000.0);
+    expect_single_copy = 1'b1;
+    pressure_owner_release();
+  endtask
+
   // scan_clock: scan clock running, then the design on scan_clk alone
   task automatic test_scan_clock();
     watchdog(40000.0);
@@ -2025,6 +2158,7 @@ module tme_tb;
     @(start);
     if (test_name == "same_bucket") begin
       test_same_bucket();
+      test_owner_release();
       finish_run();
     end
   end

@@ -49,6 +49,9 @@ module tme_tb_axi_memory (
   read_t        read_queue     [$];
   logic [255:0] written_beats  [int];
 
+  // response cycle of beat 1 of each shared-store line, by pointer
+  longint       store_answered [logic [23:0]];
+
   longint       aw_count     = 0;
   longint       b_count      = 0;
   logic         header_seen  = 1'b0;
@@ -269,6 +272,8 @@ module tme_tb_axi_memory (
       if (verbose && b_presenting && bready)
         $display("%0d B %h", core_cycle, {response_queue[0].beat, 5'd0});
       if (b_presenting && bready) begin
+        if (response_queue[0].beat[34:25] == store_base && response_queue[0].beat[0])
+          store_answered[response_queue[0].beat[24:1]] = core_cycle;
         memory[response_queue[0].beat] = response_queue[0].data;
         in_flight[response_queue[0].beat]--;
         void'(response_queue.pop_front());
