@@ -123,20 +123,21 @@ foreach entry $srams {
 global_connect
 
 # ----------------------------------------------------------------------------
-# Scan chains in clock-leaf order
-# ----------------------------------------------------------------------------
-
-source flow/restitch.tcl
-restitch_by_leaf
-
-# ----------------------------------------------------------------------------
-# Repair against the built tree
+# Scan chains in clock order
 # ----------------------------------------------------------------------------
 
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+source flow/restitch.tcl
+restitch_by_window
+
+# ----------------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_min_period
 

@@ -45,7 +45,7 @@ puts "macro clock pins detached: [llength $macros]"
 # synchronizer sat near its port, and its release reached slice 1 through
 # 15 buffers and an inverter across the strip: 907 ps from its clock pin,
 # the worst setup path of the top at -410.5 ps (runs/r12). Its two flops and
-# the inverter after them move to the middle of the bounding box of the
+# the inverter between them move to the middle of the bounding box of the
 # reset's loads, and the placement's buffer tree on the reset, built for
 # the old place, is taken out, so that the repair below buffers the net
 # again from the middle.
@@ -61,16 +61,12 @@ set reset_cells $reset_flops
 set reset_buffers {}
 set reset_sinks {}
 set front {}
-foreach flop $reset_flops stage {1 2} {
-  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^INV} [[$inst getMaster] getName]]} {
-      lappend reset_cells $inst
-      if {$stage == 2} { lappend front [[$inst findITerm Y] getNet] }
-    }
+foreach iterm [[[[lindex $reset_flops 0] findITerm QN] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^INV} [[[$iterm getInst] getMaster] getName]]} {
+    lappend reset_cells [$iterm getInst]
   }
 }
+lappend front [[[lindex $reset_flops 1] findITerm QN] getNet]
 while {[llength $front]} {
   set front [lassign $front net]
   foreach bterm [$net getBTerms] {
@@ -82,6 +78,10 @@ while {[llength $front]} {
     set inst [$iterm getInst]
     if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       lappend reset_buffers [$inst getName]
+      lappend front [[$inst findITerm Y] getNet]
+      continue
+    }
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
       lappend front [[$inst findITerm Y] getNet]
       continue
     }
@@ -265,6 +265,8 @@ proc hang_macro {macro net target {pin_name clk}} {
 
   set best ""
   foreach buffer [tree_buffers $net] {
+    # Another pin's chain may be taken off again
+    if {[string match clkchain_* [$buffer getName]]} continue
     lassign [$buffer getLocation] x y
     set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set arrival [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]
@@ -364,6 +366,9 @@ foreach entry $macros {
     estimate_parasitics -placement
   }
   set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
+    error "[$macro getName] clock pin has no arrival after hanging ($arrival)"
+  }
   set early [expr {$target - $arrival}]
   set added 0
   while {$early > 0.6 * $stage_delay && $added < 8} {
@@ -393,11 +398,11 @@ foreach flop $reset_flops {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains in clock-leaf order
+# Scan chains in clock order
 # ----------------------------------------------------------------------------
 
 source flow/restitch.tcl
-restitch_by_leaf
+restitch_by_window
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

@@ -1,17 +1,23 @@
 # ============================================================================
-# restitch.tcl : scan chains put in clock-leaf order once the tree is built
+# restitch.tcl : scan chains put in clock order once the tree is built
 # ============================================================================
 #
 # The scan stage stitches each chain by location before the tree exists, so
 # neighbours on a chain often hang on leaves far apart in the tree, and each
-# such link needs hold buffers in the shift mode. In R11b's tree database
-# 5,167 of 5,957 hold buffers ended only on scan inputs (runs/r11). Once the
-# tree is built, restitch_by_leaf keeps every chain's members and its first
-# and last units where they are, and puts the units between them in order
-# of their clock leaf: leaves in serpentine order over horizontal bands, and
-# the units of one leaf in the same order. A synchronizer's first and second
-# stage stay one unit, and a hardened block's chain is a unit of its own
-# that stays where it is, so units move only between such fixed points.
+# link into a later-clocked flop needs hold buffers in the shift mode. In
+# R11b's tree database 5,167 of 5,957 hold buffers ended only on scan inputs
+# (runs/r11). Once the tree is built, each chain keeps its members and its
+# first and last units, and the units between them are put in a new order.
+# A synchronizer's first and second stage stay one unit, and a hardened
+# block's chain is a unit of its own that stays where it is, so units move
+# only between such fixed points.
+#
+# restitch_by_leaf orders the units by clock leaf, the leaves in serpentine
+# order over horizontal bands. restitch_by_window keeps the serpentine order
+# of the units, and orders each window of restitch_window units by falling
+# clock arrival, so that a link feeds a later-clocked flop only between
+# windows. On R14's slice tree the leaf order gave 68 mm of chain wire and 66
+# later-clocked links, the window order (32) 25 mm and 133 (runs/r14).
 
 # Members of a chain from its scan_in port, as scan_targets follows them:
 # a list of {kind inst pin}.
@@ -56,6 +62,52 @@ proc restitch_key {x y} {
 }
 
 proc restitch_by_leaf {} {
+  restitch_chains leaf
+}
+
+set restitch_window 32
+
+proc restitch_by_window {} {
+  restitch_chains window
+}
+
+# Clock arrival of a flop, in ps, from the propagated tree
+proc restitch_arrival {inst} {
+  set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_min_rise]
+  if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
+    error "restitch: [$inst getName] has no clock arrival ($arrival)"
+  }
+  return $arrival
+}
+
+# Units of a segment in serpentine order, each window by falling arrival
+proc restitch_window_order {segment} {
+  global restitch_window
+  set keyed {}
+  foreach unit $segment {
+    set inst [lindex [lindex $unit 0] 1]
+    lassign [$inst getLocation] x y
+    lappend keyed [list {*}[restitch_key $x $y] $unit]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set order {}
+  for {set i 0} {$i < [llength $keyed]} {incr i $restitch_window} {
+    set window {}
+    foreach entry [lrange $keyed $i [expr {$i + $restitch_window - 1}]] {
+      set unit [lindex $entry 2]
+      set inst [lindex [lindex $unit 0] 1]
+      lassign [$inst getLocation] x y
+      lappend window [list [expr {-int(floor([restitch_arrival $inst] / 10.0))}] $y $unit]
+    }
+    set window [lsort -integer -index 1 $window]
+    set window [lsort -integer -index 0 $window]
+    foreach entry $window { lappend order [lindex $entry 2] }
+  }
+  return $order
+}
+
+proc restitch_chains {method} {
   global scan_chains
   set block [ord::get_db_block]
   set moved 0
@@ -91,11 +143,15 @@ proc restitch_by_leaf {} {
         lappend fixed $is_fixed
       }
 
-      # Segments between fixed units, each ordered by leaf
+      # Segments between fixed units, each in its new order
       set order {}
       set segment {}
       for {set u 0} {$u <= [llength $units]} {incr u} {
-        if {$u == [llength $units] || [lindex $fixed $u]} {
+        if {($u == [llength $units] || [lindex $fixed $u]) && $method eq "window"} {
+          lappend order {*}[restitch_window_order $segment]
+          set segment {}
+          if {$u < [llength $units]} { lappend order [lindex $units $u] }
+        } elseif {$u == [llength $units] || [lindex $fixed $u]} {
           set keyed {}
           foreach unit $segment {
             set inst [lindex [lindex $unit 0] 1]
