@@ -58,7 +58,10 @@ save_stage groute_unrepaired
 # ----------------------------------------------------------------------------
 
 # GROUTE_REPAIR=0 leaves the repair to the stage on extracted parasitics,
-# for a level whose repair here makes no progress.
+# for a level whose repair here makes no progress. 2 repairs slew, load and
+# hold but not setup: the top's setup misses are clock-gate enables and
+# slice ports, on which setup repair made no progress in 55 minutes
+# (runs/r08), while its slew misses (7,823 pins in R09) had no repair.
 # The incremental route takes -allow_congestion as the first route did:
 # without it, the top's incremental route after repair stopped on GRT-0232
 # at 34 overflows (runs/r12), which the detailed router clears.
@@ -68,7 +71,9 @@ if {$::env(GROUTE_REPAIR)} {
   # after routing on nets that were under it here, such as an INVx1 that
   # drives about 86 um to the staging channel (runs/r11).
   repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  if {$::env(GROUTE_REPAIR) == 1} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  }
   # Hold buffers may be the kit's delay cells, which the platform otherwise
   # keeps out; a chain link between neighbouring flops needs one each.
   unset_dont_use [get_lib_cells */HB*]

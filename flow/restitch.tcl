@@ -16,8 +16,10 @@
 # order over horizontal bands. restitch_by_window keeps the serpentine order
 # of the units, and orders each window of restitch_window units by falling
 # clock arrival, so that a link feeds a later-clocked flop only between
-# windows. On R14's slice tree the leaf order gave 68 mm of chain wire and 66
-# later-clocked links, the window order (32) 25 mm and 133 (runs/r14).
+# windows. On R14's slice tree, chains 0 and 3 had 31.6 mm of wire and 209
+# links into a flop clocked over 2 ps later in leaf order, and 16.7 mm and 132
+# in window order (runs/r14). Arrivals are not rounded: links within 10 ps of
+# each other, ordered by place, still needed 5,453 hold buffers.
 
 # Members of a chain from its scan_in port, as scan_targets follows them:
 # a list of {kind inst pin}.
@@ -98,10 +100,10 @@ proc restitch_window_order {segment} {
       set unit [lindex $entry 2]
       set inst [lindex [lindex $unit 0] 1]
       lassign [$inst getLocation] x y
-      lappend window [list [expr {-int(floor([restitch_arrival $inst] / 10.0))}] $y $unit]
+      lappend window [list [expr {-[restitch_arrival $inst]}] $y $unit]
     }
     set window [lsort -integer -index 1 $window]
-    set window [lsort -integer -index 0 $window]
+    set window [lsort -real -index 0 $window]
     foreach entry $window { lappend order [lindex $entry 2] }
   }
   return $order
