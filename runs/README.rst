@@ -46,6 +46,8 @@ R12c   tme_top     placed     -786.8      --         --        --        --     
 R12d   tme_top     groute     -410.5      --         -104.5    34        --     --               tree and global route, no repair
 R12e   tme_top     groute     --          --         --        --        --     --               repair's incremental route GRT-0232
 R12f   tme_top     routed     --          --         --        34        31,528 --               four passes on R12d; not signed off
+R14a   tme_slice   routed     -98.1       -7,864     -2.7      0         3,728  6,651.5          chains by clock leaf: 989 hold buffers, 68 mm
+R14b   tme_slice   routed     -31.8       --         -7.8      0         607    6,921.2          chains by window of 32: sign-off, recorded
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
