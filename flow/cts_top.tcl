@@ -45,7 +45,7 @@ puts "macro clock pins detached: [llength $macros]"
 # synchronizer sat near its port, and its release reached slice 1 through
 # 15 buffers and an inverter across the strip: 907 ps from its clock pin,
 # the worst setup path of the top at -410.5 ps (runs/r12). Its two flops and
-# the inverter between them move to the middle of the bounding box of the
+# the inverters of its tree move to the middle of the bounding box of the
 # reset's loads, and the placement's buffer tree on the reset, built for
 # the old place, is taken out, so that the repair below buffers the net
 # again from the middle.
@@ -82,6 +82,7 @@ while {[llength $front]} {
       continue
     }
     if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      lappend reset_cells $inst
       lappend front [[$inst findITerm Y] getNet]
       continue
     }
@@ -119,6 +120,54 @@ if {[llength $reset_buffers]} {
   }
   remove_buffers {*}$reset_buffers
 }
+
+# Without taps, repair_design buffered the reset's 1,990 loads as one chain
+# of 25 repeaters along the strip, 1,434 ps from the synchronizer to slice
+# 0 (R15). Each reset net's loads are split by 40 um of x, and each group
+# gets a tap buffer at its centre, so the repair buffers a trunk of taps.
+set reset_tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set reset_tap_width  [ord::microns_to_dbu 40.0]
+set reset_taps 0
+set reset_nets [list [[[lindex $reset_flops 1] findITerm QN] getNet]]
+foreach inst $reset_cells {
+  if {[regexp {^INV} [[$inst getMaster] getName]]} {
+    lappend reset_nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $reset_nets {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getInst] in $reset_cells} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    dict lappend groups [expr {$x / $reset_tap_width}] [list $iterm $x $y]
+  }
+  dict for {bin members} $groups {
+    if {[llength $members] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set tap [odb::dbInst_create $block $reset_tap_master reset_tap_$reset_taps]
+    set output [odb::dbNet_create $block reset_tap_${reset_taps}_net]
+    $tap setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $tap setPlacementStatus PLACED
+    $tap setSourceType TIMING
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $output
+    incr reset_taps
+  }
+}
+puts "core reset: $reset_taps tap buffers on [llength $reset_nets] nets"
 legalize
 
 # ----------------------------------------------------------------------------

@@ -777,5 +777,25 @@ proc eco_route {drt_passes} {
     puts "detailed route left out (ROUTE=global)"
     return
   }
-  detailed_route -output_drc $::reports/eco_change_drc.rpt -droute_end_iter $drt_passes -verbose 1
+  # The router can stop on a pin without an access point on a net that the
+  # change did not touch (DRT-1231). That net's wires are removed too, and
+  # the route runs again from the guides.
+  for {set attempt 0} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::reports/eco_change_drc.rpt -droute_end_iter $drt_passes -verbose 1
+    } message]
+    set log [utl::redirectStringEnd]
+    puts $log
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "DRT-1231 at $inst_name/$pin_name: wires of [$net getName] removed, route again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
