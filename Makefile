@@ -236,7 +236,7 @@ $(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.odb
 	$$(call eco_run,$(1),gds,flow/gds.sh $(1))
 
 $(ECO_BUILD)/$(1)/reports/final_summary.rpt: $(ECO_BUILD)/$(1)/final.odb
-	$$(call eco_run,$(1),report_final,SLICE_VIEWS=views $$(FLOW_OPENROAD) flow/report_final.tcl)
+	$$(call eco_run,$(1),report_final,SLICE_VIEWS=views FINAL_FROM=eco_change $$(FLOW_OPENROAD) flow/report_final.tcl)
 
 endef
 
@@ -263,10 +263,10 @@ eco-slice: $(ECO_BUILD)/tme_slice/final.gds $(ECO_BUILD)/tme_slice/reports/final
 eco-top: $(ECO_BUILD)/tme_top/final.gds $(ECO_BUILD)/tme_top/reports/final_summary.rpt
 
 eco-signoff-slice: eco-synth eco-slice
-	cd $(ECO_ROOT) && signoff run -j 4 signoff/tme_slice_eco.toml
+	cd $(ECO_ROOT) && signoff run -j 4 -D variant=eco signoff/tme_slice_eco.toml
 
 eco-signoff-top: eco-synth eco-top eco-signoff-slice
-	cd $(ECO_ROOT) && signoff run -j 10 signoff/tme_top_eco.toml
+	cd $(ECO_ROOT) && signoff run -j 10 -D variant=eco signoff/tme_top_eco.toml
 
 place: flow-place
 

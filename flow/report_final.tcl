@@ -101,10 +101,15 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set die [$block getDieArea]
 
 # Markers of the route that the final stage read, as its stamp names it
-set file [open $build/final.stamp]
-set final_from [string trim [gets $file]]
-close $file
-set marker_files {routed route_drc.rpt eco eco_drc.rpt}
+# (an ECO stage names it in FINAL_FROM)
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+} else {
+  set file [open $build/final.stamp]
+  set final_from [string trim [gets $file]]
+  close $file
+}
+set marker_files {routed route_drc.rpt eco eco_drc.rpt eco_change eco_change_drc.rpt}
 if {![dict exists $marker_files $final_from]} {
   error "final stage read $final_from, which has no marker file"
 }
