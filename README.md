@@ -19,8 +19,9 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 The design is not signed off. Neither level reaches SIGNOFF PASS, and the
 ECO revisions are not built by `make signoff`. The figures below name their
-run, and the commit of each run's scripts is given in its record; this text
-describes main at the commit that holds it.
+run, and each run's record names the commit of its scripts; this text
+describes main at the commit that holds it. R14 and R15 were built on a new
+machine from the committed files.
 
 The top's RTL changed after the first freeze: each slice's store outputs
 are captured in a register of their own and joined by one OR chain, so one
@@ -31,44 +32,52 @@ the compressor FIFO at 8 places (commit 4bc7bc6).
 
 Closed:
 - the specification, interface, integration notes and design review,
-  including a second review of the changed plan (cases V1 to V16);
+  including a second review of the changed plan (cases V1 to V16, V7 now
+  with a directed sweep);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels;
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 16 of 20 at the
   top, 30 of 30 and 19 of 20 at the slice; the retire order queue is filled
-  (256 lines) and a fabric reset is swept over every cycle of a FREE_PUSH;
-  the saturation run (65,535 duplicates) runs in `make signoff`;
-- the slice's same-bucket update: +113.3 ps at SS with its registers on the
-  routed slice (R11c), above the 60 ps that ECO 1 needs;
+  (256 lines), a fabric reset is swept over every cycle of a FREE_PUSH, and
+  a copy's bucket read is swept over its owner's write response in each
+  slice; the saturation run (65,535 duplicates) runs in `make signoff`;
+- the slice's clock slew, clock and port skew, equivalence, crossings, power,
+  IR drop, gate-level simulation and the record of its figures (R14b, whole
+  sign-off with --record, 22 checks pass);
+- the slice's same-bucket update: +89.6 ps at SS with its registers on the
+  routed slice (R14b, flow's extraction), above the 60 ps that ECO 1 needs;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
-  netlists, SPEF and stand-alone SDC of each level, each read back;
+  netlists, SPEF and stand-alone SDC of each level, each read back (built on
+  R09 and R11; not built again on R14 and R15);
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs; ECO 1 on the R09 slice is equivalent to the patched RTL,
   frozen holds and its update path reads +81.9 ps at SS (R13b).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice (R11c, whole sign-off, 21 checks pass): setup -70.6 ps at SS on the
-  line bus input registers, hold -6.7 ps at FF on scan links, 224 slew
-  pins, 295 router markers, 20 judged DRC markers, 35 LVS shorts, clock pin
-  slew 75.5 ps at TT on 11 pins, and runs/signoff.csv still holds R07d's
-  row; utilization 46.3% placed, 53.2% routed;
-- top (R12): the detailed route of four passes ended with 31,528 router
-  violations (R08d: 173,071 after two), after a global route with 34
-  overflows (R08c: 7,455); setup -410.5 ps and hold -104.5 ps at SS on
-  the global route, the worst path the core reset into slice 1, whose
-  synchronizer is clocked about 400 ps after the slice; the final stage,
-  GDS and the top's sign-off were not run on this route, so the top's
-  sign-off figures in signoff/pending are still R09's
+- slice (R14b): setup -31.8 ps at SS (100 endpoints, worst from rst_n into
+  a slot clock-gate enable), hold -7.8 ps at FF on 4 scan links, 50 slew
+  pins, 607 router markers, 44 judged DRC markers and 53 LVS shorts, by the
+  south pin row where the line and candidate buses leave; R11c had 295
+  router markers, and the chains in clock order carry about twice the wire;
+- top (R15, rebuilt on R14's slice): not routed in detail in this pass;
+  after the tree setup is -757.2 ps at SS and hold -29.0 ps at FF, and
+  global route leaves 40 overflows with setup -1,400.4 ps before repair.
+  The worst paths start at the core reset synchronizer, whose 1,990 loads
+  the repair buffered as one chain along the strip; reset taps (commit
+  fd29f9a) bring the slices' rst_n to 269 to 563 ps at placement but have
+  not had a whole run. Slices 2 and 3 hang 66 and 159 ps late and the page
+  buffer SRAMs late for want of a trunk along the strip. The top's last
+  routed layout is R12 (31,528 router violations), and its sign-off figures
+  in signoff/pending are still R09's; the top's rtl check was not run again;
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
-- the top was laid out against R07's slice views; a clean `make signoff`
-  builds it against R11's slice, which has not been run;
-- the top's rtl check (unpaired registers, R09) was not run again;
-- ECO 2 has no detailed route and its equivalence was not shown on a base
-  with the PUSHES register; neither ECO was run on R11 or R12; `make
-  signoff` does not build or sign off the ECO revision;
+- ECO 1 on R14b (R16): equivalent and frozen, the same misses as its base
+  plus 1,287 router markers and 60 shorts; ECO 2 was not run again (last
+  edited and globally routed on R09's top, R13c), its equivalence was not
+  shown on a base with PUSHES, and `make signoff` does not build or sign
+  off the ECO revision;
 - a page of one repeated line runs at 5.57 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
@@ -81,19 +90,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -70.6 ps (sign-off); top -410.5 ps at global route (flow), not signed off | R11c, R12 |
-| hold | no violation at FF | slice -6.7 ps (sign-off); top -104.5 ps at SS on the global route (flow), not signed off | R11c, R12 |
-| same-bucket update slack | at least 60 ps at SS | +113.3 ps routed, with the bucket registers (flow's extraction) | R11c |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -31.8 ps (sign-off); top -757.2 ps after the tree (flow), not routed | R14b, R15a |
+| hold | no violation at FF | slice -7.8 ps on 4 scan links (sign-off); top -29.0 ps after the tree (flow) | R14b, R15a |
+| same-bucket update slack | at least 60 ps at SS | +89.6 ps routed with the bucket registers (flow's extraction), base and ECO 1 | R14b, R16 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 44,089 per routed slice; 95,797 at the top after the tree | R11c, R12 |
-| slice utilization | 46% | 46.3% placed, 53.2% routed | R11c |
-| outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R11c, R12 |
-| SLVT share | at most 35% of cells | 11.3% slice routed | R11c |
-| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,180 of 14,180 at the top (placed) | R11c, R12 |
-| clock | insertion and skew across levels | slice register insertion 337/368/405 ps; top core registers 700.7 ps mean, slice pins +48.5, +13.3, +5.0, +70.9 ps against their target (estimates at the tree) | R11, R12 |
-| IR drop | at most 3% for slice and top together | 2.25% per rail (0.38% + 1.87%), not measured again on R11 and R12 | R09 |
-| DRC, LVS | clean | slice 20 judged markers, 35 shorts; top 31,528 router violations, decks not run on R12 (R09: 22,723 judged markers, 1,238 shorts) | R11c, R12 |
+| cells | about 116,000 placed | 42,639 per routed slice; 93,891 at the top after the tree | R14b, R15a |
+| slice utilization | 46% | 52.2% routed (flow); the placed figure was not measured on R14 (R11c: 46.3%) | R14b |
+| outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
+| SLVT share | at most 35% of cells | 11.8% slice routed | R14b |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R14b, R15a |
+| clock | insertion and skew across levels | slice register insertion 338.9 ps at SS, skew 61.9 ps, port skew 33.6 ps, clock slew 58.4 ps (sign-off); top slice pins -34.5, -9.7, +65.5, +158.7 ps against their target (estimates at the tree) | R14b, R15a |
+| IR drop | at most 3% for slice and top together | slice 0.39% (R14b); top not measured again since R09 (1.87%) | R14b, R09 |
+| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top not routed in R15 (R12: 31,528 router violations) | R14b, R12 |
 
 ## Tools
 
