@@ -65,6 +65,21 @@ synchronizer's clock, and the worst path from it has +59.5 ps:
     u_slice2/rst_n (tme_slice)            710.3  373.3  337.0 (MET)
     u_slice1/rst_n (tme_slice)            710.3  269.4  440.9 (MET)
 
+A probe of the tree stage with the taps, on R15's placed database and with
+R14b's views, stopped before the hold repair and read setup -197.6 ps at SS
+(hold -163.8 ps at FF, not yet repaired), where R15 read -757.2 ps. The
+slices' rst_n then have +297.9 to +533.1 ps. The worst path is slice 3's
+cand_valid into the store port's request arbitration, launched by slice 3
+hung at 676.0 ps against its target of 529.7 ps (Section 3):
+
+::
+
+    676.0  u_slice3/clk (tme_slice), clock network delay (propagated)
+   1081.5  v u_slice3/cand_valid (tme_slice)
+    ... 4 buffers across the strip, 15 gates of the arbitration ...
+   2046.2  ^ u_store_port.g_request[0].write_pointer$_SDFF_PP0_/D
+   -197.6  slack (VIOLATED)
+
 3 Tree
 ======
 

@@ -96,7 +96,7 @@ measured, with the run that made it.
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 42,639 per routed slice; 93,891 at the top after the tree | R14b, R15a |
-| slice utilization | 46% | 52.2% routed (flow); the placed figure was not measured on R14 (R11c: 46.3%) | R14b |
+| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, the same placement scripts), 52.2% routed (flow) | R14b |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
 | SLVT share | at most 35% of cells | 11.8% slice routed | R14b |
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R14b, R15a |
