@@ -48,8 +48,12 @@ new compares, SS (global route) +301.0 ps (before)      +287.3 ps
 setup WNS, SS (sign-off)        -31.8 ps                -31.8 ps
 hold WNS, FF (sign-off)         -7.8 ps                 -7.8 ps
 pins over the slew limit, SS    50                      50
-router markers                  607                     1,287
+router markers (ECO route)      --                      1,287
+router markers (sign-off)       607                     624
+judged DRC markers              44                      44
 LVS shorts (sign-off)           53                      60
+cells added / moved             --                      26 / 0
+nets rerouted (sign-off)        --                      107
 ==============================  ======================  ======================
 
 Sign-off of the ECO revision:
@@ -63,6 +67,15 @@ Sign-off of the ECO revision:
     FAIL  slack        fail setup/func/SS: -0.031812 ns, rst_n to u_slots.g_slot[22].u_header_gate.u_icg/ENA
     FAIL  electrical   fail slew/func/SS: 50 pins over
 
+The whole run ended in SIGNOFF FAIL with 23 checks passed, rtl and
+gate-level simulation among them. The record check stopped with an error,
+since runs/signoff.csv has no row for tme_slice-eco and the ECO root holds
+no copy of runs/:
+
+::
+
+    ERROR record       error run: runs/signoff.csv has no row for tme_slice-eco: run once with --record, and commit it
+
 The ECO netlist is proved equivalent to the patched RTL, and the frozen
 table (ports, pins, pin order, outline, clock tree and placement) holds. The
 slack and slew misses are the base's own, unchanged by the ECO. The ECO
@@ -72,7 +85,10 @@ read as failures there.
 4 Not met and not checked
 =========================
 
-- The ECO route raised the router markers from 607 to 1,287, because its
+- The ECO revision has no row in runs/signoff.csv; the ECO root needs the
+  runs table to be recorded.
+- The ECO route's own marker file holds 1,287 markers, where sign-off's
+  router check counts 624 (base 607), because its
   three passes reroute the touched nets and the scan enable net around the
   base's own markers without the base's later passes.
 - ECO 2 was not run on a new top in this pass: the top (R15) was not routed
