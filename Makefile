@@ -76,19 +76,20 @@ FLOW_FINAL = build/tme_slice/final.gds build/tme_slice/reports/final_summary.rpt
 
 layout: $(FLOW_FINAL)
 
-# Both levels' sign-off and the own checks. The parts run side by side
-# (make -j3 inside), each as soon as its inputs are built: the slice's
+# Both levels' sign-off and the own checks, then the ECO revision's sign-off
+# at both levels. The parts run side by side (make -j5 inside), each as soon
+# as its inputs are built: the slice's
 # sign-off while the top is laid out, and the own checks beside the top's
 # sign-off. The top's IR drop and power count the slice's own run, so the
 # top's sign-off waits for the slice's; the targets script adds the two
 # levels' IR drop from their sign-off reports, so it runs last. Every part
 # runs even when one before it fails; each part's exit status is kept in
 # build/signoff_status, and the target fails if any part did.
-SIGNOFF_PARTS = signoff-slice signoff-top signoff-own-checks
+SIGNOFF_PARTS = signoff-slice signoff-top signoff-own-checks eco-signoff-slice eco-signoff-top
 
 signoff:
 	@rm -rf build/signoff_status; mkdir -p build/signoff_status
-	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_PARTS) || true
+	@$(MAKE) --no-print-directory -j5 $(SIGNOFF_PARTS) || true
 	@rc=0; $(MAKE) --no-print-directory targets || rc=$$?; echo $$rc > build/signoff_status/signoff-targets
 	@status=0; for part in $(SIGNOFF_PARTS) signoff-targets; do \
 	  if [ ! -f build/signoff_status/$$part ]; then \
@@ -169,7 +170,7 @@ four-state: layout
 # its sign-off runs from ECO_ROOT.
 ECO_ROOT    ?= build/eco
 ECO_BASE    ?= build
-ECO_DIRS    := rtl tb model doc designs signoff constraints sim tests scripts flow
+ECO_DIRS    := rtl tb model doc designs signoff constraints sim tests scripts flow runs
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES  = $(shell find $(ECO_DIRS) -type f | sort) Makefile
 ECO_BUILD    = $(ECO_ROOT)/build
@@ -263,10 +264,16 @@ eco-slice: $(ECO_BUILD)/tme_slice/final.gds $(ECO_BUILD)/tme_slice/reports/final
 eco-top: $(ECO_BUILD)/tme_top/final.gds $(ECO_BUILD)/tme_top/reports/final_summary.rpt
 
 eco-signoff-slice: eco-synth eco-slice
-	cd $(ECO_ROOT) && signoff run -j 4 -D variant=eco signoff/tme_slice_eco.toml
+	@mkdir -p build/signoff_status
+	@rc=0; (cd $(ECO_ROOT) && signoff run -j 4 -D variant=eco signoff/tme_slice_eco.toml) || rc=$$?; echo $$rc > build/signoff_status/$@
 
 eco-signoff-top: eco-synth eco-top eco-signoff-slice
-	cd $(ECO_ROOT) && signoff run -j 10 -D variant=eco signoff/tme_top_eco.toml
+	@mkdir -p build/signoff_status
+	@rc=0; (cd $(ECO_ROOT) && signoff run -j 10 -D variant=eco signoff/tme_top_eco.toml) || rc=$$?; echo $$rc > build/signoff_status/$@
+
+# In make signoff the ECO slice's route waits for the base top's, since the
+# two would need more memory than the machine has.
+$(ECO_BUILD)/tme_slice/eco_change.odb: | build/tme_top/routed.odb
 
 place: flow-place
 

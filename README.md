@@ -17,8 +17,9 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. Neither level reaches SIGNOFF PASS, and the
-ECO revisions are not built by `make signoff`. The figures below name their
+The design is not signed off. Neither level reaches SIGNOFF PASS. `make
+signoff` now also builds and signs off the ECO revision at both levels, but
+has not been run end to end since (ECO 2 has never been routed in detail). The figures below name their
 run, and each run's record names the commit of its scripts; this text
 describes main at the commit that holds it. R14 and R15 were built on a new
 machine from the committed files.
@@ -77,8 +78,8 @@ Open (figures and causes in signoff/pending and the run records):
   with its base's slack and slew misses, 624 router markers and 60 shorts;
   its record row is missing; ECO 2 was not run again (last
   edited and globally routed on R09's top, R13c), its equivalence was not
-  shown on a base with PUSHES, and `make signoff` does not build or sign
-  off the ECO revision;
+  shown on a base with PUSHES; the own checks do not run on the ECO
+  revision;
 - a page of one repeated line runs at 5.57 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
@@ -150,7 +151,7 @@ where it must fail, then on the placed slice).
 | `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
 | `make tme_slice-eco` | the repair on extracted parasitics and a second route, as a stage of its own (not read by the final stage) |
 | `make layout` | both levels to GDS, with the final reports and the slice's views |
-| `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, and the own checks; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
+| `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, the own checks, and the ECO revision's stages and sign-off at both levels; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
 | `make saturate` | the saturation run (65,535 duplicates), outside the bench's time limit |
