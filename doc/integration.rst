@@ -246,6 +246,13 @@ setup            607 arcs, -125.0 to 294.2 ps at SS,     625 arcs, -612.6 to 190
 SPEF             43 of 45,649 nets without parasitics    46 of 95,518 nets without parasitics
 ===============  ======================================  ======================================
 
+The slice's views of both revisions were built again from runs R14b (base)
+and R16 (ECO 1) and pass every check. Both give 952 signal pins, 341
+clock-to-output arcs (largest 554.4 ps at SS and 304.8 ps at FF) and 607
+setup arcs (-185.1 to 194.2 ps at SS, -118.4 to 144.1 ps at FF), and 47 of
+43,979 nets are without parasitics. The top's views were not built again
+after R09.
+
 Most setup values are negative, because the clock's insertion delay inside
 the level exceeds the data path from the port. A setup value can grow at FF
 where the data path is mostly wire, whose delay is the same at every corner
