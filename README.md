@@ -50,8 +50,8 @@ Closed:
 - the slice's same-bucket update: +89.6 ps at SS with its registers on the
   routed slice (R14b, flow's extraction), above the 60 ps that ECO 1 needs;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
-  netlists, SPEF and stand-alone SDC of each level, each read back (built on
-  R09 and R11; not built again on R14 and R15);
+  netlists, SPEF and stand-alone SDC of each level, each read back; the
+  slice's of both revisions from R14b and R16, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs; ECO 1 on the R09 slice is equivalent to the patched RTL,
   frozen holds and its update path reads +81.9 ps at SS (R13b).
