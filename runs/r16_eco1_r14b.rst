@@ -69,12 +69,16 @@ Sign-off of the ECO revision:
 
 The whole run ended in SIGNOFF FAIL with 23 checks passed, rtl and
 gate-level simulation among them. The record check stopped with an error,
-since runs/signoff.csv has no row for tme_slice-eco and the ECO root holds
+since runs/signoff.csv had no row for tme_slice-eco and the ECO root held
 no copy of runs/:
 
 ::
 
     ERROR record       error run: runs/signoff.csv has no row for tme_slice-eco: run once with --record, and commit it
+
+The ECO root now carries runs/, and a second whole run with --record wrote
+the ECO revision's 16 figures to runs/signoff.csv, with the same verdict
+and 23 checks passed.
 
 The ECO netlist is proved equivalent to the patched RTL, and the frozen
 table (ports, pins, pin order, outline, clock tree and placement) holds. The
@@ -85,8 +89,6 @@ read as failures there.
 4 Not met and not checked
 =========================
 
-- The ECO revision has no row in runs/signoff.csv; the ECO root needs the
-  runs table to be recorded.
 - The ECO route's own marker file holds 1,287 markers, where sign-off's
   router check counts 624 (base 607), because its
   three passes reroute the touched nets and the scan enable net around the

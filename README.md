@@ -75,8 +75,7 @@ Open (figures and causes in signoff/pending and the run records):
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
 - ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
-  with its base's slack and slew misses, 624 router markers and 60 shorts;
-  its record row is missing; ECO 2 was not run again (last
+  with its base's slack and slew misses, 624 router markers and 60 shorts; ECO 2 was not run again (last
   edited and globally routed on R09's top, R13c), its equivalence was not
   shown on a base with PUSHES; the own checks do not run on the ECO
   revision;
