@@ -19,10 +19,10 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 The design is not signed off. Neither level reaches SIGNOFF PASS. `make
 signoff` now also builds and signs off the ECO revision at both levels, but
-has not been run end to end since (ECO 2 has never been routed in detail). The figures below name their
-run, and each run's record names the commit of its scripts; this text
-describes main at the commit that holds it. R14 and R15 were built on a new
-machine from the committed files.
+has not been run end to end since (ECO 2 has never been routed in detail).
+The figures below name their run, and each run's record names the commit
+of its scripts; this text describes main at the commit that holds it. R14,
+R15 and R16 were built on a new machine from the committed files.
 
 The top's RTL changed after the first freeze: each slice's store outputs
 are captured in a register of their own and joined by one OR chain, so one
@@ -67,18 +67,20 @@ Open (figures and causes in signoff/pending and the run records):
   global route leaves 40 overflows with setup -1,400.4 ps before repair.
   The worst paths start at the core reset synchronizer, whose 1,990 loads
   the repair buffered as one chain along the strip; reset taps (commit
-  fd29f9a) bring the slices' rst_n to 269 to 563 ps at placement but have
-  not had a whole run. Slices 2 and 3 hang 66 and 159 ps late and the page
+  fd29f9a) bring the slices' rst_n to 269 to 563 ps at placement, and a
+  probe of the tree stage with them read -197.6 ps at SS before hold
+  repair, but they have not had a whole run. Slices 2 and 3 hang 66 and
+  159 ps late and the page
   buffer SRAMs late for want of a trunk along the strip. The top's last
   routed layout is R12 (31,528 router violations), and its sign-off figures
   in signoff/pending are still R09's; the top's rtl check was not run again;
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
 - ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
-  with its base's slack and slew misses, 624 router markers and 60 shorts; ECO 2 was not run again (last
-  edited and globally routed on R09's top, R13c), its equivalence was not
-  shown on a base with PUSHES; the own checks do not run on the ECO
-  revision;
+  with its base's slack and slew misses, 624 router markers and 60 shorts;
+- ECO 2 was not run again (last edited and globally routed on R09's top,
+  R13c), and its equivalence was not shown on a base with PUSHES; the own
+  checks do not run on the ECO revision;
 - a page of one repeated line runs at 5.57 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
