@@ -49,7 +49,7 @@ R12f   tme_top     routed     --          --         --        34        31,528 
 R14a   tme_slice   routed     -98.1       -7,864     -2.7      0         3,728  6,651.5          chains by clock leaf: 989 hold buffers, 68 mm
 R14b   tme_slice   routed     -31.8       --         -7.8      0         607    6,921.2          chains by window of 32: sign-off, recorded
 R15a   tme_top     tree       -757.2      -94,521    -29.0     --        --     --               core reset chained along the strip; taps next
-R15b   tme_top     groute     -1,400.4    --         -123.0    40        --     --               before repair; repair's hold not ended
+R15b   tme_top     groute     -1,257.4    -631,459   -58.6     40        --     --               repair: slew and hold only; hold stuck -80 ps
 R16    tme_slice   eco        -31.8       --         -7.8      --        624    --               ECO 1 on R14b: equiv, frozen pass
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 

@@ -122,16 +122,19 @@ to the east end, and the channel between slices 1 and 2:
 .. image:: img/tme_top_r15_congestion.png
 
 The repair then inserted 1,730 buffers on 1,349 nets for slew, load and
-wire length, and its incremental route did not stop on GRT-0232 with
--allow_congestion. Its hold repair (2,245 endpoints, worst -121.0 ps at
-u_retire.capture[297]) had not ended when the run was stopped, so R15
-has no detailed route.
+wire length. Its hold repair found 2,245 endpoints (worst -121.0 ps at
+u_retire.capture[297]), ran about an hour for 48 buffers and 46 resized
+cells, and stopped (RSZ-0064) at -80.5 ps. The incremental route ended
+with congestion but did not stop on GRT-0232, with -allow_congestion.
+After repair the top read setup -1,257.4 ps and hold -45.1 ps at SS, and
+hold -58.6 ps at FF. The stage ended too late in the working day for a
+detailed route, so R15 has none.
 
 5 Not run and open
 ==================
 
 - Detailed route, final stage, GDS and sign-off of the top: not run in this
-  pass. The top's pending rows keep R09's sign-off figures.
+  pass (R15b's global route is the last stage). The top's pending rows keep R09's sign-off figures.
 - The reset taps (commit fd29f9a) were checked at placement only.
 - The tree's hold repair took an hour for 51 buffers; the late page buffer
   SRAMs and slices 2 and 3 are its cause, and a trunk is the fix that the

@@ -64,7 +64,8 @@ Open (figures and causes in signoff/pending and the run records):
   router markers, and the chains in clock order carry about twice the wire;
 - top (R15, rebuilt on R14's slice): not routed in detail in this pass;
   after the tree setup is -757.2 ps at SS and hold -29.0 ps at FF, and
-  global route leaves 40 overflows with setup -1,400.4 ps before repair.
+  global route leaves 40 overflows, with setup -1,257.4 ps at SS and hold
+  -58.6 ps at FF after its repair.
   The worst paths start at the core reset synchronizer, whose 1,990 loads
   the repair buffered as one chain along the strip; reset taps (commit
   fd29f9a) bring the slices' rst_n to 269 to 563 ps at placement, and a
