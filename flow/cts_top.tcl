@@ -20,6 +20,27 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 
 # ----------------------------------------------------------------------------
+# One clock multiplexer a clock
+# ----------------------------------------------------------------------------
+
+# The tree builder clones a gate on a clock whose loads lie far apart (its
+# clock gate cloning), and it took the core clock multiplexer for one: in
+# R15 a clone at x 418 um drove 5,103 registers and 47 gates and macros.
+# core_clk then got an H-tree of its own ahead of the two multiplexers, 246
+# ps to their inputs, and the two trees below them were balanced with 67
+# delay buffers. The builder leaves a fixed gate alone, so both clock
+# multiplexers are locked while it runs.
+set clock_muxes {}
+foreach mux_name {u_core_clock_mux.u_mux u_fab_clock_mux.u_mux} {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "no clock multiplexer $mux_name"
+  }
+  $mux setPlacementStatus LOCKED
+  lappend clock_muxes $mux
+}
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -176,6 +197,14 @@ legalize
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+foreach mux $clock_muxes {
+  $mux setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match clone_*_u_*_clock_mux.u_mux [$inst getName]]} {
+    error "the tree builder cloned a clock multiplexer: [$inst getName]"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the tree
@@ -185,7 +214,7 @@ read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Buffers of the tree below a net, reached through buffers alone: no macro
+# Buffers and delay cells of the tree below a net, reached through them alone: no macro
 # may land behind a clock gate.
 proc tree_buffers {net} {
   set found {}
@@ -195,7 +224,7 @@ proc tree_buffers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       lappend found $inst
       lappend front [[$inst findITerm Y] getNet]
     }
@@ -242,6 +271,92 @@ proc insert_root_stage {driver master name} {
   return $stage
 }
 
+set delay_master HB4xp67_ASAP7_75t_L
+
+# The slice's own insertion, from the slow view that the top is timed with
+proc slice_insertion {} {
+  global slice_views
+  set file [open $slice_views/tme_slice_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path on the slice's clock pin"
+  }
+  return $value
+}
+
+# A chain of buffers every clock_chain_step from a tree buffer to the pin.
+# Its delay is estimated as a buffer delay per step plus the wire (ps). R15's
+# chains of BUFx12f every 91 um took 48 to 53 ps a stage at SS, where 25 ps
+# a buffer had been assumed, so slices 2 and 3 were hung 66 and 159 ps late.
+set clock_chain_master BUFx12f_ASAP7_75t_L
+set clock_chain_step   100.0
+set clock_chain_buffer 37.0
+set clock_wire_delay   0.15
+
+proc chain_delay {distance} {
+  global clock_chain_step clock_chain_buffer clock_wire_delay
+  if {$distance < $clock_chain_step / 2} {
+    return [expr {$distance * $clock_wire_delay}]
+  }
+  return [expr {ceil($distance / $clock_chain_step) * $clock_chain_buffer + $distance * $clock_wire_delay}]
+}
+
+# ----------------------------------------------------------------------------
+# Core register tree delay
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins must be reached the slice's own insertion ahead of
+# the top's registers. Slice 3 lies about 550 um from the core clock
+# multiplexer, and no point of a tree balanced from the multiplexer is both
+# early enough and near it (R15: slices 2 and 3 were hung 66 and 159 ps
+# late on chains from buffers 395 and 575 um away). The slices hang on
+# chains from the multiplexer itself, and delay cells at the root of the
+# rest of the tree put the top's registers late enough for the farthest
+# slice.
+# The multiplexer drives one buffer, and the chains and delay stages hang
+# below that: in a trial of this stage with the chains on the multiplexer
+# itself, each chain added about 20 ps to every arrival of the tree.
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+set core_root_net [[$core_mux findITerm Y] getNet]
+set core_root [insert_root_stage $core_mux $clock_root_buffer core_root_buffer]
+estimate_parasitics -placement
+proc slice_pin_distance {inst} {
+  global core_mux
+  lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
+  if {!$ok} {
+    lassign [$inst getLocation] pin_x pin_y
+  }
+  lassign [$core_mux getLocation] x y
+  return [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+}
+set latest_slice 0.0
+foreach entry $macros {
+  set macro [lindex $entry 0]
+  if {[[$macro getMaster] getName] ne $top_slice_master} continue
+  set latest_slice [expr {max($latest_slice, [chain_delay [slice_pin_distance $macro]])}]
+}
+set root_arrival [get_property [sta::find_pin [$core_root getName]/Y] arrival_max_rise]
+set core_arrival [register_arrival core_clk]
+set core_needed  [expr {$root_arrival + $latest_slice + [slice_insertion] + 20.0}]
+set core_stages 0
+set core_stage_delay 0.0
+if {$core_arrival < $core_needed} {
+  insert_root_stage $core_root $delay_master core_delay_0
+  estimate_parasitics -placement
+  set core_stage_delay [expr {[register_arrival core_clk] - $core_arrival}]
+  if {$core_stage_delay <= 0} {
+    error "a core delay stage adds no delay"
+  }
+  set core_stages [expr {max(1, round(($core_needed - $core_arrival) / $core_stage_delay))}]
+  for {set i 1} {$i < $core_stages} {incr i} {
+    insert_root_stage $core_root $delay_master core_delay_$i
+  }
+  estimate_parasitics -placement
+}
+puts [format "core root: root buffer at %.1f ps, farthest slice chain %.1f ps, registers at %.1f ps for %.1f ps, %d delay stages of %.1f ps" \
+  $root_arrival $latest_slice $core_arrival $core_needed $core_stages $core_stage_delay]
+
 # ----------------------------------------------------------------------------
 # Fabric tree delay
 # ----------------------------------------------------------------------------
@@ -252,7 +367,6 @@ proc insert_root_stage {driver master name} {
 # the fabric root bring its registers to the core registers' mean arrival.
 # In the functional mode fab_clk is asynchronous to core_clk, and its ports
 # are timed against its own mean arrival, so the delay costs nothing there.
-set delay_master HB4xp67_ASAP7_75t_L
 set fabric_mux   [$block findInst u_fab_clock_mux.u_mux]
 if {$fabric_mux eq "NULL"} {
   error "no fabric clock multiplexer"
@@ -277,49 +391,29 @@ foreach clock {core_clk fab_clk} {
   dict set mean_arrival $clock [register_arrival $clock]
 }
 
-# The slice's own insertion, from the slow view that the top is timed with
-proc slice_insertion {} {
-  global slice_views
-  set file [open $slice_views/tme_slice_SS.lib]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path on the slice's clock pin"
-  }
-  return $value
-}
-
-# A chain of buffers every clock_chain_step from a tree buffer to the pin.
-# Its delay is estimated as a buffer delay per step plus the wire (ps).
-set clock_chain_master BUFx12f_ASAP7_75t_L
-set clock_chain_step   100.0
-set clock_chain_buffer 25.0
-set clock_wire_delay   0.15
-
-proc chain_delay {distance} {
-  global clock_chain_step clock_chain_buffer clock_wire_delay
-  if {$distance < $clock_chain_step / 2} {
-    return [expr {$distance * $clock_wire_delay}]
-  }
-  return [expr {ceil($distance / $clock_chain_step) * $clock_chain_buffer + $distance * $clock_wire_delay}]
-}
-
-# Hangs a macro's clock pin on the tree buffer whose arrival plus a chain
-# meets the target best, and returns the chain's buffers.
+# Hangs a macro's clock pin on a buffer of the core tree (buffers and delay cells, never behind a clock gate) whose
+# arrival plus a chain meets the target best, and returns the chain's
+# buffers. With early_only, a point that comes late counts three times its
+# error, since delay stages at the pin mend an early arrival and nothing
+# mends a late one.
 set chain_index 0
-proc hang_macro {macro net target {pin_name clk}} {
-  global block clock_chain_master clock_chain_step chain_index
+proc hang_macro {macro net target {pin_name clk} {early_only 0}} {
+  global block clock_chain_master clock_chain_step chain_index core_mux core_root_net
   set pin [$macro findITerm $pin_name]
   lassign [$pin getAvgXY] ok pin_x pin_y
 
   set best ""
-  foreach buffer [tree_buffers $net] {
+  foreach buffer [tree_buffers $core_root_net] {
     # Another pin's chain may be taken off again
     if {[string match clkchain_* [$buffer getName]]} continue
     lassign [$buffer getLocation] x y
     set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set arrival [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]
-    set error [expr {abs($arrival + [chain_delay $distance] - $target)}]
+    set error [expr {$arrival + [chain_delay $distance] - $target}]
+    if {$early_only && $error > 0} {
+      set error [expr {3.0 * $error}]
+    }
+    set error [expr {abs($error)}]
     if {$best eq "" || $error < $best_error} {
       set best $buffer
       set best_error $error
@@ -372,10 +466,12 @@ set chains [dict create]
 foreach entry $macros {
   lassign $entry macro net
   set target [dict get $mean_arrival core_clk]
+  set early_only 0
   if {[[$macro getMaster] getName] eq $top_slice_master} {
     set target [expr {$target - [slice_insertion]}]
+    set early_only 1
   }
-  dict set chains [$macro getName] [hang_macro $macro $net $target]
+  dict set chains [$macro getName] [hang_macro $macro $net $target clk $early_only]
 }
 global_connect
 
@@ -411,36 +507,59 @@ foreach entry $macros {
     if {$late < 15.0} break
     set aim [expr {$aim - $late}]
     unhang_macro $macro [dict get $chains [$macro getName]]
-    dict set chains [$macro getName] [hang_macro $macro $net $aim]
+    dict set chains [$macro getName] [hang_macro $macro $net $aim clk 1]
     estimate_parasitics -placement
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival < -1e9 || $arrival > 1e9} {
     error "[$macro getName] clock pin has no arrival after hanging ($arrival)"
   }
+  # Delay stages at the pin: a delay cell while the pin is early by more
+  # than one, then a chain buffer. A stage that leaves the pin later than
+  # 15 ps past the target comes out again (in a trial of this stage a
+  # delay cell at a slice's clock pin added 130 ps, not the 97 ps that it
+  # adds at the fabric root).
   set early [expr {$target - $arrival}]
   set added 0
-  while {$early > 0.6 * $stage_delay && $added < 8} {
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] slice_delay_[$macro getName]_$added]
-    lassign [[$macro findITerm clk] getAvgXY] ok x y
-    $stage setLocation $x $y
-    $stage setPlacementStatus PLACED
-    $stage setSourceType TIMING
-    set output [odb::dbNet_create $block slice_delay_[$macro getName]_${added}_net]
-    $output setSigType CLOCK
-    set source [[$macro findITerm clk] getNet]
-    [$macro findITerm clk] disconnect
-    [$stage findITerm A] connect $source
-    [$stage findITerm Y] connect $output
-    [$macro findITerm clk] connect $output
-    incr added
-    estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
-    set early [expr {$target - $arrival}]
+  foreach master [list $delay_master $clock_chain_master] {
+    while {$early > 15.0 && $added < 8} {
+      set name slice_delay_[$macro getName]_$added
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      lassign [[$macro findITerm clk] getAvgXY] ok x y
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      $stage setSourceType TIMING
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      set source [[$macro findITerm clk] getNet]
+      [$macro findITerm clk] disconnect
+      [$stage findITerm A] connect $source
+      [$stage findITerm Y] connect $output
+      [$macro findITerm clk] connect $output
+      estimate_parasitics -placement
+      set trial [get_property $pin arrival_max_rise]
+      if {$trial > $target + 15.0} {
+        [$macro findITerm clk] disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output
+        [$macro findITerm clk] connect $source
+        estimate_parasitics -placement
+        break
+      }
+      incr added
+      set arrival $trial
+      set early [expr {$target - $arrival}]
+    }
   }
   puts [format "%-10s clock pin %6.1f ps for %6.1f ps, %d delay stages" [$macro getName] $arrival $target $added]
 }
 global_connect
+foreach entry $macros {
+  set macro [lindex $entry 0]
+  if {[[$macro getMaster] getName] eq $top_slice_master} continue
+  puts [format "%-30s clock pin %6.1f ps, core register mean %6.1f ps" [$macro getName] \
+    [get_property [sta::find_pin [$macro getName]/clk] arrival_max_rise] [register_arrival core_clk]]
+}
 foreach flop $reset_flops {
   puts [format "%-30s clock pin %6.1f ps, core register mean %6.1f ps" [$flop getName] \
     [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise] [dict get $mean_arrival core_clk]]
@@ -463,11 +582,16 @@ report_clock_min_period
 
 repair_clock_nets
 repair_design -max_wire_length $max_wire_length
-# No setup repair here in this pass: on the spread strip of R08b a repair
-# of 3,386 failing endpoints, mostly clock-gate enables whose gates are
-# clocked about 450 ps before the registers that launch them, had not
-# passed its first 200 in 55 minutes (runs/r08). Setup is read and left as
-# it stands after the tree.
+# No setup repair here. On the spread strip of R08b such a repair, facing
+# 3,386 failing endpoints (clock-gate enables whose gates were clocked
+# about 450 ps before their launching registers), had not passed its first
+# 200 in 55 minutes. With one multiplexer a clock and the slices hung on
+# time (R17), the tree stage reads -181.0 ps at SS on 348 endpoints: the
+# compressor's match entries, whose clock-gate enables and stored words
+# end some 25 gates after the input FIFO's head registers, and a scan
+# input crossing the strip to slice 3. A repair of those ran 56 minutes
+# without reaching its second progress line, and was stopped. Setup is read
+# and left as it stands after the tree.
 # Hold buffers may be the kit's delay cells, which the platform otherwise
 # keeps out; a chain link between neighbouring flops needs one each.
 unset_dont_use [get_lib_cells */HB*]
