@@ -1289,6 +1289,77 @@ module tme_tb;
     end
   endtask
 
+  // Each slice decides a new line last, and its copy arrives in the next page,
+  // once the line's slot is released. The way then has no owner, so the copy
+  // must read the candidate rather than wait on the old slot. The new line
+  // takes a slot two further on each round, and three once, so that every
+  // slot of every slice holds the last line once.
+  localparam int LAST_INSERT_ROUNDS = 64;
+
+  task automatic pressure_last_insert();
+    int     last [4];
+    int     page;
+    int     pointer;
+    logic   beats [2];
+    longint reads;
+    string  what;
+
+    slot_fill.delete();
+    log_reads = 1'b1;
+    for (int round = 0; round <= LAST_INSERT_ROUNDS; round++) begin
+      what = $sformatf("last insert, round %0d", round);
+      page = stimulus::new_page();
+      for (int i = 0; i < 64; i++)
+        page_line[64 * page + i] = stimulus::add_line('0);
+
+      // copies first, new lines well after the copies' updates
+      for (int slice = 0; slice < 4; slice++) begin
+        if (round > 0) begin
+          page_line[64 * page + slice]      = last[slice];
+          expect_outcome[64 * page + slice] = OUTCOME_DUPLICATE;
+        end
+        if (round == LAST_INSERT_ROUNDS / 2) begin
+          page_line[64 * page + 56 + slice]      = slot_line(10'h3FF, 2'(slice));
+          expect_outcome[64 * page + 56 + slice] = OUTCOME_INSERTED;
+        end
+        if (round < LAST_INSERT_ROUNDS) begin
+          last[slice] = slot_line(10'h3FF, 2'(slice));
+          page_line[64 * page + 60 + slice]      = last[slice];
+          expect_outcome[64 * page + 60 + slice] = OUTCOME_INSERTED;
+        end
+      end
+
+      read_log_cycle.delete();
+      read_log_beat.delete();
+      reads = reads_accepted;
+      send(page);
+      wait_records(3000, what);
+      core_cycles(16);
+      if (round == 0)
+        continue;
+
+      // both beats of each copy's pointer, and no other read
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!copy_pointer.exists(reference::hash(line_pool[page_line[64 * page + slice]]))) begin
+          fail($sformatf("%s: line of slice %0d not inserted", what, slice));
+          return;
+        end
+        pointer  = copy_pointer[reference::hash(line_pool[page_line[64 * page + slice]])];
+        beats[0] = 1'b0;
+        beats[1] = 1'b0;
+        foreach (read_log_beat[r])
+          if (read_log_beat[r][34:1] == {store_base, pointer[23:0]})
+            beats[read_log_beat[r][0]] = 1'b1;
+        if (!beats[0] || !beats[1])
+          fail($sformatf("%s: copy in slice %0d read beats %b%b of pointer %h, expected both", what, slice,
+                         beats[1], beats[0], pointer));
+      end
+      if (reads_accepted - reads != 8)
+        fail($sformatf("%s: %0d read beats for the four copies, expected 8", what, reads_accepted - reads));
+    end
+    log_reads = 1'b0;
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1322,8 +1393,8 @@ module tme_tb;
     expect_pushes("PUSHES after the workload");
   endtask
 
-  // latency: idle engine, lines that hit earlier lines, then the order queue
-  // filled behind slow reads
+  // latency: idle engine, lines that hit earlier lines, copies of each
+  // slice's last insert, then the order queue filled behind slow reads
   task automatic test_latency();
     int           source;
     int           probe;
@@ -1374,6 +1445,7 @@ module tme_tb;
     end
     $display("FIGURE decision_cycles %0d", worst);
 
+    pressure_last_insert();
     pressure_order();
   endtask
 

@@ -39,7 +39,7 @@ Closed:
 - the full-size RTL of every unit, synthesized at both levels;
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
-  top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 16 of 20 at the
+  top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
   top, 30 of 30 and 19 of 20 at the slice; the retire order queue is filled
   (256 lines), a fabric reset is swept over every cycle of a FREE_PUSH, and
   a copy's bucket read is swept over its owner's write response in each
@@ -86,6 +86,40 @@ Open (figures and causes in signoff/pending and the run records):
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
   STORE_BASE keeps its value (Design Review, V14).
+
+### Surviving mutants and bench weaknesses
+
+At the top the benches catch 28 of 30 mutants over all modules and 17 of 20
+in control logic. Survivor 6 makes the page buffer issue the second beat of a
+row one cycle later when it holds a single row. This changes timing only, and
+the specification bounds the buffer's drain from above (Section 7.3) but sets
+no minimum rate. With it the workload run still gives the same records at
+2.00 cycles a line. Survivor 11 removes the second push into FIFO entry 0 of
+the compressor, which needs a pop from an empty FIFO. The compressor pops only
+a valid head, so the removed term is never true. Survivors 95, 99 and 109
+change registers that are never read while they differ, or are loaded again
+before any read. In slice 3 purge_high_next is loaded in every cycle except
+the purge's first, and the pointer bus holds the purge base until every slice
+has swept, so the value is correct before the first purge row is compared.
+drain_count leaves reset at 2 instead of 0 and is loaded when the page header
+settles, before header_drain lets it be read. In slice 0 done_owner is loaded
+in every cycle instead of in the update phase, and each of its readers
+qualifies it with done_valid, which follows the update phase. A copy of the
+RTL that carries each of these registers beside its mutated twin showed no
+difference at any read in the eleven runs, so no port shows them.
+
+Two weaknesses remain. The last-insert test in the latency run offers each
+page 24 core cycles after the previous page's last write response, and it
+expects every slot of that page to be released by the time the copies are
+looked up. The specification lists the conditions of a release (Section 6.2)
+but gives no bound in cycles. The RTL also passes with that wait cut to 8
+cycles. The test adds about 2 s to the latency run, so the eleven runs take
+29.4 s together and the twelve runs of the ECO revision 39.3 s, close to the
+40 s that sign-off allows for a bench that the mutant and gate-level checks
+repeat.
+
+The mutant figures come from `make mutants` on commit 6be3d3a with the
+latency run's last-insert test added (the commit that adds it).
 
 ## Targets and results
 
