@@ -51,6 +51,8 @@ R14b   tme_slice   routed     -31.8       --         -7.8      0         607    
 R15a   tme_top     tree       -757.2      -94,521    -29.0     --        --     --               core reset chained along the strip; taps next
 R15b   tme_top     groute     -1,257.4    -631,459   -58.6     40        --     --               repair: slew and hold only; hold stuck -80 ps
 R16    tme_slice   eco        -31.8       --         -7.8      --        624    --               ECO 1 on R14b: equiv, frozen pass
+R17a   tme_top     tree       -177.8      -15,280    -2.5      --        --     --               no cloned clock mux; slices on time (estimate)
+R17b   tme_top     groute     -331.6      -187,679   -25.6     13        --     --               skew 200 ps in gated subtrees after route
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

@@ -22,7 +22,9 @@ signoff` now also builds and signs off the ECO revision at both levels, but
 has not been run end to end since (ECO 2 has never been routed in detail).
 The figures below name their run, and each run's record names the commit
 of its scripts; this text describes main at the commit that holds it. R14,
-R15 and R16 were built on a new machine from the committed files.
+R15 and R16 were built on a new machine from the committed files, and R17
+on the same machine from R15's placed top with the scripts of commit
+6be3d3a.
 
 The top's RTL changed after the first freeze: each slice's store outputs
 are captured in a register of their own and joined by one OR chain, so one
@@ -62,19 +64,17 @@ Open (figures and causes in signoff/pending and the run records):
   pins, 607 router markers, 44 judged DRC markers and 53 LVS shorts, by the
   south pin row where the line and candidate buses leave; R11c had 295
   router markers, and the chains in clock order carry about twice the wire;
-- top (R15, rebuilt on R14's slice): not routed in detail in this pass;
-  after the tree setup is -757.2 ps at SS and hold -29.0 ps at FF, and
-  global route leaves 40 overflows, with setup -1,257.4 ps at SS and hold
-  -58.6 ps at FF after its repair.
-  The worst paths start at the core reset synchronizer, whose 1,990 loads
-  the repair buffered as one chain along the strip; reset taps (commit
-  fd29f9a) bring the slices' rst_n to 269 to 563 ps at placement, and a
-  probe of the tree stage with them read -197.6 ps at SS before hold
-  repair, but they have not had a whole run. Slices 2 and 3 hang 66 and
-  159 ps late and the page
-  buffer SRAMs late for want of a trunk along the strip. The top's last
-  routed layout is R12 (31,528 router violations), and its sign-off figures
-  in signoff/pending are still R09's; the top's rtl check was not run again;
+- top (R17, on R14b's slice, tree of commit 6be3d3a): routed with four
+  detailed route passes, which end with 51,800 router violations, 31,403 of
+  the 34,500 listed in x 500 to 600 um and y 0 to 100 um of the strip, where
+  the compressor's match logic sits (R12: 31,528). After routing setup is
+  -517.4 ps at SS and hold -61.3 ps at FF (flow's extraction). The tree no
+  longer clones the core clock multiplexer, but after global route the
+  clock-gated subtrees spread by about 160 ps and the slices hang about
+  140 ps early, because the tree was balanced and aimed on an estimate
+  that comes out 80 to 175 ps early branch by branch. The top's sign-off
+  figures are in signoff/pending (R17, sign-off run with `--only`, the
+  function checks left out);
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
 - ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
@@ -118,8 +118,8 @@ cycles. The test adds about 2 s to the latency run, so the eleven runs take
 40 s that sign-off allows for a bench that the mutant and gate-level checks
 repeat.
 
-The mutant figures come from `make mutants` on commit 6be3d3a with the
-latency run's last-insert test added (the commit that adds it).
+The mutant figures come from the mutant check run on commit 6be3d3a with
+the last-insert test of commit fc2521e applied, which is fc2521e's bench.
 
 ## Targets and results
 
