@@ -174,3 +174,62 @@ domain's push_valid into the free list SRAM (-61.3 ps at FF). The core
 clock's latency ranges from 342.0 ps (the reset synchronizer, hung early by
 design) to 1,033.8 ps (u_compress.u_fifo.head_data[165]). The worst slew is
 561.8 ps at an OR input of the store bus join in u_retire.
+
+6 Sign-off
+==========
+
+The top's sign-off ran on the final layout with the function checks left
+out (`signoff run -j 10 signoff/tme_top.toml --only` with every check but
+design, bench, coverage, mutants, gatesim, rebuilt, levels, faults and
+record). The RTL and bench are those of R15, whose function checks pass.
+
+============  ========  =====================================================
+Check         Result    Figure
+============  ========  =====================================================
+lock          pass      2 of 2
+size          open      72,349 cells against at most 48,000 (unchanged)
+placement     pass
+structure     pass
+grid          pass
+equiv         pass
+crossings     pass
+parasitics    pass
+corners       pass
+power         pass
+ir            pass
+macros        pass      the routed slice's abstract now matches (row removed)
+electrical    open      917 slew pins at SS, 492 at TT, 491 at FF (R09: 7,823)
+slack         open      setup -517.4 ps at SS, -91.3 ps at TT; hold -48.2 ps
+                        at FF; shift: hold -6.7 ps, output hold -161.6 ps
+                        on ahb_hrdata (R09: -640.7 and -572.1)
+lvs           open      546 shorts (R09: 1,238)
+clocks        open      clock slew 100.8 ps at TT on 17 pins; port register
+                        skew passes in both modes (R09: 711.9 ps in shift)
+sdc           pass
+constrained   pass
+exceptions    pass
+rtl           open      4,255 of 14,679 registers differ (R09: 4,257)
+============  ========  =====================================================
+
+Setup at FF and in shift mode passes. The fabric delay stages of the tree
+stage bring shift hold from -640.7 ps to -6.7 ps.
+
+The rtl check still finds 4,255 of 14,679 registers' next states and the
+four slices' line_first inputs different from the RTL, behind the same five
+unpaired RTL registers as in R09 (line_first, comp_res_raw,
+u_regs.core_alive and u_retire.entry_slice[128][0..1]) and ten unnamed
+registers of the netlist. Synthesis was not changed in R17.
+
+7 Not run and open
+==================
+
+- The routing and drc checks of the top's sign-off were still running when
+  this record was written; their pending rows keep R09's figures.
+- The function checks were not run at the top in R17; CI runs the bench,
+  coverage and mutants on the RTL, which R17 did not change.
+- Hand-off views of the top were not written again (last from R09).
+- The tree stage aims the slices, SRAMs and gates on an estimate that does
+  not match global route (Section 4). The balancing on a trial route was
+  tried on a copy and did not finish; it is the next change of the stage.
+- The markers in x 500 to 600 um come from the cell density of the
+  compressor's match logic in the strip, which the size row describes.

@@ -128,19 +128,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -31.8 ps (sign-off); top -757.2 ps after the tree (flow), not routed | R14b, R15a |
-| hold | no violation at FF | slice -7.8 ps on 4 scan links (sign-off); top -29.0 ps after the tree (flow) | R14b, R15a |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -31.8 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`) | R14b, R17 |
+| hold | no violation at FF | slice -7.8 ps on 4 scan links (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R14b, R17 |
 | same-bucket update slack | at least 60 ps at SS | +89.6 ps routed with the bucket registers (flow's extraction), base and ECO 1 | R14b, R16 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 42,639 per routed slice; 93,891 at the top after the tree | R14b, R15a |
+| cells | about 116,000 placed | 42,639 per routed slice; 98,148 at the top routed, taps and fill apart | R14b, R17 |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, the same placement scripts), 52.2% routed (flow) | R14b |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
 | SLVT share | at most 35% of cells | 11.8% slice routed | R14b |
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R14b, R15a |
-| clock | insertion and skew across levels | slice register insertion 338.9 ps at SS, skew 61.9 ps, port skew 33.6 ps, clock slew 58.4 ps (sign-off); top slice pins -34.5, -9.7, +65.5, +158.7 ps against their target (estimates at the tree) | R14b, R15a |
+| clock | insertion and skew across levels | slice register insertion 338.9 ps at SS, skew 61.9 ps, port skew 33.6 ps, clock slew 58.4 ps (sign-off); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R14b, R17 |
 | IR drop | at most 3% for slice and top together | slice 0.39% (R14b); top not measured again since R09 (1.87%) | R14b, R09 |
-| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top not routed in R15 (R12: 31,528 router violations) | R14b, R12 |
+| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top 546 shorts, 51,800 router violations | R14b, R17 |
 
 ## Tools
 
