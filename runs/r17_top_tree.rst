@@ -209,6 +209,7 @@ sdc           pass
 constrained   pass
 exceptions    pass
 rtl           open      4,255 of 14,679 registers differ (R09: 4,257)
+routing       open      33,211 rule violations (R09: 94,909)
 ============  ========  =====================================================
 
 Setup at FF and in shift mode passes. The fabric delay stages of the tree
@@ -223,8 +224,8 @@ registers of the netlist. Synthesis was not changed in R17.
 7 Not run and open
 ==================
 
-- The routing and drc checks of the top's sign-off were still running when
-  this record was written; their pending rows keep R09's figures.
+- The drc check of the top's sign-off was still running when this record
+  was written; its pending row keeps R09's figures.
 - The function checks were not run at the top in R17; CI runs the bench,
   coverage and mutants on the RTL, which R17 did not change.
 - Hand-off views of the top were not written again (last from R09).

@@ -74,8 +74,9 @@ Open (figures and causes in signoff/pending and the run records):
   140 ps early, because the tree was balanced and aimed on an estimate
   that comes out 80 to 175 ps early branch by branch. The top's sign-off
   figures are in signoff/pending (R17, sign-off run with `--only`, the
-  function checks left out); its routing and drc rows still give R09's
-  figures, because those checks had not ended when R17 was recorded;
+  function checks left out), with 33,211 rule violations in its routing
+  check; its drc row still gives R09's figures, because that check had not
+  ended when R17 was recorded;
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
 - ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
