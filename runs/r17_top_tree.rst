@@ -210,6 +210,7 @@ constrained   pass
 exceptions    pass
 rtl           open      4,255 of 14,679 registers differ (R09: 4,257)
 routing       open      33,211 rule violations (R09: 94,909)
+drc           open      5,965 judged markers on 278 windows (R09: 22,723)
 ============  ========  =====================================================
 
 Setup at FF and in shift mode passes. The fabric delay stages of the tree
@@ -224,8 +225,8 @@ registers of the netlist. Synthesis was not changed in R17.
 7 Not run and open
 ==================
 
-- The drc check of the top's sign-off was still running when this record
-  was written; its pending row keeps R09's figures.
+- The goals check read no bench figures, because the function checks were
+  left out; the outline goal passes (131,418 um2, at most 132,000).
 - The function checks were not run at the top in R17; CI runs the bench,
   coverage and mutants on the RTL, which R17 did not change.
 - Hand-off views of the top were not written again (last from R09).

@@ -75,8 +75,7 @@ Open (figures and causes in signoff/pending and the run records):
   that comes out 80 to 175 ps early branch by branch. The top's sign-off
   figures are in signoff/pending (R17, sign-off run with `--only`, the
   function checks left out), with 33,211 rule violations in its routing
-  check; its drc row still gives R09's figures, because that check had not
-  ended when R17 was recorded;
+  check and 5,965 judged DRC markers (R09: 22,723);
 - top size: 72,349 cells against at most 48,000; the dictionary match at
   8 words a cycle is most of it (R12a);
 - ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
@@ -142,7 +141,7 @@ measured, with the run that made it.
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R14b, R15a |
 | clock | insertion and skew across levels | slice register insertion 338.9 ps at SS, skew 61.9 ps, port skew 33.6 ps, clock slew 58.4 ps (sign-off); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R14b, R17 |
 | IR drop | at most 3% for slice and top together | slice 0.39% (R14b); top not measured again since R09 (1.87%) | R14b, R09 |
-| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top 546 shorts, 51,800 router violations | R14b, R17 |
+| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R14b, R17 |
 
 ## Tools
 
