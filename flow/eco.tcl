@@ -4,8 +4,26 @@
 
 source flow/settings.tcl
 
-read_stage routed
+# A round reads the routed database or the previous round's
+set eco_from        $::env(ECO_FROM)
+set eco_to          $::env(ECO_TO)
+
+read_stage $eco_from
 read_corners
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/${eco_to}_before.spef
+read_spef $build/${eco_to}_before.spef
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the
+# parasitics, they picked another register, and the line inputs' hold read
+# 20 ps better than at sign-off (runs/r18).
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
@@ -14,17 +32,8 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-read_spef $build/eco_before.spef
-
 foreach corner {SS FF} {
-  puts "routed, corner $corner"
+  puts "$eco_from, corner $corner"
   puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 report_tns -digits 1
@@ -41,7 +50,8 @@ proc net_shapes {} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
     }
     dict set shapes [$net getName] [lsort $pins]
   }
@@ -61,7 +71,7 @@ set before [net_shapes]
 set masters_before [cell_masters]
 global_route -start_incremental
 
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -88,36 +98,32 @@ foreach inst $locked {
 check_placement -verbose
 
 set after [net_shapes]
-set touched 0
+set touched_nets {}
 foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  incr touched
+  lappend touched_nets $net
 }
-puts "nets whose pins the repair changed or moved: $touched"
-global_route -end_incremental
+puts "nets whose pins the repair changed or moved: [llength $touched_nets]"
+global_route -end_incremental -congestion_report_file $reports/congestion_${eco_to}.rpt
 
 # ----------------------------------------------------------------------------
 # Route again
 # ----------------------------------------------------------------------------
 
-# An incremental detailed route on the changed nets alone ran into more than
-# a million markers within its first pass, twice, and then crashed
-# (runs/r07). The repaired netlist is routed again from a fresh global
-# route, as the route stage does.
+# Every wire comes off and the router works from the incremental guides.
+# With the changed nets' wires alone taken off, its first pass reported
+# broken connectivity on about 10,900 nets, most of them untouched, and
+# crashed, twice (runs/r18).
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
 }
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.10
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $reports/congestion_eco.rpt -verbose
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_PASSES) -verbose 1
+detailed_route -output_drc $reports/${eco_to}_drc.rpt -droute_end_iter $::env(DRT_PASSES) -verbose 1
 
 global_connect
 check_supplies
 report_chains
-save_stage eco
+save_stage $eco_to

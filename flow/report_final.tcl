@@ -6,8 +6,11 @@ source flow/settings.tcl
 
 read_stage final
 read_corners
-read_constraints_after_tree $sdc_func
+
+# Parasitics first, so that the port budgets refer to the register that
+# sign-off picks
 read_spef $build/final.spef
+read_constraints_after_tree $sdc_func
 
 set block [ord::get_db_block]
 
@@ -119,6 +122,20 @@ if {![file exists $marker_file]} {
 }
 set markers [llength [regexp -all -inline -line {^violation type} [exec cat $marker_file]]]
 
+# The marker file holds at most 10,000 markers of a type (34,500 listed for
+# the router's 51,800 in R17), so the router's own count is read from the
+# stage's log as well.
+set marker_logs {routed droute eco eco eco_change eco_change}
+set marker_log $build/logs/[dict get $marker_logs $final_from].log
+set router_count "not read, $marker_log is missing"
+if {[file exists $marker_log]} {
+  set router_counts [regexp -all -inline -line {Number of violations = (\d+)} [exec cat $marker_log]]
+  if {![llength $router_counts]} {
+    error "$marker_log gives no count of violations"
+  }
+  set router_count "[lindex $router_counts end] after the last pass ([file tail $marker_log])"
+}
+
 proc ps {value} {
   return [format %.1f $value]
 }
@@ -141,6 +158,6 @@ puts $summary "macros           [dict get $counts macros]"
 puts $summary "flavours         LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL] ([format %.1f [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]]%)"
 puts $summary "cell area        [format %.1f $cell_area] um2 with taps"
 puts $summary "utilization      [format %.1f $utilization]% of the core less macros"
-puts $summary "router markers   $markers ($final_from, [file tail $marker_file])"
+puts $summary "router markers   $markers listed ($final_from, [file tail $marker_file]); $router_count"
 close $summary
 puts [exec cat $reports/final_summary.rpt]
