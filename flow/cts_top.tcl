@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_top.tcl : top clock trees, macro and slice clocks, repair
+# cts_top.tcl : top clock trees, macro and slice clocks
 # ============================================================================
 
 source flow/settings.tcl
@@ -566,55 +566,14 @@ foreach flop $reset_flops {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains in clock order
+# Aim on a trial route, then repair
 # ----------------------------------------------------------------------------
 
-source flow/restitch.tcl
-restitch_by_window
-
-# ----------------------------------------------------------------------------
-# Repair against the built tree
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-report_clock_skew -digits 1
-report_clock_min_period
-
-repair_clock_nets
-repair_design -max_wire_length $max_wire_length
-# No setup repair here. On the spread strip of R08b such a repair, facing
-# 3,386 failing endpoints (clock-gate enables whose gates were clocked
-# about 450 ps before their launching registers), had not passed its first
-# 200 in 55 minutes. With one multiplexer a clock and the slices hung on
-# time (R17), the tree stage reads -181.0 ps at SS on 348 endpoints: the
-# compressor's match entries, whose clock-gate enables and stored words
-# end some 25 gates after the input FIFO's head registers, and a scan
-# input crossing the strip to slice 3. A repair of those ran 56 minutes
-# without reaching its second progress line, and was stopped. Setup is read
-# and left as it stands after the tree.
-# Hold buffers may be the kit's delay cells, which the platform otherwise
-# keeps out; a chain link between neighbouring flops needs one each.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-
-global_connect
-check_supplies
-report_chains
-save_stage cts
-
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  puts "corner $corner"
-  puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+# The placement estimate puts the routed tree 80 to 175 ps early branch by
+# branch (R17), so the gates and macro pins are aimed again on a trial
+# global route. Each step runs in a session of its own, so that the repair
+# never runs with the trial routes loaded.
+save_stage cts_tree
+foreach step {cts_aim cts_repair} {
+  exec openroad -no_init -threads [thread_count] -exit flow/$step.tcl >@ stdout 2>@ stderr
 }
-report_tns -digits 1
-report_clock_skew -digits 1
