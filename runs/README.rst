@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
 sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
-R08d's and R17c's (`--only`) and R09's (whole runs of both levels), with the top's hold
+R08d's, R17c's and R18a's (`--only`), R18b's (whole run of the slice) and R09's (whole runs of both levels), with the top's hold
 from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
@@ -54,6 +54,9 @@ R16    tme_slice   eco        -31.8       --         -7.8      --        624    
 R17a   tme_top     tree       -177.8      -15,280    -2.5      --        --     --               no cloned clock mux; slices on time (estimate)
 R17b   tme_top     groute     -331.6      -187,679   -25.6     13        --     --               skew 200 ps in gated subtrees after route
 R17c   tme_top     routed     -517.4      -414,031   -48.2     13        51,800 15,206.0         four passes; sign-off --only, shift port skew met
+R18a   tme_slice   eco        -46.2       --         -3.2      --        --     --               budgets read before parasitics; not adopted
+R18b   tme_slice   eco        -56.8       -364       -1.4      --        536    6,954.1          repair on extracted parasitics; sign-off, recorded
+R19a   tme_top     groute     -361.8      --         -74.4     31        --     --               tree aimed on a trial route; groups 69 ps apart
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

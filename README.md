@@ -22,9 +22,11 @@ signoff` now also builds and signs off the ECO revision at both levels, but
 has not been run end to end since (ECO 2 has never been routed in detail).
 The figures below name their run, and each run's record names the commit
 of its scripts; this text describes main at the commit that holds it. R14,
-R15 and R16 were built on a new machine from the committed files, and R17
-on the same machine from R15's placed top with the scripts of commit
-6be3d3a.
+R15 and R16 were built on a new machine from the committed files, R17 on
+the same machine from R15's placed top with the scripts of commit 6be3d3a,
+R18 from R14b's routed slice with the scripts of commit 963bf16, and R19
+from R15's placed top through global route with those of commit 2e3ab3f.
+The top's layout (R17) holds R14b's slice, not R18's.
 
 The top's RTL changed after the first freeze: each slice's store outputs
 are captured in a register of their own and joined by one OR chain, so one
@@ -47,23 +49,28 @@ Closed:
   a copy's bucket read is swept over its owner's write response in each
   slice; the saturation run (65,535 duplicates) runs in `make signoff`;
 - the slice's clock slew, clock and port skew, equivalence, crossings, power,
-  IR drop, gate-level simulation and the record of its figures (R14b, whole
-  sign-off with --record, 22 checks pass);
-- the slice's same-bucket update: +89.6 ps at SS with its registers on the
-  routed slice (R14b, flow's extraction), above the 60 ps that ECO 1 needs;
+  IR drop, gate-level simulation and the record of its figures (R18b, whole
+  sign-off with --record);
+- the slice's same-bucket update: +92.8 ps at SS with its registers on the
+  routed slice (R18b, flow's extraction), above the 60 ps that ECO 1 needs;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's of both revisions from R14b and R16, the top's last from R09;
+  slice's from R18b and of the ECO revision from R16, the top's last
+  from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs; ECO 1 on the R09 slice is equivalent to the patched RTL,
   frozen holds and its update path reads +81.9 ps at SS (R13b).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice (R14b): setup -31.8 ps at SS (100 endpoints, worst from rst_n into
-  a slot clock-gate enable), hold -7.8 ps at FF on 4 scan links, 50 slew
-  pins, 607 router markers, 44 judged DRC markers and 53 LVS shorts, by the
-  south pin row where the line and candidate buses leave; R11c had 295
-  router markers, and the chains in clock order carry about twice the wire;
+- slice (R18b, R14b repaired on its extracted parasitics and routed
+  again): setup -56.8 ps at SS on 54 endpoints, every one a slot
+  clock-gate enable reached from rst_n, whose path needs more than the
+  cycle that the slice's budget and the top's side share (a retiming
+  register beside each slice's reset pin is the fix, not yet made); hold
+  -1.4 ps at FF on 7 inputs; 6 slew pins at SS and 12 at FF (at most
+  4.6 ps over); 558 router markers, 47 judged DRC markers and 47 LVS shorts,
+  most by the south pin row, where the line_data port nets run about 31 um
+  east from their pins to their capture registers (runs/r18);
 - top (R17, on R14b's slice, tree of commit 6be3d3a): routed with four
   detailed route passes, which end with 51,800 router violations, 31,403 of
   the 34,500 listed in x 500 to 600 um and y 0 to 100 um of the strip, where
@@ -72,7 +79,11 @@ Open (figures and causes in signoff/pending and the run records):
   longer clones the core clock multiplexer, but after global route the
   clock-gated subtrees spread by about 160 ps and the slices hang about
   140 ps early, because the tree was balanced and aimed on an estimate
-  that comes out 80 to 175 ps early branch by branch. The top's sign-off
+  that comes out 80 to 175 ps early branch by branch. The tree stage now
+  aims the tree on a trial global route (R19, judged at global route
+  only): the groups spread by 69 ps, the slices come 9 to 35 ps late and
+  the SRAM clock pins 27 to 79 ps late, and setup before repair is
+  -361.8 ps (R17 -404.0). The top's sign-off
   figures are in signoff/pending (R17, sign-off run with `--only`, the
   function checks left out), with 33,211 rule violations in its routing
   check and 5,965 judged DRC markers (R09: 22,723);
@@ -129,19 +140,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -31.8 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`) | R14b, R17 |
-| hold | no violation at FF | slice -7.8 ps on 4 scan links (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R14b, R17 |
-| same-bucket update slack | at least 60 ps at SS | +89.6 ps routed with the bucket registers (flow's extraction), base and ECO 1 | R14b, R16 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -56.8 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`) | R18b, R17 |
+| hold | no violation at FF | slice -1.4 ps on 7 inputs (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R18b, R17 |
+| same-bucket update slack | at least 60 ps at SS | +92.8 ps routed with the bucket registers (flow's extraction); ECO 1 +89.6 ps on R14b | R18b, R16 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 42,639 per routed slice; 98,148 at the top routed, taps and fill apart | R14b, R17 |
-| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, the same placement scripts), 52.2% routed (flow) | R14b |
+| cells | about 116,000 placed | 42,981 per routed slice; 98,148 at the top routed (with R14b's slice), taps and fill apart | R18b, R17 |
+| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, the same placement scripts), 52.4% routed (flow) | R18b |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
-| SLVT share | at most 35% of cells | 11.8% slice routed | R14b |
-| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R14b, R15a |
-| clock | insertion and skew across levels | slice register insertion 338.9 ps at SS, skew 61.9 ps, port skew 33.6 ps, clock slew 58.4 ps (sign-off); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R14b, R17 |
-| IR drop | at most 3% for slice and top together | slice 0.39% (R14b); top not measured again since R09 (1.87%) | R14b, R09 |
-| DRC, LVS | clean | slice 44 judged markers, 53 shorts, 607 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R14b, R17 |
+| SLVT share | at most 35% of cells | 11.8% slice routed | R18b |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R18b, R15a |
+| clock | insertion and skew across levels | slice register mean insertion 340.8 ps at SS, port skew 34.7 ps, clock slew 56.2 ps at TT (sign-off, R18b); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R18b, R17 |
+| IR drop | at most 3% for slice and top together | slice 0.39% (R18b); top not measured again since R09 (1.87%) | R18b, R09 |
+| DRC, LVS | clean | slice 47 judged markers, 47 shorts, 558 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R18b, R17 |
 
 ## Tools
 
@@ -186,7 +197,7 @@ where it must fail, then on the placed slice).
 | `make place` | both levels synthesized, placed and reported, with the slice's placed views |
 | `make tme_slice-place`, `make tme_top-place` | one level through placement |
 | `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
-| `make tme_slice-eco` | the repair on extracted parasitics and a second route, as a stage of its own (not read by the final stage) |
+| `make tme_slice-eco` | the repair on extracted parasitics and a second route, which the slice's final stage reads |
 | `make layout` | both levels to GDS, with the final reports and the slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, the own checks, and the ECO revision's stages and sign-off at both levels; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
