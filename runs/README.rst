@@ -57,6 +57,7 @@ R17c   tme_top     routed     -517.4      -414,031   -48.2     13        51,800 
 R18a   tme_slice   eco        -46.2       --         -3.2      --        --     --               budgets read before parasitics; not adopted
 R18b   tme_slice   eco        -56.8       -364       -1.4      --        536    6,954.1          repair on extracted parasitics; sign-off, recorded
 R19a   tme_top     groute     -361.8      --         -74.4     31        --     --               tree aimed on a trial route; groups 69 ps apart
+R19b   tme_top     groute     -431.9      --         -99.6     15        --     --               R18b's slice views; hold repair stopped
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

@@ -20,7 +20,7 @@ those of commit 2e3ab3f. The three sessions were run one by one, not
 through the tree stage's own calls, and the aim, repair and global route
 ran in a copy of the checkout. The copies differ from the committed
 scripts in comments and in an output-only block. The slice views were
-R14b's for the aim and R18b's for the global route (slice insertion at SS
+R14b's for the aim and R18a's for the global route (slice insertion at SS
 301.3 and 303.0 ps).
 
 2 Aim
@@ -83,5 +83,12 @@ SS and 140 ps at FF. The hold repair still reads the tree on placement
 estimates. With the clock nets read from the trial route it found 6,007
 endpoints and had not ended its first pass after 70 minutes.
 
-Not run: detailed route, the final stage and sign-off of R19. The stage
-was judged at global route only.
+R19b ran the global route stage again on the same tree database with the
+flow's repair and R18b's slice views. Before its repair it read setup
+-431.9 ps at SS, hold -78.2 ps at SS and -99.6 ps at FF, and 15 overflows,
+so the slice's views moved the top's setup by 70 ps. That was not traced.
+Its repair of slew and load added 1,893 buffers. Its hold repair was still in
+its first pass when it was stopped, two hours after the stage began.
+
+Not run: the rest of R19b's repair, detailed route, the final stage and
+sign-off of R19. The stage was judged at global route only.

@@ -83,7 +83,8 @@ Open (figures and causes in signoff/pending and the run records):
   aims the tree on a trial global route (R19, judged at global route
   only): the groups spread by 69 ps, the slices come 9 to 35 ps late and
   the SRAM clock pins 27 to 79 ps late, and setup before repair is
-  -361.8 ps (R17 -404.0). The top's sign-off
+  -361.8 ps (R17 -404.0), or -431.9 ps with R18b's slice views (R19b,
+  whose hold repair was stopped unfinished). The top's sign-off
   figures are in signoff/pending (R17, sign-off run with `--only`, the
   function checks left out), with 33,211 rule violations in its routing
   check and 5,965 judged DRC markers (R09: 22,723);
