@@ -15,6 +15,10 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES      = $(addprefix $(TME_ROOT)/rtl/,$(shell cat $(TME_ROOT)/flow/tme_slice.f))
 export SDC_FILE           = $(TME_ROOT)/constraints/tme_slice.func.sdc
 
+# The RTL's keep and mem2reg attributes are applied before synthesis, so
+# that every register of the netlist pairs with one RTL register by name.
+export SYNTH_CANONICALIZE_TCL = $(TME_ROOT)/flow/synth_registers.tcl
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

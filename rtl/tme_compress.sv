@@ -17,6 +17,8 @@ module tme_compress (
   output logic         res_valid,
   output logic [12:0]  res_offset,
   output logic [6:0]   res_length,
+  // kept apart from line_raw_q, which has the same next state
+  (* keep *)
   output logic         res_raw,
   output logic         page_valid,
   output logic [12:0]  page_bytes,
@@ -229,6 +231,7 @@ module tme_compress (
   // row end wait in the spill register.
   logic         full;
   logic [13:0]  page_nibbles;
+  (* keep *)
   logic         line_raw_q;
   logic         line_odd_q;
   logic [6:0]   fill;

@@ -12,6 +12,8 @@ module tme_compress_fifo (
   input  logic         push_first,
   input  logic         push_last,
   input  logic [255:0] push_data,
+  // kept apart from count, whose bit 0 has the same next state
+  (* keep *)
   output logic [3:0]   free,
 
   input  logic         pop,
@@ -38,6 +40,7 @@ module tme_compress_fifo (
   item_t          entry      [DEPTH];
   item_t          entry_next [DEPTH];
   logic [DEPTH:0] occupied;
+  (* keep *)
   logic [3:0]     count;
   logic [3:0]     count_next;
   logic [DEPTH-1:0] load;

@@ -24,6 +24,8 @@ module tme_dispatch
 
   // line bus to the slices
   output logic [SLICES-1:0]         slice_line_valid,
+  // kept apart from phase, which has the same next state
+  (* keep *)
   output logic                      slice_line_first,
   output logic [BEAT_BITS-1:0]      slice_line_data,
   output logic [LINE_ID_BITS-1:0]   slice_line_id,
@@ -104,6 +106,7 @@ module tme_dispatch
   logic [SLICES-1:0]       swept_seen;
   logic [POINTER_BITS-1:0] purge_base_q;
   logic [LENGTH_BITS-1:0]  purge_length_q;
+  (* keep *)
   logic                    phase;
   logic                    all_swept;
   logic                    drained;

@@ -59,6 +59,9 @@ module tme_regs (
   } bus_state_t;
 
   // fabric side
+  // Binary as written, since a one-hot recoding leaves the register
+  // without a partner in the RTL comparison.
+  (* fsm_encoding = "none" *)
   bus_state_t  bus_state;
   logic        accept;
   logic        address_invalid;
@@ -93,6 +96,9 @@ module tme_regs (
   logic        free_full_sync;
 
   // core side
+  // Kept apart from the store port's m_axi_bready, which has the same next
+  // state, so that the fabric side synchronizes a register of this block.
+  (* keep *)
   logic        core_alive;
   logic [1:0]  clear_delay;
   logic [1:0]  slot_count;

@@ -97,6 +97,9 @@ module tme_retire
 
   logic [LINE_IDS-1:0]       entry_zero;
   logic [LINE_IDS-1:0]       entry_resolved;
+  // Mapped to flip-flops entry by entry. As a memory, synthesis would join
+  // its 256 fixed reads into one wide port and number the bits anew.
+  (* mem2reg *)
   logic [SLICE_BITS-1:0]     entry_slice [LINE_IDS];
   logic [LINE_ID_BITS-1:0]   order_tail;
   logic [LINE_ID_BITS-1:0]   order_head;
@@ -375,6 +378,9 @@ module tme_retire
   logic [2:0]                 page_write_pointer;
   logic [2:0]                 emerge_page;
   logic [2:0]                 build_page;
+  // Mapped to flip-flops entry by entry. As a memory, synthesis would take
+  // emerge_page and build_page into its read ports and copy them.
+  (* mem2reg *)
   logic [PAGE_BASE_BITS-1:0]  page_base_entry [PAGE_QUEUE];
   logic [PAGE_QUEUE-1:0]      page_framing_entry;
 

@@ -19,6 +19,9 @@ module tme_store_port
   input  logic                                m_axi_wready,
   input  logic [1:0]                          m_axi_bresp,
   input  logic                                m_axi_bvalid,
+  // kept apart from core_alive of the register block, which has the same
+  // next state
+  (* keep *)
   output logic                                m_axi_bready,
   output logic [7:0]                          m_axi_arid,
   output logic [ADDR_BITS-1:0]                m_axi_araddr,

@@ -86,9 +86,8 @@ reason = "core status levels read by the fabric side"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_store_port.m_axi_bready"]
-to     = ["u_regs.u_core_alive_sync.stage1"]
-reason = "core-alive level read by the fabric side: u_regs.core_alive and u_store_port.m_axi_bready are both cleared by the core reset and set on the next edge, and synthesis merged the two registers under the second name, so u_regs.core_alive is no longer a register of the netlist"
+from   = ["u_regs.core_alive"]
+reason = "core-alive level read by the fabric side"
 
 [[crossing]]
 scheme = "static"
