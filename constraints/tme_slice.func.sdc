@@ -58,9 +58,9 @@ set_input_delay  {*}$core -min 0   $data_in
 set_output_delay {*}$core -max 823 $data_out
 set_output_delay {*}$core -min 0   $data_out
 
-# Synchronized reset: the top's reset tree and the slice's own fanout tree
-# share the period equally.
-set_input_delay  {*}$core -max 588 [get_ports rst_n]
+# Synchronized reset: the top retimes it in a register beside the pin, so
+# the top takes 300 ps and the slice's own fanout tree keeps the rest.
+set_input_delay  {*}$core -max 300 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 
 # Scan chain ends carry no data in this mode. They are timed at half the

@@ -720,6 +720,37 @@ fab alone   Registers return to their reset values (IRQ_ENABLE 0, the fabric
             command that had already reached the core side is applied once.
 ==========  ==================================================================
 
+The core reset synchronizer drives the top's core registers and one flop of
+the top for each slice. Each of these flops is placed beside its slice's rst_n
+pin, loads the synchronized reset in every core cycle and drives that pin
+alone. A slice therefore enters and leaves reset one core cycle after the top's
+own registers. Without the flops, the synchronizer's release would have to
+cross the 650 um strip and then the slice's own reset tree of about 8,800
+loads, which needs about 900 ps, within one 1,176 ps cycle. With them, the
+strip is crossed in one cycle and the slice's tree has most of the next
+(Section 16.3).
+
+The lag loses nothing at the slice ports. At assertion the slice takes one
+more cycle of what the top sent before its reset, and the top, already in
+reset, ignores what the slice drives in that cycle. Bucket rows written in
+that cycle are rewritten by the sweep. At release the slice samples the top's
+first outputs at its own first edge out of reset. Nothing reaches a slice
+before its sweep ends, because the top starts with no slot credits for it,
+grants no extent before every slice's result_swept, and sends retire_valid,
+cand_credit, cand_rvalid and retire_ack_valid only in answer to the slice.
+The top's other counts start where a slice in reset starts (4 read credits,
+no extents held). The sweep, and with it core_ready, ends one cycle later than
+it would without the flops.
+
+The store captures at the top (Section 7.1) also load in every cycle of the
+top's reset, so that each holds the zeros of its idle slice when the reset
+ends. A slice drives zeros from the second edge of the top's reset, so the
+captures hold them from the third. A core_rst_n that is low across one core
+clock edge keeps the top in reset for at least three edges, and the minimum
+length below keeps it for at least 17. A shorter pulse could leave a slice's
+last store beat in its capture, where the OR chain would add it to later
+beats.
+
 The minimum lengths cover every clock, pipeline and handshake that a reset must
 clear. Each synchronous reset needs one edge. The longer need comes from the
 other domain's synchronizer, which must see the reset (three cycles of its clock
@@ -837,7 +868,7 @@ The measured rates below come from the testbench's workload and repeated runs.
 Run       Condition                                     Cycles per line
 ========  ============================================  ===============
 workload  workload mix, candidate reads in 250 cycles   2.00
-repeated  one repeated line per page                    5.57
+repeated  one repeated line per page                    5.55
 ========  ============================================  ===============
 
 14 Latency plan
@@ -965,7 +996,8 @@ bus wires pass over them on M6. From west to east the strip holds:
   10 um apart) at the east end, under the fourth slice.
 
 The store port registers run along the south edge under their pins, west of the
-page buffer. The plan sized the strip by its wires and expected the top's cells
+page buffer, and each slice's reset flop stands beside that slice's rst_n pin
+(Section 11). The plan sized the strip by its wires and expected the top's cells
 to fill little of it. The top's own logic came to about four times its budget
 at the first synthesis (Section 15.6), so the strip grows with the outline.
 
@@ -1092,25 +1124,32 @@ clock's period, so the payload has settled when it is loaded.
 16.3 Partition port budgets
 ---------------------------
 
-Every slice port has a flop next to its pin on the slice's side, and the top
-side has one too except on the candidate request (Section 14). The long wire
-is in the strip. The budget gives the top 70% of the period and the slice
+Every slice data port has a flop next to its pin on the slice's side, and the
+top side has one too except on the candidate request (Section 14). The long
+wire is in the strip. The budget gives the top 70% of the period and the slice
 30%. On cand_valid, cand_entry and cand_pointer the top's 823 ps holds the
 strip wire, the store port's request queue bypass, its round-robin arbiter and
 the m_axi_ar multiplexer.
 
+rst_n has no flop on the slice's side. It is driven by the top's flop beside
+the pin (Section 11), so the top needs only that flop's clock-to-output, a
+short wire and the slice's clock offset, and the slice's reset tree gets the
+rest of the period. The budgets are listed below.
+
 ===================  =================  =======================================
 Slice ports          External delay     Meaning
 ===================  =================  =======================================
-inputs               823 ps             the top's launch flop and strip wire
+data inputs          823 ps             the top's launch flop and strip wire
                                         take up to 823 ps to the slice pin
-outputs              823 ps             the top takes up to 823 ps from the
+data outputs         823 ps             the top takes up to 823 ps from the
                                         slice pin to its capture flop
+rst_n                300 ps             the top's reset flop beside the pin
+                                        takes up to 300 ps to the slice pin
 ===================  =================  =======================================
 
-The slice thus keeps 353 ps (less uncertainty) between its pin and its flop.
-scan_en, scan_in and scan_out are outside the budget, and clk and rst_n are not
-data ports.
+The slice thus keeps 353 ps (less uncertainty) between a data pin and its flop,
+and 876 ps from rst_n to its reset loads. scan_en, scan_in and scan_out are
+outside the budget, and clk is not a data port.
 
 17 Power
 ========

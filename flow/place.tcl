@@ -69,6 +69,48 @@ if {$place_routability} {
 global_placement -skip_initial_place -density $place_density {*}$modes
 
 # ----------------------------------------------------------------------------
+# Slice reset registers
+# ----------------------------------------------------------------------------
+
+# Each slice's reset leaves a register of the top within one cycle of the
+# slice's own fanout, so the register and any inverter after it go under
+# the slice's rst_n pin. Global placement left them between that pin and
+# the synchronizer's tree.
+if {$level eq "tme_top"} {
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $top_slice_master} continue
+    set pin [$inst findITerm rst_n]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMin] - 2 * $row_height}]
+    set cells {}
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      lappend cells $cell
+      if {[regexp {^SDFH} [[$cell getMaster] getName]]} break
+      if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        error "rst_n of [$inst getName] is driven by [[$cell getMaster] getName] [$cell getName]"
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+    set flop [lindex $cells end]
+    if {$flop eq "" || ![regexp {^SDFH} [[$flop getMaster] getName]]} {
+      error "no reset register found behind rst_n of [$inst getName]"
+    }
+    foreach cell $cells {
+      $cell setLocation $x $y
+      set y [expr {$y - $row_height}]
+    }
+    puts [format "reset register %-32s under %s rst_n at x %.1f um" [$flop getName] [$inst getName] [microns $x]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 

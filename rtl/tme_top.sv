@@ -104,6 +104,23 @@ module tme_top
   // the top's own chains are stitched after synthesis
   assign scan_out[19:16] = 4'd0;
 
+  // Each slice takes its reset from a flop of its own beside its rst_n pin,
+  // and the reset crosses the strip in a cycle of its own. Synthesis merges
+  // the four flops, which share one input, unless each is kept. They hold
+  // the reset active high, because a kept flop that loads core_reset_n as it
+  // is would absorb m_axi_bready and core_alive, which are the same register.
+  logic [SLICES-1:0] slice_reset;
+  logic [SLICES-1:0] slice_reset_n;
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      slice_reset[k] <= !core_reset_n;
+    end
+
+    assign slice_reset_n[k] = !slice_reset[k];
+  end
+
   // ==========================================================================
   // Slice buses
   // ==========================================================================
@@ -155,7 +172,7 @@ module tme_top
 
   tme_slice u_slice0 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (slice_reset_n[0]),
     .line_valid         (line_valid[0]),
     .line_first         (line_first),
     .line_data          (line_data),
@@ -200,7 +217,7 @@ module tme_top
 
   tme_slice u_slice1 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (slice_reset_n[1]),
     .line_valid         (line_valid[1]),
     .line_first         (line_first),
     .line_data          (line_data),
@@ -245,7 +262,7 @@ module tme_top
 
   tme_slice u_slice2 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (slice_reset_n[2]),
     .line_valid         (line_valid[2]),
     .line_first         (line_first),
     .line_data          (line_data),
@@ -290,7 +307,7 @@ module tme_top
 
   tme_slice u_slice3 (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (slice_reset_n[3]),
     .line_valid         (line_valid[3]),
     .line_first         (line_first),
     .line_data          (line_data),

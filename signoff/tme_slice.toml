@@ -30,11 +30,12 @@ sdc  = ["constraints/tme_slice.shift.sdc"]
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 
-# reset and scan ports reach the slice from the top's synchronizer and chains
+# the reset reaches the slice from a retiming register of the top beside
+# the pin, the scan ports from the top's chains
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.588]
+input_ns  = [0.0, 0.300]
 
 [[timing.port]]
 name      = "scan_*"

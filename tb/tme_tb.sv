@@ -408,6 +408,7 @@ module tme_tb;
       if (core_cycle - start > 300)
         fail($sformatf("%s: s_axis_tready still low %0d core cycles after core_rst_n rose", what, core_cycle - start));
     end
+    $display("%s: s_axis_tready high %0d core cycles after core_rst_n rose", what, core_cycle - start);
   endtask
 
   task automatic push_extents(input int first, input int count, input int length);
@@ -1144,6 +1145,74 @@ module tme_tb;
     axi_write_max = 12;
   endtask
 
+  // Every slot of every slice owns a way while a copy of its line reads the
+  // bucket two lines later, so the copy must wait on that slot. Each round
+  // inserts new tags into the same 64 buckets of a slice, so the ways owned
+  // go from 3 to 2 to 1. The first round sets every slot's pinned way, and
+  // the owners of the second and third rounds take the odd and then the
+  // even slots. A slot whose pinned way is not updated hides its owner, and
+  // the copy then reads a line whose write is still unanswered.
+  task automatic pressure_owner_pins();
+    int           owner [4][64];
+    int           lines [$];
+    bit           seen  [int];
+    bit           taken [logic [9:0]];
+    logic [511:0] change;
+    logic [511:0] line;
+    logic [9:0]   spot;
+    start_engine(8, 10'h2A5);
+    axi_read_min  = 20;
+    axi_read_max  = 20;
+    axi_write_min = 60;
+    axi_write_max = 64;
+
+    // 64 empty buckets in each slice
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 64; k++) begin
+        do begin
+          line = stimulus::codable_line();
+          spot = reference::bucket(line);
+        end while (spot[1:0] != 2'(slice) || taken.exists(spot));
+        taken[spot]     = 1'b1;
+        owner[slice][k] = stimulus::add_line(line);
+      end
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        change = reference::kernel(32'h0000_03FF, 1'b1);
+        for (int slice = 0; slice < 4; slice++)
+          for (int k = 0; k < 64; k++)
+            owner[slice][k] = stimulus::add_line(line_pool[owner[slice][k]] ^ change);
+      end
+
+      // owners k and k + 1, then the copy of k, in each slice
+      for (int slice = 0; slice < 4; slice++) begin
+        lines.delete();
+
+        // a fresh line first moves the third round's owners to even slots
+        if (round == 2) begin
+          do begin
+            line = stimulus::codable_line();
+            spot = reference::bucket(line);
+          end while (spot[1:0] != 2'(slice) || taken.exists(spot));
+          taken[spot] = 1'b1;
+          lines.push_back(stimulus::add_line(line));
+        end
+        lines.push_back(owner[slice][0]);
+        for (int k = 1; k < 64; k++) begin
+          lines.push_back(owner[slice][k]);
+          lines.push_back(owner[slice][k - 1]);
+        end
+        lines.push_back(owner[slice][63]);
+        send_slot_lines(lines, seen);
+      end
+      wait_records(6000, $sformatf("owner pins, round %0d", round));
+    end
+    axi_write_min = 2;
+    axi_write_max = 12;
+  endtask
+
   // Owner released in the cycle that a copy reads its bucket. Line A is
   // followed by X, copies of X, the copy B of A and fresh lines, all in one
   // slice. The copies of X hold the compare path, so B compares only after
@@ -1447,6 +1516,7 @@ module tme_tb;
 
     pressure_last_insert();
     pressure_order();
+    pressure_owner_pins();
   endtask
 
   // repeated: one repeated line, identical pages back to back
