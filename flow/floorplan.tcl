@@ -223,23 +223,48 @@ foreach {inst orientation} $placed {
 # ----------------------------------------------------------------------------
 
 # Ports matching the patterns in order, bus bits ascending; a port matches
-# the first pattern only.
-proc ordered_ports {patterns} {
+# the first pattern only. The buses of a group in braces alternate bit by
+# bit.
+proc matching_ports {pattern} {
   global claimed
+  set group {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [info exists claimed($name)]} continue
+    if {![string match $pattern $name]} continue
+    set index 0
+    regexp {^(.*)\[(\d+)\]$} $name -> base index
+    lappend group [list $name $index]
+    set claimed($name) 1
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 1 [lsort -index 0 $group]] {
+    lappend ordered [lindex $entry 0]
+  }
+  return $ordered
+}
+
+proc ordered_ports {patterns} {
   set ordered {}
   foreach pattern $patterns {
-    set group {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getSigType] in {POWER GROUND} || [info exists claimed($name)]} continue
-      if {![string match $pattern $name]} continue
-      set index 0
-      regexp {^(.*)\[(\d+)\]$} $name -> base index
-      lappend group [list $name $index]
-      set claimed($name) 1
+    if {[llength $pattern] == 1} {
+      lappend ordered {*}[matching_ports $pattern]
+      continue
     }
-    foreach entry [lsort -integer -index 1 [lsort -index 0 $group]] {
-      lappend ordered [lindex $entry 0]
+    set buses {}
+    foreach bus $pattern {
+      lappend buses [matching_ports $bus]
+    }
+    set width [llength [lindex $buses 0]]
+    foreach bus $buses {
+      if {[llength $bus] != $width} {
+        error "buses of unequal width alternate in {$pattern}"
+      }
+    }
+    for {set bit 0} {$bit < $width} {incr bit} {
+      foreach bus $buses {
+        lappend ordered [lindex $bus $bit]
+      }
     }
   }
   return $ordered
@@ -272,7 +297,11 @@ if {$level eq "tme_slice"} {
   set ports  [ordered_ports $slice_pin_order]
   set tracks [expr {int(($die_width - 2 * $slice_pin_clear) / [llength $ports] / $slice_pin_track)}]
   set span   [expr {[llength $ports] * $tracks * $slice_pin_track}]
-  set start [expr {($die_width - $span) / 2.0}]
+  switch $slice_pin_align {
+    centre  { set start [expr {($die_width - $span) / 2.0}] }
+    east    { set start [expr {$die_width - $slice_pin_clear - $span}] }
+    default { error "unknown pin row alignment $slice_pin_align" }
+  }
   place_edge south $slice_pin_layer $ports $start [expr {$start + $span}]
 } else {
   # Ingest pins centred on the middle channel

@@ -141,21 +141,27 @@ set slice_bucket_channel 28.0
 set slice_pin_keepout 5.0
 
 # South edge, west to east. Narrow buses sit beside the 256-bit bus they
-# travel with, and the clock enters at the middle. The pins take as many
+# travel with, and the clock enters near the middle. The pins take as many
 # whole M5 tracks each as the edge allows, because the top's strip wiring
-# crowds at a dense pin row.
+# crowds at a dense pin row. The row ends at the east clearance. The loads
+# of line_data (mean x 88 um in R18) and of cand_rdata (110 to 156 um) and
+# the drivers of store_data lie around the staging channel, so with the
+# row centred line_data ran about 41 um and cand_rdata 35 um east along the
+# pin row to their first cells, where the router left most of its markers
+# (runs/r18). cand_rdata and store_data both meet the staging macros' read
+# data, and they alternate bit by bit (a group in braces).
 set slice_pin_layer M5
 set slice_pin_track 0.048
 set slice_pin_clear 2.0
+set slice_pin_align east
 set slice_pin_order {
-  pointer_* retire_* result_*
-  line_valid line_first line_id* line_bucket* line_tag* line_credit
+  pointer_* retire_* line_bucket* line_tag* line_id* line_valid line_first
+  line_credit result_*
   line_data*
   clk rst_n scan_en scan_in* scan_out*
-  cand_rdata*
+  {cand_rdata* store_data*}
   cand_credit cand_rvalid cand_rentry* cand_rerror cand_rcredit
   cand_valid cand_entry* cand_pointer*
-  store_data*
   store_valid store_first store_kind* store_inserted store_collision
   store_pointer* store_slot*
 }
