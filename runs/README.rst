@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
 sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
-R08d's, R17c's and R18a's (`--only`), R18b's (whole run of the slice) and R09's (whole runs of both levels), with the top's hold
+R08d's, R17c's and R18a's (`--only`), R18b's and R20b's (whole runs of the slice) and R09's (whole runs of both levels), with the top's hold
 from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
@@ -58,9 +58,14 @@ R18a   tme_slice   eco        -46.2       --         -3.2      --        --     
 R18b   tme_slice   eco        -56.8       -364       -1.4      --        536    6,954.1          repair on extracted parasitics; sign-off, recorded
 R19a   tme_top     groute     -361.8      --         -74.4     31        --     --               tree aimed on a trial route; groups 69 ps apart
 R19b   tme_top     groute     -431.9      --         -99.6     15        --     --               R18b's slice views; hold repair stopped
+R20a   tme_slice   groute     -38.2       -886       +3.5      0         --     --               pin row over its loads; rst_n budget 300 ps
+R20b   tme_slice   eco        -12.6       -171       +5.3      --        33     6,973.2          sign-off, recorded: drc passes, 4 shorts
+R20c   tme_slice   fix        +5.0        --         +3.1      --        6,157  --               route of changed nets only; not adopted
+R21a   tme_top     tree       -214.4      -71,433    +5.1      --        --     --               reset registers, kept names, R20's slice
+R21b   tme_top     groute     -487.4      --         -136.9    44        --     --               before repair; repair still running
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
 level. It is written by ``signoff run signoff/tme_slice.toml --record`` (and
 the same for tme_top), and the check record compares every later run with
-it. The slice's row comes from R07d, the top's from R09's recording run.
+it. The slice's row comes from R20b, the top's from R09's recording run.

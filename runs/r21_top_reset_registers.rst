@@ -1,0 +1,109 @@
+.. ============================================================================
+.. r21_top_reset_registers.rst : top on the new RTL and R20's slice, to global route
+.. ============================================================================
+
+==============================================================
+R21 Top: reset registers and kept names, placed, tree, route
+==============================================================
+
+1 Run
+=====
+
+R21 lays out the top from synthesis on the RTL of commit 387dbe8, which adds
+one reset register per slice, with the synthesis settings of commit 5a93a6e,
+which keep every RTL register apart and under its own name. The slice is
+R20's: its placed abstract for synthesis and placement, and its routed views
+for the tree and the global route. The scripts are those of commit 88766c0.
+The tree stage ran through its own calls of its three sessions for the first
+time (1,596 s). The global route's repair (GROUTE_REPAIR=2) was still running
+when this record was written, so the top is judged here after its tree and
+on its global route before repair.
+
+2 Synthesis and placement
+=========================
+
+Synthesis took 211 s and gave 80,145 cells (72,460 logic cells, buffers and
+ties aside, against 72,349 at the last synthesis). On this netlist the rtl
+check of sign-off passed all 7 of its items (scratch configuration on the
+synthesized netlist, 333 s), where the last synthesis had 4,242 of 14,665
+registers differing. No layout holds this netlist's check yet.
+
+The four reset registers are kept apart, and placement puts each under its
+slice's rst_n pin:
+
+::
+
+    reset register slice_reset\[0\]$_DFF_P_         under u_slice0 rst_n at x 89.5 um
+    reset register slice_reset\[1\]$_DFF_P_         under u_slice1 rst_n at x 268.8 um
+    reset register slice_reset\[2\]$_DFF_P_         under u_slice2 rst_n at x 448.1 um
+    reset register slice_reset\[3\]$_DFF_P_         under u_slice3 rst_n at x 627.4 um
+
+Placement ended at setup -67.1 ps on placement estimates.
+
+3 Tree
+======
+
+The aim's fifth pass on the trial route:
+
+::
+
+    pass 5: core registers 828.0 to 1070.6 ps, mean 867.5 ps, ungated mean 864.8 ps,
+            gate groups 855.7 to 946.4 ps
+    pass 5: u_slice0  clock pin  552.6 ps for  562.0 ps
+    pass 5: u_slice1  clock pin  567.6 ps for  562.0 ps
+    pass 5: u_slice2  clock pin  569.2 ps for  562.0 ps
+    pass 5: u_slice3  clock pin  562.5 ps for  562.0 ps
+    pass 5: u_page_buffer.u_high.u_macro  -55.0 ps, late, left
+    pass 5: u_page_buffer.u_low.u_macro   -39.4 ps, late, left
+
+The slices hang within 10 ps of their target and the gate groups spread by
+91 ps (R19a: 69 ps). The page buffer SRAMs stay 39 to 55 ps late. The hold
+repair in the tree's last session inserted 5,216 buffers (R17: 5,068). After
+the tree, on placement parasitics:
+
+::
+
+    corner SS
+    setup WNS -214.4 ps, hold WNS 9.4 ps
+    corner FF
+    setup WNS 233.3 ps, hold WNS 5.1 ps
+    tns max -71433.1
+
+4 Global route before repair
+============================
+
+The global route left 44 overflows, 24 on M4 and 19 on M6 (R19b: 15). Before
+its repair it read setup -487.4 ps and hold -101.5 ps at SS, and hold
+-136.9 ps at FF (R19b: -431.9 and -99.6 ps at FF). The worst setup path runs
+from the compressor's match entry valid bits into its first stage:
+
+::
+
+    913.6  913.6   clock network delay (propagated)
+    526.9  234.8 1148.4 ^ u_compress.u_match.entry_valid[11]$_SDFFE_PP0P_/QN (SDFHx1)
+    267.2  287.6 1436.0 v _088331_/Y (INVx1_ASAP7_75t_R)
+    438.6  262.2 2043.8 ^ _108423_/Y (OAI21x1_ASAP7_75t_R)
+    797.1 1973.1   clock network delay (propagated)
+    -483.1   slack (VIOLATED)
+
+The launching register is clocked 116 ps after the capturing one, and two of
+its gates see slews over 400 ps before the repair.
+
+The reset's paths, read on the tree with placement parasitics at SS, all
+meet (R17 missed the path into slice 3's rst_n by 185.6 ps):
+
+======  ==========================  ================================
+Slice   reset register to rst_n     synchronizer to reset register
+======  ==========================  ================================
+0       +106.2 ps                   +714.3 ps
+1       +268.2 ps                   +807.7 ps
+2       +265.9 ps                   +711.8 ps
+3       +242.7 ps                   +521.4 ps
+======  ==========================  ================================
+
+5 Not run
+=========
+
+The repair after global route had not ended when this record was written.
+The top's detailed route, final stage, sign-off and hand-off views were not
+run on R21, so the top's pending rows still give R17's figures.

@@ -17,88 +17,83 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. Neither level reaches SIGNOFF PASS. `make
-signoff` now also builds and signs off the ECO revision at both levels, but
-has not been run end to end since (ECO 2 has never been routed in detail).
-The figures below name their run, and each run's record names the commit
-of its scripts; this text describes main at the commit that holds it. R14,
-R15 and R16 were built on a new machine from the committed files, R17 on
-the same machine from R15's placed top with the scripts of commit 6be3d3a,
-R18 from R14b's routed slice with the scripts of commit 963bf16, and R19
-from R15's placed top through global route with those of commit 2e3ab3f.
-The top's layout (R17) holds R14b's slice, not R18's.
+The design is not signed off. Neither level reaches SIGNOFF PASS. The
+figures below name their run, and each run's record names the commit of its
+scripts; this text describes main at the commit that holds it. R20 was built
+from the slice's floorplan with the scripts of commit 88766c0, and R21 from
+the top's synthesis with the same scripts, on R20's slice. R21 was judged
+after its tree and on its global route before repair; the top's routed
+layout and its sign-off figures are still R17's, on R14b's slice and the
+RTL before the reset registers.
 
-The top's RTL changed after the first freeze: each slice's store outputs
-are captured in a register of their own and joined by one OR chain, so one
-store bus runs the strip, and the PUSHES register (0x18) lets firmware tell
-whether a FREE_PUSH abandoned by a fabric reset was applied (runs R12a, R13;
-Design Review, section 4). The RTL is frozen again as at commit 2a2a003 with
-the compressor FIFO at 8 places (commit 4bc7bc6).
+The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
+reset now leaves a register of the top beside its rst_n pin, so the slices
+enter and leave reset one core cycle after the top (the plan, Sections 11
+and 16.3; commit 387dbe8), and synthesis keeps every RTL register apart and
+under its own name (commit 5a93a6e). The RTL is frozen again as at commit
+387dbe8.
 
 Closed:
 - the specification, interface, integration notes and design review,
-  including a second review of the changed plan (cases V1 to V16, V7 now
-  with a directed sweep);
+  including a second review of the changed plan (cases V1 to V16, V7 with a
+  directed sweep);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels;
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
-  top, 30 of 30 and 19 of 20 at the slice; the retire order queue is filled
-  (256 lines), a fabric reset is swept over every cycle of a FREE_PUSH, and
-  a copy's bucket read is swept over its owner's write response in each
-  slice; the saturation run (65,535 duplicates) runs in `make signoff`;
-- the slice's clock slew, clock and port skew, equivalence, crossings, power,
-  IR drop, gate-level simulation and the record of its figures (R18b, whole
-  sign-off with --record);
-- the slice's same-bucket update: +92.8 ps at SS with its registers on the
-  routed slice (R18b, flow's extraction), above the 60 ps that ECO 1 needs;
+  top, 29 of 30 and 19 of 20 at the slice (R20b; R18b 30 of 30), with the
+  survivors listed below; the retire order queue is filled (256 lines), a fabric reset is
+  swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
+  its owner's write response in each slice, and every slot owns a way while
+  its copy arrives; the saturation run (65,535 duplicates) runs in `make
+  signoff`;
+- the slice's DRC (R20b, the check passes), clock and port skew,
+  equivalence, rtl, crossings, power, IR drop, gate-level simulation and the
+  record of its figures (R20b, whole sign-off with --record);
+- the slice's hold: +5.3 ps at FF (R20b);
+- the slice's same-bucket update: +137.0 ps at SS with its registers on the
+  routed slice (R20, flow's extraction), above the 60 ps that ECO 1 needs;
+- the top's rtl check on its synthesized netlist (7 of 7 items, scratch
+  configuration on the synthesis of commit 5a93a6e; no layout holds it yet);
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's from R18b and of the ECO revision from R16, the top's last
-  from R09;
+  slice's from R20, of the ECO revision from R16, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
-  12 of 12 runs; ECO 1 on the R09 slice is equivalent to the patched RTL,
-  frozen holds and its update path reads +81.9 ps at SS (R13b).
+  12 of 12 runs; ECO 1 on R14b is equivalent to the patched RTL and frozen
+  holds (R16).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice (R18b, R14b repaired on its extracted parasitics and routed
-  again): setup -56.8 ps at SS on 54 endpoints, every one a slot
-  clock-gate enable reached from rst_n, whose path needs more than the
-  cycle that the slice's budget and the top's side share (a retiming
-  register beside each slice's reset pin is the fix, not yet made); hold
-  -1.4 ps at FF on 7 inputs; 6 slew pins at SS and 12 at FF (at most
-  4.6 ps over); 558 router markers, 47 judged DRC markers and 47 LVS shorts,
-  most by the south pin row, where the line_data port nets run about 31 um
-  east from their pins to their capture registers (runs/r18);
+- slice (R20b): setup -12.6 ps at SS on 54 line_data and pointer_base
+  inputs, whose hold delay cells take the last of a window of a few ps
+  between hold at FF and setup at SS; 13 slew pins at SS (at most 9.6 ps
+  over) and 15 at FF; clock pin slew 60.5 ps at TT against 60 on two
+  registers of one wide leaf; 33 routing rule violations (38 router
+  markers, most at x 92 to 93 um, y 54 to 55 um) and 4 LVS shorts. A last
+  repair that routes only the nets it changes was tried and not adopted
+  (R20c);
 - top (R17, on R14b's slice, tree of commit 6be3d3a): routed with four
-  detailed route passes, which end with 51,800 router violations, 31,403 of
-  the 34,500 listed in x 500 to 600 um and y 0 to 100 um of the strip, where
-  the compressor's match logic sits (R12: 31,528). After routing setup is
-  -517.4 ps at SS and hold -61.3 ps at FF (flow's extraction). The tree no
-  longer clones the core clock multiplexer, but after global route the
-  clock-gated subtrees spread by about 160 ps and the slices hang about
-  140 ps early, because the tree was balanced and aimed on an estimate
-  that comes out 80 to 175 ps early branch by branch. The tree stage now
-  aims the tree on a trial global route (R19, judged at global route
-  only): the groups spread by 69 ps, the slices come 9 to 35 ps late and
-  the SRAM clock pins 27 to 79 ps late, and setup before repair is
-  -361.8 ps (R17 -404.0), or -431.9 ps with R18b's slice views (R19b,
-  whose hold repair was stopped unfinished). The top's sign-off
-  figures are in signoff/pending (R17, sign-off run with `--only`, the
-  function checks left out), with 33,211 rule violations in its routing
-  check and 5,965 judged DRC markers (R09: 22,723);
-- top size: 72,349 cells against at most 48,000; the dictionary match at
-  8 words a cycle is most of it (R12a);
-- ECO 1 on R14b (R16, 26 cells added, none moved): equivalent and frozen,
-  with its base's slack and slew misses, 624 router markers and 60 shorts;
-- ECO 2 was not run again (last edited and globally routed on R09's top,
-  R13c), and its equivalence was not shown on a base with PUSHES; the own
-  checks do not run on the ECO revision;
-- a page of one repeated line runs at 5.57 cycles a line (stated in the
+  detailed route passes, which end with 51,800 router violations, most in
+  x 500 to 600 um and y 0 to 100 um of the strip, where the compressor's
+  match logic sits. After routing setup is -517.4 ps at SS and hold
+  -48.2 ps at FF (sign-off, `--only`, the function checks left out). On
+  the new RTL and R20's slice (R21) the tree hangs the slices within 10 ps
+  of their target, the gate groups spread by 91 ps, the page buffer SRAMs
+  are 39 to 55 ps late, and the reset's paths into the slices meet by
+  106 ps or more; setup after the tree is -214.4 ps at SS, and the global
+  route leaves 44 overflows and reads -487.4 ps before its repair, from
+  the compressor's match entries into its first stage;
+- top size: 72,460 logic cells against at most 48,000; the dictionary match
+  at 8 words a cycle is most of it (R12a, R21);
+- ECO 1 (R16) and ECO 2 (R13c) were last laid out on older bases, and the
+  own checks do not run on the ECO revision;
+- a page of one repeated line runs at 5.55 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
-  STORE_BASE keeps its value (Design Review, V14).
+  STORE_BASE keeps its value (Design Review, V14);
+- the store captures at the top need a core reset that spans at least one
+  clock edge, or a slice's last store beat can stay in its capture (the
+  plan, Section 11; not tested, since the specification's minimum is 20 ns).
 
 ### Surviving mutants and bench weaknesses
 
@@ -121,6 +116,13 @@ qualifies it with done_valid, which follows the update phase. A copy of the
 RTL that carries each of these registers beside its mutated twin showed no
 difference at any read in the eleven runs, so no port shows them.
 
+At the slice the benches catch 29 of 30 mutants over all modules and 19 of
+20 in control logic (R20b). Survivor 1 holds bit 1 of one way's LRU rank at 1
+in the bucket's rank compare. It was caught before the slices' reset was
+retimed, which moved the bench's timing by a cycle, so it was caught by
+chance. Survivor 106 holds the verify stage's pick load at 1 in the entry
+select. Neither has a directed test yet.
+
 Two weaknesses remain. The last-insert test in the latency run offers each
 page 24 core cycles after the previous page's last write response, and it
 expects every slot of that page to be released by the time the copies are
@@ -141,19 +143,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -56.8 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`) | R18b, R17 |
-| hold | no violation at FF | slice -1.4 ps on 7 inputs (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R18b, R17 |
-| same-bucket update slack | at least 60 ps at SS | +92.8 ps routed with the bucket registers (flow's extraction); ECO 1 +89.6 ps on R14b | R18b, R16 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -12.6 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`); top on the new RTL after its tree: -214.4 ps (flow) | R20b, R17, R21 |
+| hold | no violation at FF | slice +5.3 ps (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R20b, R17 |
+| same-bucket update slack | at least 60 ps at SS | +137.0 ps routed with the bucket registers (flow's extraction); ECO 1 +89.6 ps on R14b | R20, R16 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 42,981 per routed slice; 98,148 at the top routed (with R14b's slice), taps and fill apart | R18b, R17 |
-| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, the same placement scripts), 52.4% routed (flow) | R18b |
+| cells | about 116,000 placed | 43,170 per routed slice; 98,148 at the top routed (with R14b's slice), taps and fill apart | R20, R17 |
+| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.6% routed (flow) | R20 |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
-| SLVT share | at most 35% of cells | 11.8% slice routed | R18b |
-| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R18b, R15a |
-| clock | insertion and skew across levels | slice register mean insertion 340.8 ps at SS, port skew 34.7 ps, clock slew 56.2 ps at TT (sign-off, R18b); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R18b, R17 |
-| IR drop | at most 3% for slice and top together | slice 0.39% (R18b); top not measured again since R09 (1.87%) | R18b, R09 |
-| DRC, LVS | clean | slice 47 judged markers, 47 shorts, 558 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R18b, R17 |
+| SLVT share | at most 35% of cells | 11.5% slice routed | R20 |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R20, R21 |
+| clock | insertion and skew across levels | slice register mean insertion 330.3 ps at SS, port skew 34.1 ps, clock slew 60.5 ps at TT on 2 pins against 60 (sign-off, R20b); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R18b, R17 |
+| IR drop | at most 3% for slice and top together | slice 0.39% (R20b); top not measured again since R09 (1.87%) | R20b, R09 |
+| DRC, LVS | clean | slice 0 judged markers (check passes), 4 shorts, 38 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R20b, R17 |
 
 ## Tools
 
