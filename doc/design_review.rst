@@ -229,3 +229,9 @@ were checked and hold listed too.
 |      | rate were not stated exactly.            |          | for the next revision of the text.   |                  |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 
+
+The slices' reset later passed one register of the top beside each slice's
+rst_n pin (specification, Section 11). A slice then drives zeros from the
+second edge of the top's reset, and the store captures hold them from the
+third. V9 therefore holds for a core reset that spans at least one clock edge,
+which the minimum length of 20 ns ensures. No run applies a shorter pulse.
