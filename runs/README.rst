@@ -63,6 +63,7 @@ R20b   tme_slice   eco        -12.6       -171       +5.3      --        33     
 R20c   tme_slice   fix        +5.0        --         +3.1      --        6,157  --               route of changed nets only; not adopted
 R21a   tme_top     tree       -214.4      -71,433    +5.1      --        --     --               reset registers, kept names, R20's slice
 R21b   tme_top     groute     -487.4      --         -136.9    44        --     --               before repair; repair still running
+R22    tme_slice   eco        -12.6       --         +5.3      --        53     --               ECO 1 on R20: equiv, frozen pass; 9 shorts
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

@@ -60,8 +60,8 @@ Closed:
   netlists, SPEF and stand-alone SDC of each level, each read back; the
   slice's from R20, of the ECO revision from R16, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
-  12 of 12 runs; ECO 1 on R14b is equivalent to the patched RTL and frozen
-  holds (R16).
+  12 of 12 runs; ECO 1 on R20 is equivalent to the patched RTL and frozen
+  holds (R22).
 
 Open (figures and causes in signoff/pending and the run records):
 - slice (R20b): setup -12.6 ps at SS on 54 line_data and pointer_base
@@ -85,8 +85,11 @@ Open (figures and causes in signoff/pending and the run records):
   the compressor's match entries into its first stage;
 - top size: 72,460 logic cells against at most 48,000; the dictionary match
   at 8 words a cycle is most of it (R12a, R21);
-- ECO 1 (R16) and ECO 2 (R13c) were last laid out on older bases, and the
-  own checks do not run on the ECO revision;
+- ECO 1 on R20 (R22, 30 cells added, 18 spares used, 87 nets rerouted):
+  equivalent to the patched RTL and frozen, update path +131.0 ps at SS,
+  with the base's misses and 299 router markers and 9 shorts of its own
+  route; ECO 2 (R13c) was last laid out on an older top, and the own checks
+  do not run on the ECO revision;
 - a page of one repeated line runs at 5.55 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
@@ -145,7 +148,7 @@ measured, with the run that made it.
 |---|---|---|---|
 | core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -12.6 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`); top on the new RTL after its tree: -214.4 ps (flow) | R20b, R17, R21 |
 | hold | no violation at FF | slice +5.3 ps (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R20b, R17 |
-| same-bucket update slack | at least 60 ps at SS | +137.0 ps routed with the bucket registers (flow's extraction); ECO 1 +89.6 ps on R14b | R20, R16 |
+| same-bucket update slack | at least 60 ps at SS | +137.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R20, R22 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,170 per routed slice; 98,148 at the top routed (with R14b's slice), taps and fill apart | R20, R17 |
