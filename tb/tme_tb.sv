@@ -606,6 +606,69 @@ module tme_tb;
     axi_read_reorder = 1'b0;
   endtask
 
+  // Tags A to D of one bucket in each slice, then E with D's fingerprint
+  // and other data
+  int lru_line [4][5];
+
+  // the lines named by role in every slice, slices interleaved, zero lines after them
+  task automatic lru_page(input int roles [$], input int outcome [$], input string what);
+    int page;
+    int key;
+    page = stimulus::new_page();
+    for (int i = 0; i < 64; i++) begin
+      key = 64 * page + i;
+      if (i / 4 < roles.size()) begin
+        page_line[key]      = lru_line[i % 4][roles[i / 4]];
+        expect_outcome[key] = outcome[i / 4];
+      end else begin
+        page_line[key] = stimulus::add_line('0);
+      end
+    end
+    send(page);
+    wait_records(3000, what);
+  endtask
+
+  // One bucket of each slice from the reset sweep. A to D fill ways 3 to 0,
+  // so A is the least recently used. E collides with D and replaces A, so
+  // the bucket holds D's tag twice, E at rank 0 and D at rank 1, and a copy
+  // of E must take E's way. Copies of E, C and B then pin three ways while a
+  // copy of A comes in, which must replace D, the only way unpinned.
+  task automatic pressure_lru();
+    logic [9:0]  spot;
+    logic [31:0] seen [$];
+    start_engine(8, 10'h2A5);
+    axi_read_min     = 60;
+    axi_read_max     = 60;
+    axi_read_reorder = 1'b0;
+    axis_gap_min     = 0;
+    axis_gap_max     = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      spot = {8'(stim_range(0, 255)), 2'(slice)};
+      seen.delete();
+      for (int k = 0; k < 4; k++) begin
+        do
+          lru_line[slice][k] = line_at(spot);
+        while (reference::fingerprint(line_pool[lru_line[slice][k]]) inside {seen});
+        seen.push_back(reference::fingerprint(line_pool[lru_line[slice][k]]));
+      end
+      lru_line[slice][4] = stimulus::add_line(line_pool[lru_line[slice][3]] ^ reference::kernel(32'hFFFF_FFFF, 1'b0));
+      if (reference::fingerprint(line_pool[lru_line[slice][4]]) != seen[3])
+        fail("bench LRU lines E and D differ in fingerprint");
+    end
+
+    lru_page('{0, 1, 2, 3}, '{OUTCOME_INSERTED, OUTCOME_INSERTED, OUTCOME_INSERTED, OUTCOME_INSERTED},
+             "LRU buckets filled");
+    lru_page('{4}, '{OUTCOME_COLLISION}, "LRU way replaced after a collision");
+    lru_page('{4, 2, 1, 0}, '{OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_INSERTED},
+             "two ways of one tag, then the unpinned way replaced");
+
+    // D now meets only E's way, and differs from it
+    lru_page('{0, 1, 2, 4, 3},
+             '{OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_COLLISION},
+             "LRU buckets after the replacements");
+  endtask
+
   // PURGE written while the lines of a page still wait for their reads
   task automatic pressure_purge();
     logic [511:0] line;
@@ -1611,6 +1674,7 @@ module tme_tb;
 
     pressure_buckets();
     pressure_verify();
+    pressure_lru();
   endtask
 
   // collision: equal fingerprints, read data of different IDs interleaved

@@ -42,8 +42,9 @@ Closed:
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
-  top, 29 of 30 and 19 of 20 at the slice (R20b; R18b 30 of 30), with the
-  survivors listed below; the retire order queue is filled (256 lines), a fabric reset is
+  top, 30 of 30 and 19 of 20 at the slice (mutant check on the bench with
+  the LRU test; R20b's sign-off run 29 of 30), with the survivors listed
+  below; the retire order queue is filled (256 lines), a fabric reset is
   swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
   its owner's write response in each slice, and every slot owns a way while
   its copy arrives; the saturation run (65,535 duplicates) runs in `make
@@ -119,12 +120,28 @@ qualifies it with done_valid, which follows the update phase. A copy of the
 RTL that carries each of these registers beside its mutated twin showed no
 difference at any read in the eleven runs, so no port shows them.
 
-At the slice the benches catch 29 of 30 mutants over all modules and 19 of
-20 in control logic (R20b). Survivor 1 holds bit 1 of one way's LRU rank at 1
-in the bucket's rank compare. It was caught before the slices' reset was
-retimed, which moved the bench's timing by a cycle, so it was caught by
-chance. Survivor 106 holds the verify stage's pick load at 1 in the entry
-select. Neither has a directed test yet.
+At the slice R20b's sign-off run caught 29 of 30 mutants over all modules
+and 19 of 20 in control logic. Survivor 1 forced one bit of a way's LRU rank
+in the bucket's rank compare. It had been caught by chance before the slices'
+reset was retimed, which moved the bench's timing by a cycle. The same_bucket
+run now ends with a directed LRU test (pressure_lru): in each slice one bucket
+is filled, a collision evicts the least recently used way so that two ways
+hold one tag, and copies must find the right way while others are pinned. It
+fails on the mutant and passes on the design, and the slice's mutant check
+run on the bench of this change catches 30 of 30 and 19 of 20 (not a whole
+sign-off run).
+
+Survivor 106 moves verify entry 14 to its operation state while the pick
+register is still full, so the entry never issues its bucket operation and
+its line never finishes. A port would see this as a hang, but the pick
+register and the operation register are full together only when entries
+become ready in consecutive cycles in descending entry order, in step with
+the bucket port's read and write cycles, and the last of them must be entry
+14 of slice 0. The compare path and the candidate read timing decide those
+cycles, and the bench has no sequence that sets them to the cycle. A copy of
+the RTL that reports every held pick found one in the eleven runs, for entry
+15 of slice 1 in the same_bucket run, so the survivor is a bench weakness and
+not an unobservable change.
 
 Two weaknesses remain. The last-insert test in the latency run offers each
 page 24 core cycles after the previous page's last write response, and it
