@@ -66,9 +66,9 @@ with 23 checks passed. routing, lvs, slack, clocks and electrical fail on
 the base's own misses and on the ECO route's new ones (shorts on M2 near
 u_bucket.promote_row at x 23 to 24 um, y 67 to 70 um, one of them to VDD), which read as
 failures because the revision's pending rows are not kept apart from the
-base's. The record check failed on the cells added (30 against R16's 26),
-and a second whole run with --record was started to renew the ECO
-revision's row of runs/signoff.csv.
+base's. The record check failed on the cells added (30 against R16's 26).
+A second whole run with --record renewed the ECO revision's rows of
+runs/signoff.csv and ended with the same verdict and 23 checks passed.
 
 4 Not run
 =========
