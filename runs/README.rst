@@ -62,7 +62,7 @@ R20a   tme_slice   groute     -38.2       -886       +3.5      0         --     
 R20b   tme_slice   eco        -12.6       -171       +5.3      --        33     6,973.2          sign-off, recorded: drc passes, 4 shorts
 R20c   tme_slice   fix        +5.0        --         +3.1      --        6,157  --               route of changed nets only; not adopted
 R21a   tme_top     tree       -214.4      -71,433    +5.1      --        --     --               reset registers, kept names, R20's slice
-R21b   tme_top     groute     -487.4      --         -136.9    44        --     --               before repair; repair still running
+R21b   tme_top     groute     -440.3      -240,936   -28.2     44        --     --               repair: 2,218 buffers, hold stops at -31 ps
 R22    tme_slice   eco        -12.6       --         +5.3      --        53     --               ECO 1 on R20: equiv, frozen pass; 9 shorts
 =====  ==========  =========  ==========  =========  ========  ========  =====  ===============  ==========================================
 

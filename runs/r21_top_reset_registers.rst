@@ -101,9 +101,34 @@ Slice   reset register to rst_n     synchronizer to reset register
 3       +242.7 ps                   +521.4 ps
 ======  ==========================  ================================
 
-5 Not run
+5 Repair after global route
+===========================
+
+The repair buffered 1,580 nets for slew, load and length (2,218 buffers),
+then repaired hold at 3,818 endpoints with 39 buffers and 110 resized cells,
+which stopped at -31.1 ps. Its incremental route ended with congestion
+(GRT-0115). After the repair, on the global route's parasitics:
+
+::
+
+    after repair, corner SS
+    setup WNS -440.3 ps, hold WNS -0.6 ps
+    after repair, corner FF
+    setup WNS 161.2 ps, hold WNS -28.2 ps
+    tns max -240936.3
+
+.. image:: img/tme_top_r21_congestion.png
+
+The congestion map of the repaired global route shows the strip crowded from
+the middle channel to the page buffer, where the ingest bus, the compressor
+and the store bus meet, and light west of slice 1.
+
+R17b, on the old RTL and R14b's slice, read -331.6 ps and -25.6 ps. The
+setup miss still comes from the compressor's match logic and the spread of
+the clock-gated groups, which the reset registers do not touch.
+
+6 Not run
 =========
 
-The repair after global route had not ended when this record was written.
 The top's detailed route, final stage, sign-off and hand-off views were not
 run on R21, so the top's pending rows still give R17's figures.

@@ -22,7 +22,7 @@ figures below name their run, and each run's record names the commit of its
 scripts; this text describes main at the commit that holds it. R20 was built
 from the slice's floorplan with the scripts of commit 88766c0, and R21 from
 the top's synthesis with the same scripts, on R20's slice. R21 was judged
-after its tree and on its global route before repair; the top's routed
+after its tree and on its global route; the top's routed
 layout and its sign-off figures are still R17's, on R14b's slice and the
 RTL before the reset registers.
 
@@ -82,8 +82,9 @@ Open (figures and causes in signoff/pending and the run records):
   of their target, the gate groups spread by 91 ps, the page buffer SRAMs
   are 39 to 55 ps late, and the reset's paths into the slices meet by
   106 ps or more; setup after the tree is -214.4 ps at SS, and the global
-  route leaves 44 overflows and reads -487.4 ps before its repair, from
-  the compressor's match entries into its first stage;
+  route leaves 44 overflows and reads -487.4 ps before its repair and
+  -440.3 ps after it (hold -28.2 ps at FF), from the compressor's match
+  entries into its first stage;
 - top size: 72,460 logic cells against at most 48,000; the dictionary match
   at 8 words a cycle is most of it (R12a, R21);
 - ECO 1 on R20 (R22, 30 cells added, 18 spares used, 87 nets rerouted):
