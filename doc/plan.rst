@@ -934,41 +934,66 @@ channels between slices          12 um at most
 15.2 Slice
 ----------
 
-A slice is about 136 um by 95 um. The bucket macros stand at its west and east
-edges and the staging pair stands back to back at the north centre. All
-macro pins are on the left edge on M4 in the library orientation, so the
-orientations below turn each pin edge toward the slice's centre channels.
+The slice is 167.346 um by 117.180 um (19,610 um2) from run R11 on, and its
+core lies 0.540 um inside each edge. The four SRAM macros hang from the north
+edge of the core and leave the south band to the port registers. The bucket
+pair stands at the west end, where the bucket's ports are, and the staging
+pair at the east end. The macros of a pair face each other across a channel of
+their own, and the backs of the two inner macros abut to leave no trapped
+cells between them. The kit puts every SRAM pin on the master's west edge on
+M4, and MY turns the pins to the east. The table gives the plan's place and
+the lower left corner at which the flow places each macro.
 
-==========================  ============  ============  ===============
-Macro                       Size (um)     Place         Orientation
-==========================  ============  ============  ===============
-bucket A (ways 0, 1)        16.72 x 84.0  west edge     MY, pins east
-staging low (bytes 0-31)    33.25 x 46.8  north centre  R0, pins west
-staging high (bytes 32-63)  33.25 x 46.8  north centre  MY, pins east
-bucket B (ways 2, 3)        16.72 x 84.0  east edge     R0, pins west
-==========================  ============  ============  ===============
+==========================  ============  ====  ============  ================
+Macro                       Size (um)     Orn.  Plan place    Flow x, y (um)
+==========================  ============  ====  ============  ================
+bucket low (ways 0, 1)      16.72 x 84.0  MY    west edge     0.540, 32.640
+bucket high (ways 2, 3)     16.72 x 84.0  R0    east edge     45.252, 32.640
+staging high (bytes 32-63)  33.25 x 46.8  MY    north centre  61.992, 69.840
+staging low (bytes 0-31)    33.25 x 46.8  R0    north centre  133.542, 69.840
+==========================  ============  ====  ============  ================
 
-Bytes 0 to 31 meet ways 0 and 1 in the west channel, and bytes 32 to 63 meet
-ways 2 and 3 in the east channel. Each channel is (136 - 2 x 16.72 - 2 x 33.25)
-/ 2 = 18.0 um wide. The update logic sits south of the staging pair between
-both channels, and the input stage, result outputs and store outputs sit along
-the south edge, below the bucket macros (11 um) and the staging pair (48.2 um).
+The same-bucket update runs from both bucket macros back into both. With the
+bucket macros at the two ends of the slice, as planned, it crossed about
+130 um of staging logic, where repair left its way select on long nets (run
+R11). Side by side, the bucket pair keeps the update in its own channel. Setup
+at SS after the global route's repair went from -307.2 ps (run R07a) to
+-37.9 ps (run R11a).
 
-The utilization counts standard cells and taps over the core area less the
-macro area. The derivation is below.
+The bucket channel is set to 28.0 um, the staging pair takes the rest of the
+core's width, and every x lies on the 0.054 um site. The widths follow from
+the places above.
 
 ===============================  ==============================================
-Item                             Figure (estimate)
+Item                             Derivation (um)
 ===============================  ==============================================
-slice area                       136 x 95 = 12,920 um2
-macro area                       2 x 1,404.5 + 2 x 1,556.1 = 5,921 um2 (46%)
-core less macros                 6,999 um2
-cell area at 46%                 3,219 um2
-cells                            about 24,000 at 0.134 um2 on average
+bucket channel                   45.252 - (0.540 + 16.72) = 27.99
+inner backs                      61.992 - (45.252 + 16.72) = 0.02
+staging channel                  133.542 - (61.992 + 33.25) = 38.30
+south band                       32.640 - 0.540 = 32.10 under the bucket pair,
+                                 69.840 - 0.540 = 69.30 under the staging pair
 ===============================  ==============================================
 
-The slice came to about one and a half times this count at the first synthesis
-(Section 15.6), so its outline grows beyond 136 um by 95 um.
+Placement keeps standard cells 5.0 um from every macro pin edge, the 2.0 um
+halo included, to let the router leave the M4 pins. This leaves about 18 um of
+the bucket channel and 28.3 um of the staging channel to cells.
+
+The flow keeps the planned 136:95 shape and sizes the core so that standard
+cells and taps fill 46% of the area less the macros, each flop counted with
+its scan twin. The table sets the plan's estimate beside the flow's figures.
+
+================  ===============================  ============================
+Item              Plan (estimate)                  Flow
+================  ===============================  ============================
+area              136 x 95 = 12,920 um2 (outline)  166.266 x 116.100 =
+                                                   19,303 um2 (core)
+macro area        2 x 1,404.5 + 2 x 1,556.1 =      5,921 um2 (31%)
+                  5,921 um2 (46%)
+area less macros  6,999 um2                        13,382 um2
+utilization       46%, or 3,219 um2 of cells       46.3% placed (R11),
+                                                   52.6% routed (R20b)
+standard cells    about 24,000                     43,170 routed (R20b)
+================  ===============================  ============================
 
 15.3 Shared strip
 -----------------
@@ -1023,13 +1048,35 @@ top south       612    about 500 um, west of the      0.82 um      M5
                        page buffer
 top west        129    50 um along the strip          0.39 um      M4, M6
 top east        0
-slice south     952    136 um                         0.143 um     M5, 0.096 um
-                                                                   (2 tracks)
+slice south     952    163.3 um, the edge less        0.172 um     M5, 0.144 um
+                       2.0 um at each end                          (3 tracks)
 ==============  =====  =============================  ===========  =============
 
 The north pins sit on M7 because most of them lie over the slices, which use
-M1 to M6. At two M5 tracks the 952 slice pins take about 91 um, so they can be
-grouped by bus under the logic that uses them.
+M1 to M6.
+
+Each slice pin takes as many whole M5 tracks as the edge allows, because the
+top's strip wiring crowds at a dense pin row. At three tracks the row is
+137.1 um long, and it ends at the east clearance. The pins are grouped by bus
+as listed below, from west to east.
+
+==============================================  =====  ================
+Group                                           Pins   x (um)
+==============================================  =====  ================
+pointer, retire, line control, result           96     28.3 to 42.0
+line_data                                       256    42.1 to 78.9
+clk, rst_n and scan                             11     79.0 to 80.5
+cand_rdata and store_data, bit by bit           512    80.6 to 154.2
+candidate and store control                     77     154.3 to 165.3
+==============================================  =====  ================
+
+The loads of line_data and cand_rdata and the drivers of store_data lie around
+the staging channel. With the row centred (run R18), line_data ran about 41 um
+and cand_rdata 35 um east along the row to their first cells, where the router
+left most of its markers. cand_rdata and store_data both meet the staging
+macros' read data, so their bits alternate. In run R20 the mean distance from
+a pin to its loads fell to 24 um for line_data and 17 um for cand_rdata, and
+sign-off's router markers fell from 558 (R18b) to 38 (R20b).
 
 15.5 Layers
 -----------
