@@ -772,6 +772,10 @@ proc eco_route {drt_passes} {
     }
   }
   puts "nets to route again: [llength $nets]"
+  set report eco_change_drc.rpt
+  if {[info exists ::eco_drc_report]} {
+    set report $::eco_drc_report
+  }
   global_route -end_incremental -verbose
   if {[info exists ::env(ROUTE)] && $::env(ROUTE) eq "global"} {
     puts "detailed route left out (ROUTE=global)"
@@ -783,7 +787,7 @@ proc eco_route {drt_passes} {
   for {set attempt 0} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {
-      detailed_route -output_drc $::reports/eco_change_drc.rpt -droute_end_iter $drt_passes -verbose 1
+      detailed_route -output_drc $::reports/$report -droute_end_iter $drt_passes -verbose 1
     } message]
     set log [utl::redirectStringEnd]
     puts $log

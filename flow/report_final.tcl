@@ -112,7 +112,7 @@ if {[info exists ::env(FINAL_FROM)]} {
   set final_from [string trim [gets $file]]
   close $file
 }
-set marker_files {routed route_drc.rpt eco eco_drc.rpt eco_change eco_change_drc.rpt}
+set marker_files {routed route_drc.rpt eco eco_drc.rpt fix fix_drc.rpt eco_change eco_change_drc.rpt}
 if {![dict exists $marker_files $final_from]} {
   error "final stage read $final_from, which has no marker file"
 }
@@ -125,7 +125,7 @@ set markers [llength [regexp -all -inline -line {^violation type} [exec cat $mar
 # The marker file holds at most 10,000 markers of a type (34,500 listed for
 # the router's 51,800 in R17), so the router's own count is read from the
 # stage's log as well.
-set marker_logs {routed droute eco eco eco_change eco_change}
+set marker_logs {routed droute eco eco fix fix eco_change eco_change}
 set marker_log $build/logs/[dict get $marker_logs $final_from].log
 set router_count "not read, $marker_log is missing"
 if {[file exists $marker_log]} {
