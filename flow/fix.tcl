@@ -53,12 +53,12 @@ proc split_clock_leaves {limit} {
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $limit} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set leaves [$leaf getName] $leaf
     }
   }
-  foreach name [dict keys $leaves] {
-    set leaf [$block findInst $name]
-    if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+  dict for {name leaf} $leaves {
+    if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
     set output [[$leaf findITerm Y] getNet]
     set input  [[$leaf findITerm A] getNet]
     set sinks {}
