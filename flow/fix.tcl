@@ -5,21 +5,27 @@
 source flow/settings.tcl
 source flow/eco_lib.tcl
 
+# The stage runs twice, from the repair on extracted parasitics and then
+# from its own first round, because a split leaf moves the clock of the
+# flops around it only once its nets are routed (R23b).
+set fix_from $::env(FIX_FROM)
+set fix_to   $::env(FIX_TO)
+
 # Parasitics come from a session of their own (fix_extract.tcl): extracted
 # here, the router's patches would be lost from every net that keeps its
 # wires (R20c).
-read_stage eco
+read_stage $fix_from
 read_corners
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
-read_spef $build/fix_before.spef
+read_spef $build/${fix_to}_before.spef
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
-eco_init fix
+eco_init $fix_to
 
 foreach corner {SS FF} {
   puts "before, corner $corner"
@@ -110,9 +116,10 @@ foreach inst [$block getInsts] {
 }
 
 # Extraction here read within about 1 ps of sign-off's hold on R23, so a
-# small margin serves.
+# small hold margin serves. The new nets are timed without wires, which cost
+# an input path 11 ps of setup in the first try (R23b).
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 3 -setup_margin 5 -max_buffer_percent 1
+repair_timing -hold -hold_margin 3 -setup_margin 20 -max_buffer_percent 1
 set_dont_use $dont_use
 
 foreach inst [$block getInsts] {
@@ -162,10 +169,10 @@ check_placement -verbose
 eco_report_counts
 
 global_connect
-set eco_drc_report fix_drc.rpt
+set eco_drc_report ${fix_to}_drc.rpt
 eco_route $::env(DRT_PASSES)
 
 global_connect
 check_supplies
 report_chains
-save_stage fix
+save_stage $fix_to
