@@ -14,11 +14,14 @@ set fix_to   $::env(FIX_TO)
 # Parasitics come from a session of their own (fix_extract.tcl): extracted
 # here, the router's patches would be lost from every net that keeps its
 # wires (R20c).
+# The port budgets' reference register is picked when the constraints are
+# read, so the parasitics come first. Read the other way round, an input
+# path read +8.6 ps here and -5.7 ps in the final report (R23c).
 read_stage $fix_from
 read_corners
+read_spef $build/${fix_to}_before.spef
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
-read_spef $build/${fix_to}_before.spef
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
