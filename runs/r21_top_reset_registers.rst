@@ -16,8 +16,9 @@ R20's: its placed abstract for synthesis and placement, and its routed views
 for the tree and the global route. The scripts are those of commit 88766c0.
 The tree stage ran through its own calls of its three sessions for the first
 time (1,596 s). The global route's repair (GROUTE_REPAIR=2) was still running
-when this record was written, so the top is judged here after its tree and
-on its global route before repair.
+when the first part of this record was written. R21b is the repaired global
+route, and R21c its detailed route, final stage and sign-off (Sections 6
+and 7).
 
 2 Synthesis and placement
 =========================
@@ -127,8 +128,91 @@ R17b, on the old RTL and R14b's slice, read -331.6 ps and -25.6 ps. The
 setup miss still comes from the compressor's match logic and the spread of
 the clock-gated groups, which the reset registers do not touch.
 
-6 Not run
+6 Detailed route and final stage (R21c)
+=======================================
+
+The router's four passes on the repaired global route took 8,921 s at 12
+threads and peaked at 32.4 GB:
+
+::
+
+    R17c route  (four passes, R14b's slice)                    51,800
+    R21c route   148,968   98,068   99,678   70,715
+
+The second and third passes did not reduce the count. The router's report
+lists 39,611 of the markers (the file stops at 10,000 of a type), and 36,291
+of those lie in x 450 to 550 um and y 0 to 100 um, where the compressor's
+match logic sits. The final stage's report, on its own extraction:
+
+::
+
+    setup WNS SS     -581.6 ps
+    setup TNS SS     -633892.1 ps
+    setup WNS FF     99.2 ps
+    hold WNS FF      -41.1 ps
+    hold WNS SS      -21.3 ps
+    std cells        99814 (taps 8776, fill 171542 apart)
+    buffers          32804
+    flavours         LVT 28687, RVT 62464, SLVT 8663 (8.7%)
+    utilization      31.8% of the core less macros
+
+.. image:: img/tme_top_r21_routed.png
+
+7 Sign-off (R21c)
+=================
+
+The top's sign-off ran whole on the final layout with ``--record`` (``signoff
+run -j 3 --record signoff/tme_top.toml``, 2 h 20 min beside the slice's
+routes), on R20's slice views and GDS. It ended SIGNOFF FAIL with 20 checks
+passing:
+
+::
+
+    SIGNOFF FAIL tme_top-base (not signed off): 20 passed; failed: rtl, levels;
+    open: size, routing, drc, lvs, slack, clocks, electrical
+
+============  ========  =====================================================
+Check         Result    Figure
+============  ========  =====================================================
+rtl           pass      7 of 7 items on the final netlist; 96 of 47,463
+                        compare points rest on random cycles (u_ingest
+                        line entries); the pending row is removed
+levels        fail      the slice's sign-off does not pass; new pending row
+bench         pass      16 of 16 (2.00 cycles a line, decision in 8 cycles)
+coverage      pass
+mutants       pass      survivors 6, 11, 95, 99 and 109 as before
+gatesim       pass      22 of 22 on the final netlist
+equiv         pass
+crossings     pass      10 of 10
+ir            pass      1.95% (slice 0.39% in R20b)
+size          open      73,102 logic cells against at most 48,000
+slack         open      setup -581.6 ps at SS, hold -39.4 ps at FF
+clocks        open      clock slew 200.3 ps at TT (16 pins), port skew 72.2 ps
+electrical    open      635 slew pins at SS, 263 at TT, 264 at FF
+routing       open      37,971 rule violations, 19,070 shorts
+lvs           open      607 shorts
+drc           open      8,150 judged markers on 278 of 1,387 windows
+============  ========  =====================================================
+
+The worst setup path now starts at slice 3's cand_valid, which the top reads
+from the slice's timing view (534 ps from the slice's clock pin into about
+30 fF of strip wire) and takes through about twelve gates of the store port's
+read arbitration into m_axi_araddr. cand_valid has no capture register beside
+the slice's pin, and the plan's latency (Section 14) gives the candidate
+request one cycle from the slice's output register to the AR register. The
+compressor's match paths follow. On the global route the compressor's paths
+were the worst (-440.3 ps), and routing added about 140 ps to the strip's
+long nets.
+
+The record check's figures now hold R21c's, among them 14,876 excepted
+endpoints (R09: 194). Most are the D pins of the scan flops that the shift
+mode's constraints cut (every scan flop takes SI there), which the top's
+netlist now has in full.
+
+8 Not run
 =========
 
-The top's detailed route, final stage, sign-off and hand-off views were not
-run on R21, so the top's pending rows still give R17's figures.
+The top's flat timing, scan shift, four-state and targets checks and its
+hand-off views were not run on R21c. The top was not rebuilt on the slice of
+R23, whose views differ from R20's that its tree was hung on.
+
