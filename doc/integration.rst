@@ -246,10 +246,10 @@ setup            607 arcs, -125.0 to 294.2 ps at SS,     625 arcs, -612.6 to 190
 SPEF             43 of 45,649 nets without parasitics    46 of 95,518 nets without parasitics
 ===============  ======================================  ======================================
 
-The slice's base views were built again from run R20 and pass every check.
-They give 952 signal pins, 341 clock-to-output arcs (largest 514.4 ps at SS
-and 296.9 ps at FF) and 607 setup arcs (-170.2 to 417.7 ps at SS, -110.4 to
-217.0 ps at FF), and 47 of 44,510 nets are without parasitics. The largest
+The slice's base views were built again from run R23d and pass every check.
+They give 952 signal pins, 341 clock-to-output arcs (largest 511.7 ps at SS
+and 297.8 ps at FF) and 607 setup arcs (-171.3 to 406.5 ps at SS, -111.0 to
+227.2 ps at FF), and 49 of 44,626 nets are without parasitics. The largest
 setup value is rst_n's, whose path to the slice's reset loads takes most of
 the period (specification, Section 16.3). The slice's ECO views were last
 built from run R16, on R14b's slice, and the top's views were not built again

@@ -212,7 +212,19 @@ netlist now has in full.
 8 Not run
 =========
 
-The top's flat timing, scan shift, four-state and targets checks and its
-hand-off views were not run on R21c. The top was not rebuilt on the slice of
+The flat timing check (the script of ``make flat-timing``, run by hand
+after it failed on its planted fault) read R21c with R20's slices flat and
+fails, in step with sign-off:
+
+::
+
+    mode   corner  setup WNS   setup TNS    hold WNS  hold TNS  unannotated
+    func   SS       -586.1    -635873.4      -38.5     -882.6            3
+    func   FF         80.6          0.0      -39.4    -2563.0            3
+    shift  SS       6347.7          0.0       23.7        0.0            3
+    shift  FF       6783.5          0.0      -43.6    -1348.2            3
+
+The top's scan shift, four-state and targets checks and its hand-off views
+were not run on R21c. The top was not rebuilt on the slice of
 R23, whose views differ from R20's that its tree was hung on.
 

@@ -8,7 +8,7 @@ and writes each page record through one 256-bit AXI4 master. Control is a
 32-bit AHB-Lite slave on the fabric clock. It is built in ASAP7 for 850 MHz at
 the slow corner.
 
-![Routed top](runs/img/tme_top_routed.png)
+![Routed top, R21c](runs/img/tme_top_r21_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -21,10 +21,12 @@ The design is not signed off. Neither level reaches SIGNOFF PASS. The
 figures below name their run, and each run's record names the commit of its
 scripts; this text describes main at the commit that holds it. R20 was built
 from the slice's floorplan with the scripts of commit 88766c0, and R21 from
-the top's synthesis with the same scripts, on R20's slice. R21 was judged
-after its tree and on its global route; the top's routed
-layout and its sign-off figures are still R17's, on R14b's slice and the
-RTL before the reset registers.
+the top's synthesis with the same scripts, on R20's slice; R21c is its
+detailed route, final stage and sign-off. R23 runs the slice's stages after
+its first detailed route again with the scripts of commit 77d6400 (the repair
+on extracted parasitics, and the fix stage that routes only what it changes).
+The top was not laid out again on R23's slice, whose timing views differ from
+R20's, so a rebuild of the top starts from its tree.
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
@@ -42,51 +44,52 @@ Closed:
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
-  top, 30 of 30 and 19 of 20 at the slice (mutant check on the bench with
-  the LRU test; R20b's sign-off run 29 of 30), with the survivors listed
+  top, 30 of 30 and 19 of 20 at the slice (R23d's sign-off run), with the
+  survivors listed
   below; the retire order queue is filled (256 lines), a fabric reset is
   swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
   its owner's write response in each slice, and every slot owns a way while
   its copy arrives; the saturation run (65,535 duplicates) runs in `make
   signoff`;
-- the slice's DRC (R20b, the check passes), clock and port skew,
-  equivalence, rtl, crossings, power, IR drop, gate-level simulation and the
-  record of its figures (R20b, whole sign-off with --record);
-- the slice's hold: +5.3 ps at FF (R20b);
-- the slice's same-bucket update: +137.0 ps at SS with its registers on the
-  routed slice (R20, flow's extraction), above the 60 ps that ECO 1 needs;
-- the top's rtl check on its synthesized netlist (7 of 7 items, scratch
-  configuration on the synthesis of commit 5a93a6e; no layout holds it yet);
+- the slice's timing (R23d): setup +2.4 ps at SS and hold +6.2 ps at
+  FF in both modes, no pin over the slew limit, clock pin slew within 60 ps
+  at TT, clock and port skew; its DRC, equivalence, rtl, crossings, power,
+  IR drop, gate-level simulation and the record of its figures (R23d, whole
+  sign-off with --record);
+- the slice's same-bucket update: +135.1 ps at SS with its registers on the
+  routed slice (R23d, flow's extraction), above the 60 ps that ECO 1 needs;
+- the top's rtl check on its final netlist (R21c, 7 of 7 items), and its
+  bench, coverage, mutants, gate-level simulation (22 of 22 on the final
+  netlist), equivalence, crossings and IR drop (1.95%) in the same whole
+  sign-off run with --record;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's from R20, of the ECO revision from R16, the top's last from R09;
+  slice's from R23d, of the ECO revision from R16, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs; ECO 1 on R20 is equivalent to the patched RTL and frozen
   holds (R22).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice (R20b): setup -12.6 ps at SS on 54 line_data and pointer_base
-  inputs, whose hold delay cells take the last of a window of a few ps
-  between hold at FF and setup at SS; 13 slew pins at SS (at most 9.6 ps
-  over) and 15 at FF; clock pin slew 60.5 ps at TT against 60 on two
-  registers of one wide leaf; 33 routing rule violations (38 router
-  markers, most at x 92 to 93 um, y 54 to 55 um) and 4 LVS shorts. A last
-  repair that routes only the nets it changes was tried and not adopted
-  (R20c);
-- top (R17, on R14b's slice, tree of commit 6be3d3a): routed with four
-  detailed route passes, which end with 51,800 router violations, most in
-  x 500 to 600 um and y 0 to 100 um of the strip, where the compressor's
-  match logic sits. After routing setup is -517.4 ps at SS and hold
-  -48.2 ps at FF (sign-off, `--only`, the function checks left out). On
-  the new RTL and R20's slice (R21) the tree hangs the slices within 10 ps
-  of their target, the gate groups spread by 91 ps, the page buffer SRAMs
-  are 39 to 55 ps late, and the reset's paths into the slices meet by
-  106 ps or more; setup after the tree is -214.4 ps at SS, and the global
-  route leaves 44 overflows and reads -487.4 ps before its repair and
-  -440.3 ps after it (hold -28.2 ps at FF), from the compressor's match
-  entries into its first stage;
-- top size: 72,460 logic cells against at most 48,000; the dictionary match
-  at 8 words a cycle is most of it (R12a, R21);
+- slice (R23d): two nets open, net9082 and net9083, the outputs of two hold
+  buffers that the fix stage's first round added, which end on M1 short of
+  their scan-in pins though the router reported no marker (routing, lvs and
+  parasitics fail on them); no rule violation and no short. ECO 1 was not
+  run again on R23d;
+- top (R21c, on R20's slice): four detailed route passes end with 70,715
+  router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
+  where the compressor's match logic sits (37,971 rule violations, 19,070
+  shorts in the routing check, 607 LVS shorts, 8,150 judged DRC markers on
+  278 of 1,387 windows). Setup is -581.6 ps at SS, worst from slice 3's
+  cand_valid, which has no capture register beside its pin and reaches
+  m_axi_araddr through the store port's read arbitration, then from the
+  compressor's match entries; hold -39.4 ps at FF; 635 slew pins at SS;
+  clock slew 200.3 ps at TT on 16 pins and port register skew 72.2 ps
+  against 58.8. The top's levels check fails while the slice is not signed
+  off. Flat timing with R20's slices fails alike (setup -586.1 ps at SS,
+  hold -43.6 ps at FF in shift mode); scan shift, four-state and targets
+  were not run on R21c;
+- top size: 73,102 logic cells against at most 48,000; the dictionary match
+  at 8 words a cycle is most of it (R12a, R21c);
 - ECO 1 on R20 (R22, 30 cells added, 18 spares used, 87 nets rerouted):
   equivalent to the patched RTL and frozen, update path +131.0 ps at SS,
   with the base's misses and 299 router markers and 9 shorts of its own
@@ -128,9 +131,8 @@ reset was retimed, which moved the bench's timing by a cycle. The same_bucket
 run now ends with a directed LRU test (pressure_lru): in each slice one bucket
 is filled, a collision evicts the least recently used way so that two ways
 hold one tag, and copies must find the right way while others are pinned. It
-fails on the mutant and passes on the design, and the slice's mutant check
-run on the bench of this change catches 30 of 30 and 19 of 20 (not a whole
-sign-off run).
+fails on the mutant and passes on the design. The slice's whole sign-off
+run of R23a, on this bench, caught 30 of 30 and 19 of 20.
 
 Survivor 106 moves verify entry 14 to its operation state while the pick
 register is still full, so the entry never issues its bucket operation and
@@ -164,19 +166,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS -12.6 ps (sign-off); top routed: -517.4 ps (sign-off, `--only`); top on the new RTL after its tree: -214.4 ps (flow) | R20b, R17, R21 |
-| hold | no violation at FF | slice +5.3 ps (sign-off); top -48.2 ps on 701 endpoints (sign-off, `--only`) | R20b, R17 |
-| same-bucket update slack | at least 60 ps at SS | +137.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R20, R22 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.4 ps (sign-off); top routed: -581.6 ps (sign-off) | R23d, R21c |
+| hold | no violation at FF | slice +6.2 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R23d, R21c |
+| same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R23d, R22 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 43,170 per routed slice; 98,148 at the top routed (with R14b's slice), taps and fill apart | R20, R17 |
-| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.6% routed (flow) | R20 |
+| cells | about 116,000 placed | 43,286 per routed slice; 99,814 at the top routed, taps and fill apart | R23d, R21c |
+| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R23d |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
-| SLVT share | at most 35% of cells | 11.5% slice routed | R20 |
-| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R20, R21 |
-| clock | insertion and skew across levels | slice register mean insertion 330.3 ps at SS, port skew 34.1 ps, clock slew 60.5 ps at TT on 2 pins against 60 (sign-off, R20b); top port register skew passes in both modes, clock slew 100.8 ps at TT on 17 pins, latency 342.0 to 1,033.8 ps (sign-off, `--only`, and final report) | R18b, R17 |
-| IR drop | at most 3% for slice and top together | slice 0.39% (R20b); top not measured again since R09 (1.87%) | R20b, R09 |
-| DRC, LVS | clean | slice 0 judged markers (check passes), 4 shorts, 38 router markers; top 5,965 judged markers, 546 shorts, 51,800 router violations | R20b, R17 |
+| SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R23d, R21c |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R23d, R21 |
+| clock | insertion and skew across levels | slice register mean insertion 329.4 ps at SS, port skew 34.9 ps, clock pin slew 50.4 ps at TT (sign-off); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R23d, R21c |
+| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R23d, R21c |
+| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, 2 open nets (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R23d, R21c |
 
 ## Tools
 
@@ -221,7 +223,8 @@ where it must fail, then on the placed slice).
 | `make place` | both levels synthesized, placed and reported, with the slice's placed views |
 | `make tme_slice-place`, `make tme_top-place` | one level through placement |
 | `make tme_slice-cts`, `-groute`, `-route`, `-final`, `-gds`, `-report-final` | one level through a later stage (also for tme_top) |
-| `make tme_slice-eco` | the repair on extracted parasitics and a second route, which the slice's final stage reads |
+| `make tme_slice-eco` | the repair on extracted parasitics and a second route |
+| `make tme_slice-fix` | the last repair in two rounds, each routing only the nets it changes, which the slice's final stage reads |
 | `make layout` | both levels to GDS, with the final reports and the slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on the slice and on the top, the own checks, and the ECO revision's stages and sign-off at both levels; the parts run side by side as their inputs are built, the targets script last (174 minutes in R09; the top's detailed route alone peaks at about 24 GB) |
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
