@@ -176,8 +176,12 @@ IR drop                         0.39%                   0.39%
 The two open nets are the outputs of two hold buffers that the fix stage's
 first round added (hold9083 and hold9084, both on scan links). Each ends on
 M1 short of its SI pin, though the router reported no marker in either
-round, and sign-off's parasitics check finds them partly extracted. The
-cause was not traced in this run. The parasitics check has a pending row for
+round, and sign-off's parasitics check finds them partly extracted. In the
+first round's database both nets have no wire at all. That round's route
+stopped once on DRT-1231 and ran again from the same guides, so the second
+call of the router appears to have left these two new nets out; the second
+round did not touch them. The route's retry should check that every changed
+net has a wire before it ends. The parasitics check has a pending row for
 them beside routing and lvs.
 
 ECO 1 was not run again on R23d, and the top was not laid out again on it.

@@ -71,9 +71,10 @@ Closed:
 
 Open (figures and causes in signoff/pending and the run records):
 - slice (R23d): two nets open, net9082 and net9083, the outputs of two hold
-  buffers that the fix stage's first round added, which end on M1 short of
-  their scan-in pins though the router reported no marker (routing, lvs and
-  parasitics fail on them); no rule violation and no short. ECO 1 was not
+  buffers that the fix stage's first round added, which have no wire after
+  that round's route, retried once after DRT-1231, although the router
+  reported no marker (routing, lvs and parasitics fail on them); no rule
+  violation and no short. ECO 1 was not
   run again on R23d;
 - top (R21c, on R20's slice): four detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
