@@ -169,7 +169,7 @@ measured, with the run that made it.
 |---|---|---|---|
 | core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.4 ps (sign-off); top routed: -581.6 ps (sign-off) | R23d, R21c |
 | hold | no violation at FF | slice +6.2 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R23d, R21c |
-| same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R23d, R22 |
+| same-bucket update slack | at least 60 ps at SS | +135.1 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R23d, R22 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,286 per routed slice; 99,814 at the top routed, taps and fill apart | R23d, R21c |
