@@ -757,8 +757,78 @@ proc eco_report_counts {} {
   }
 }
 
+# Global route's incremental mode reroutes a net only when the places of
+# its pins differ from those it knew when the mode opened. A net that a
+# repair made before the mode opened (a hold buffer's output, for one), and
+# whose cells did not move after, keeps no guide, and detailed route leaves
+# it without a wire (R23d). Such a net is made anew inside the incremental
+# window: a new net takes its pins and then its name, so that global route
+# sees a new net and routes it.
+proc eco_renew_nets {nets} {
+  set block [eco_block]
+  foreach net $nets {
+    set name [$net getName]
+    set type [$net getSigType]
+    set fresh [odb::dbNet_create $block ${name}__renew]
+    $fresh setSigType $type
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+}
+
+# Signal and clock nets with two or more pins and no wire.
+proc eco_unrouted_nets {} {
+  set missing {}
+  foreach net [[eco_block] getNets] {
+    if {[$net isSpecial]} continue
+    set type [$net getSigType]
+    if {$type ne "SIGNAL" && $type ne "CLOCK"} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend missing $net
+    }
+  }
+  return $missing
+}
+
+proc eco_detailed_route {drt_passes report} {
+  set block [eco_block]
+  # The router can stop on a pin without an access point on a net that the
+  # change did not touch (DRT-1231). That net's wires are removed too, and
+  # the route runs again from the guides.
+  for {set attempt 0} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::reports/$report -droute_end_iter $drt_passes -verbose 1
+    } message]
+    set log [utl::redirectStringEnd]
+    puts $log
+    if {!$failed} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "DRT-1231 at $inst_name/$pin_name: wires of [$net getName] removed, route again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # The wires of every touched net are removed and routed again, globally
-# and then in detail. ROUTE=global stops after the global route.
+# and then in detail. ROUTE=global stops after the global route. Every
+# signal net must have a wire at the end: a net left without one is routed
+# once more, and the stage fails if any is still open.
 proc eco_route {drt_passes} {
   global top_routing_layer
   set block [eco_block]
@@ -781,25 +851,24 @@ proc eco_route {drt_passes} {
     puts "detailed route left out (ROUTE=global)"
     return
   }
-  # The router can stop on a pin without an access point on a net that the
-  # change did not touch (DRT-1231). That net's wires are removed too, and
-  # the route runs again from the guides.
-  for {set attempt 0} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::reports/$report -droute_end_iter $drt_passes -verbose 1
-    } message]
-    set log [utl::redirectStringEnd]
-    puts $log
-    if {!$failed} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-      error $message
+  eco_detailed_route $drt_passes $report
+  set missing [eco_unrouted_nets]
+  if {[llength $missing] > 0} {
+    puts "nets without a wire after detailed route: [llength $missing]"
+    foreach net $missing {
+      puts "  no wire: [$net getName]"
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
-    puts "DRT-1231 at $inst_name/$pin_name: wires of [$net getName] removed, route again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    global_route -start_incremental
+    eco_renew_nets $missing
+    global_route -end_incremental -verbose
+    eco_detailed_route $drt_passes $report
+    set missing [eco_unrouted_nets]
+    if {[llength $missing] > 0} {
+      foreach net $missing {
+        puts "  still no wire: [$net getName]"
+      }
+      error "[llength $missing] nets have no wire after the second route"
     }
   }
+  puts "every signal net has a wire"
 }

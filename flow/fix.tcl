@@ -105,6 +105,12 @@ proc split_clock_leaves {limit} {
   }
 }
 
+# Global route's incremental mode opens before any change, so that it sees
+# every net that the split and the repair make or change. Opened after them
+# (R23d), it rerouted only the nets of cells that legalization moved, and
+# two new hold buffers' outputs were left without guide and wire.
+global_route -start_incremental
+
 set fix_moved {}
 split_clock_leaves 58
 
@@ -156,7 +162,6 @@ foreach corner {SS FF} {
 # ----------------------------------------------------------------------------
 
 # Only new and moved cells are legalized; the rest keep their places.
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst in $eco_added || $inst in $fix_moved} continue
