@@ -469,9 +469,18 @@ both at beat 0. At one line every 2 cycles a unique line therefore holds 6.5
 places on average and a duplicate 6, so 8 places hold the rate for every mix
 of Section 13. Six places held the throughput workload at 2.00 cycles a line,
 but a mix of half unique and half duplicate lines needs 6.25 on average, so the
-FIFO keeps 8 (run R12). A flush and a beat may enter in one cycle. A flush may arrive with a line's last beat. A
-flush with beat 0 of a page's first unique line ends the previous page, so it is
-queued ahead of that beat.
+FIFO keeps 8 (run R12). A flush and a beat may enter in one cycle. A flush may
+arrive with a line's last beat. A flush with beat 0 of a page's first unique
+line ends the previous page, so it is queued ahead of that beat.
+
+The FIFO is a circular buffer. Each place holds a beat's 256 bits and three
+flags (flush, first and last). A push writes the place under a one-hot write
+pointer, and a beat's data flops load through a clock gate of their own, so an
+item is written once and never shifted. A flush marker takes a place of its
+own, in which only the flags are written. The head is read through an 8:1
+select on a one-hot read pointer, which advances with every pop. The read
+pointer is held in nine copies, one for each head word and one for the flags,
+so that no copy drives more than 256 select gates.
 
 The compressor keeps a dictionary of 16 words of 32 bits per page, cleared
 (all entries invalid) before the page's first unique line, with a replacement
@@ -492,6 +501,47 @@ Order  Condition                                 Bits   Code
 The lowest matching index wins in rules 2 and 3. After a group, its literal
 words are written into the dictionary in word order at the replacement pointer,
 which advances by one (modulo 16) per literal.
+
+The match takes three stages after the FIFO head, so that no path leads from an
+entry through the coding of a beat back to the entries within one cycle. The
+stages are listed below.
+
+=======  ========================  ===============================================
+Stage    Beat held in              Work
+=======  ========================  ===============================================
+compare  FIFO head                 head words against the 16 entries and against
+                                   the 8 words of the beat ahead
+resolve  resolve registers,        codes, beat length, entries to write, valid
+         loaded at the pop         bits and replacement pointer
+write    code register             entries written from the code register
+=======  ========================  ===============================================
+
+In the compare stage each head word is compared with every valid entry in bits
+[31:8] and [7:0]. An entry that the write stage writes at the end of the same
+cycle is seen with its new word. Each head word is also compared with the 8
+words of the beat ahead, which is the beat held in the resolve stage. The 256
+entry hits and the 128 hits on the beat ahead are registered with the beat.
+
+The resolve stage codes its beat from registers alone. The compare stage misses
+only the writes of the beat ahead, and only when that beat leaves the resolve
+stage in the cycle of the pop. Those writes are registered at the pop as well:
+the literal words of the beat ahead, the entries they write, the word that
+each lane takes, and the entries that survive. An entry survives when the beat
+ahead neither writes it nor starts a page. A word then hits entry e when the
+beat ahead writes e with an equal word, or when e survives and its compare
+hit. When the beat ahead is a flush, or has left the resolve stage before the
+pop, no word is forwarded and every entry survives. Each group is therefore
+coded against the dictionary as it stood before the group, and the codes are
+those of the table above.
+
+The literals are written through 8 lanes. Entries e and e + 8 share lane
+e mod 8, and a lane takes the literal whose rank in the group equals the
+lane's distance from the replacement pointer (modulo 8). A group writes at most
+8 consecutive entries, so a lane carries at most one literal. When a beat
+leaves the resolve stage the valid bits and the pointer are updated, and the
+lane selects and the entries to write are registered. In the next cycle each
+of those entries loads its lane's word from the code register, which then
+holds the beat, through the entry's clock gate.
 
 Codes are packed LSB first. Word 0's code takes the lowest bits, and within a
 code the 2-bit type is lowest, then the index, then the byte or word, each LSB
@@ -868,7 +918,7 @@ The measured rates below come from the testbench's workload and repeated runs.
 Run       Condition                                     Cycles per line
 ========  ============================================  ===============
 workload  workload mix, candidate reads in 250 cycles   2.00
-repeated  one repeated line per page                    5.55
+repeated  one repeated line per page                    5.54
 ========  ============================================  ===============
 
 14 Latency plan
@@ -1124,18 +1174,20 @@ tme_free_list    500         about 300
 The largest contributors are listed below.
 
 * the flops of the 64-slot tables in each slice,
-* the compressor's input FIFO (8 places at the first synthesis, 6 from R12) and
-  its 8 by 16 word dictionary compare and literal insertion,
+* the compressor's input FIFO (8 places) and its 8 by 16 word dictionary
+  compare and literal insertion,
 * the store port's write queue and write tags,
 * the retire unit's 256-entry order queue.
 
 The dictionary compare and insertion make most of the compressor. At 8 words a
-cycle each word is compared with 16 entries in bits [31:8] and [7:0], and each
-of the 16 entries selects its literal from 8 words, which is about 4,100
-XNORs and 4,100 AND-OR terms before the reduction trees (28,300 two-input
-gates when the unit is mapped alone, R12). The coding and the rate fix both,
-so the compressor stays above its budget. The reductions made and measured
-are in run R12, and the top's own logic remains above the size bar.
+cycle each word is compared in bits [31:8] and [7:0] with 16 entries and with
+the 8 words of the beat ahead, and each of the 8 write lanes selects its
+literal from 8 words. That is about 6,100 XNORs, and 2,600 AND-OR terms for
+the lanes and the write stage's overlay, before the reduction trees. The
+single-stage match of R12 mapped alone to 28,300 two-input gates. The coding
+and the rate fix both, so the compressor stays above its budget. The
+reductions made and measured are in run R12, and the top's own logic remains
+above the size bar.
 
 16 Clocking
 ===========

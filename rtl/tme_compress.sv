@@ -59,23 +59,36 @@ module tme_compress (
   );
 
   // ==========================================================================
-  // Match stage
+  // Match stages
   // ==========================================================================
 
-  logic [15:0] match_type;
-  logic [31:0] match_index;
-  logic [6:0]  match_nibbles;
+  logic [15:0]  match_type;
+  logic [31:0]  match_index;
+  logic [6:0]   match_nibbles;
+  logic [255:0] resolve_data;
+  logic         resolve_flush;
+  logic         resolve_last;
+  logic         resolve_valid;
+  logic         resolve_move;
+  logic [255:0] s1_data;
 
   tme_compress_match u_match (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .words        (head_data),
-    .page_first   (head_first),
-    .update       (pop & ~head_flush),
-    .code_type    (match_type),
-    .code_index   (match_index),
-    .beat_nibbles (match_nibbles)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .head_words    (head_data),
+    .head_first    (head_first),
+    .head_flush    (head_flush),
+    .head_last     (head_last),
+    .pop           (pop),
+    .advance       (resolve_move),
+    .resolve_words (resolve_data),
+    .resolve_flush (resolve_flush),
+    .resolve_last  (resolve_last),
+    .code_type     (match_type),
+    .code_index    (match_index),
+    .beat_nibbles  (match_nibbles),
+    .code_words    (s1_data)
   );
 
   // ==========================================================================
@@ -91,16 +104,19 @@ module tme_compress (
   logic take;
   logic s1_move;
 
-  assign s1_move = s1_valid & (~s2_valid | take);
-  assign pop     = head_valid & (~s1_valid | s1_move);
+  assign s1_move      = s1_valid & (~s2_valid | take);
+  assign resolve_move = resolve_valid & (~s1_valid | s1_move);
+  assign pop          = head_valid & (~resolve_valid | resolve_move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
+      resolve_valid <= 1'b0;
+      s1_valid      <= 1'b0;
+      s2_valid      <= 1'b0;
     end else begin
-      s1_valid <= pop | (s1_valid & ~s1_move);
-      s2_valid <= s1_move | (s2_valid & ~take);
+      resolve_valid <= pop | (resolve_valid & ~resolve_move);
+      s1_valid      <= resolve_move | (s1_valid & ~s1_move);
+      s2_valid      <= s1_move | (s2_valid & ~take);
     end
   end
 
@@ -109,14 +125,13 @@ module tme_compress (
   // ==========================================================================
 
   logic         s1_clk;
-  logic [255:0] s1_data;
   logic [15:0]  s1_type;
   logic [31:0]  s1_index;
   logic [6:0]   s1_nibbles;
 
   tme_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (pop | ~rst_n),
+    .enable      (resolve_move | ~rst_n),
     .test_enable (scan_en),
     .gclk        (s1_clk)
   );
@@ -130,9 +145,9 @@ module tme_compress (
       s1_index   <= '0;
       s1_nibbles <= '0;
     end else begin
-      s1_flush   <= head_flush;
-      s1_last    <= head_last;
-      s1_data    <= head_data;
+      s1_flush   <= resolve_flush;
+      s1_last    <= resolve_last;
+      s1_data    <= resolve_data;
       s1_type    <= match_type;
       s1_index   <= match_index;
       s1_nibbles <= match_nibbles;

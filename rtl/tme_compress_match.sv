@@ -7,13 +7,24 @@ module tme_compress_match (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic [255:0] words,
-  input  logic         page_first,
-  input  logic         update,
+  // compare stage, at the FIFO head
+  input  logic [255:0] head_words,
+  input  logic         head_first,
+  input  logic         head_flush,
+  input  logic         head_last,
+  input  logic         pop,
 
+  // resolve stage
+  input  logic         advance,
+  output logic [255:0] resolve_words,
+  output logic         resolve_flush,
+  output logic         resolve_last,
   output logic [15:0]  code_type,
   output logic [31:0]  code_index,
-  output logic [6:0]   beat_nibbles
+  output logic [6:0]   beat_nibbles,
+
+  // write stage, the beat that left the resolve stage a cycle earlier
+  input  logic [255:0] code_words
 );
 
   // ==========================================================================
@@ -52,6 +63,13 @@ module tme_compress_match (
     duo_nibbles = pairs[5:1];
   endfunction
 
+  function automatic logic [8:0] merge(input logic [8:0] left, input logic [8:0] right);
+    merge = '0;
+    for (int i = 0; i < 9; i++)
+      for (int j = 0; j <= i; j++)
+        merge[i] = merge[i] | (left[j] & right[i-j]);
+  endfunction
+
   // ==========================================================================
   // Dictionary state
   // ==========================================================================
@@ -60,46 +78,159 @@ module tme_compress_match (
   logic [15:0] entry_valid;
   logic [3:0]  pointer;
 
-  // A page's first beat sees an empty dictionary, so the clear costs no cycle.
-  // The clear gates the hit summaries, not each compare, to keep its fanout low.
-  logic [15:0] live;
-  logic [3:0]  base;
-
-  assign live = page_first ? 16'd0 : entry_valid;
-  assign base = page_first ? 4'd0  : pointer;
-
   // ==========================================================================
-  // Compare
+  // Write stage lanes
   // ==========================================================================
 
-  logic [15:0] upper_hit [8];
-  logic [15:0] full_hit  [8];
-  logic [7:0]  literal;
+  // Entries e and e + 8 share lane e mod 8. A beat writes at most 8
+  // consecutive entries, so a lane carries at most one literal a beat.
+  logic [7:0]  pending_select [8];
+  logic [15:0] pending_write;
+  logic [31:0] lane_word  [8];
+  logic [31:0] entry_view [16];
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      lane_word[l] = '0;
+      for (int w = 0; w < 8; w++)
+        lane_word[l] = lane_word[l] | ({32{pending_select[l][w]}} & code_words[32*w +: 32]);
+    end
+
+    for (int e = 0; e < 16; e++)
+      entry_view[e] = pending_write[e] ? lane_word[e % 8] : entry[e];
+  end
+
+  // ==========================================================================
+  // Compare stage
+  // ==========================================================================
+
+  logic [15:0] compare_entry_upper [8];
+  logic [15:0] compare_entry_full  [8];
+  logic [7:0]  compare_prior_upper [8];
+  logic [7:0]  compare_prior_full  [8];
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       logic [31:0] word;
-      logic [1:0]  kind;
 
-      word = words[32*w +: 32];
+      word = head_words[32*w +: 32];
 
       for (int e = 0; e < 16; e++) begin
-        upper_hit[w][e] = entry_valid[e] && (word[31:8] == entry[e][31:8]);
-        full_hit[w][e]  = upper_hit[w][e] && (word[7:0] == entry[e][7:0]);
+        compare_entry_upper[w][e] = entry_valid[e] && (word[31:8] == entry_view[e][31:8]);
+        compare_entry_full[w][e]  = compare_entry_upper[w][e] && (word[7:0] == entry_view[e][7:0]);
       end
 
-      if (word == 32'd0)
+      for (int j = 0; j < 8; j++) begin
+        compare_prior_upper[w][j] = word[31:8] == resolve_words[32*j+8 +: 24];
+        compare_prior_full[w][j]  = compare_prior_upper[w][j] && (word[7:0] == resolve_words[32*j +: 8]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Resolve stage registers
+  // ==========================================================================
+
+  // The compares miss the writes of the prior beat when it leaves the
+  // resolve stage in the cycle of the pop. Those writes are registered here
+  // with the compares and laid over them in the resolve stage.
+  logic        resolve_first;
+  logic [7:0]  resolve_nonzero;
+  logic [15:0] entry_upper [8];
+  logic [15:0] entry_full  [8];
+  logic [7:0]  prior_upper [8];
+  logic [7:0]  prior_full  [8];
+  logic [7:0]  prior_literal;
+  logic [15:0] prior_written;
+  logic [15:0] survivor;
+  logic [7:0]  prior_lane [8];
+
+  logic [7:0]  literal;
+  logic [15:0] write;
+  logic [7:0]  lane_select [8];
+  logic        update;
+  logic        resolve_clk;
+
+  assign update = advance & ~resolve_flush;
+
+  tme_clock_gate u_resolve_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    if (!rst_n) begin
+      resolve_words   <= '0;
+      resolve_first   <= 1'b0;
+      resolve_flush   <= 1'b0;
+      resolve_last    <= 1'b0;
+      resolve_nonzero <= '0;
+      prior_literal   <= '0;
+      prior_written   <= '0;
+      survivor        <= '0;
+      for (int w = 0; w < 8; w++) begin
+        entry_upper[w] <= '0;
+        entry_full[w]  <= '0;
+        prior_upper[w] <= '0;
+        prior_full[w]  <= '0;
+        prior_lane[w]  <= '0;
+      end
+    end else begin
+      resolve_words <= head_words;
+      resolve_first <= head_first;
+      resolve_flush <= head_flush;
+      resolve_last  <= head_last;
+      for (int w = 0; w < 8; w++)
+        resolve_nonzero[w] <= head_words[32*w +: 32] != 32'd0;
+
+      prior_literal <= update ? literal : 8'd0;
+      prior_written <= update ? write : 16'd0;
+      survivor      <= update ? (~write & {16{~resolve_first}}) : 16'hFFFF;
+      for (int w = 0; w < 8; w++) begin
+        entry_upper[w] <= compare_entry_upper[w];
+        entry_full[w]  <= compare_entry_full[w];
+        prior_upper[w] <= compare_prior_upper[w];
+        prior_full[w]  <= compare_prior_full[w];
+        prior_lane[w]  <= update ? lane_select[w] : 8'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Resolve stage codes
+  // ==========================================================================
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      logic        any_upper;
+      logic        any_full;
+      logic [15:0] hit_upper;
+      logic [15:0] hit_full;
+      logic [1:0]  kind;
+
+      any_upper = ((prior_literal & prior_upper[w]) != 8'd0) || ((survivor & entry_upper[w]) != 16'd0);
+      any_full  = ((prior_literal & prior_full[w])  != 8'd0) || ((survivor & entry_full[w])  != 16'd0);
+
+      for (int e = 0; e < 16; e++) begin
+        hit_upper[e] = (prior_written[e] && ((prior_lane[e % 8] & prior_upper[w]) != 8'd0)) ||
+                       (survivor[e] && entry_upper[w][e]);
+        hit_full[e]  = (prior_written[e] && ((prior_lane[e % 8] & prior_full[w]) != 8'd0)) ||
+                       (survivor[e] && entry_full[w][e]);
+      end
+
+      if (!resolve_nonzero[w])
         kind = TYPE_ZERO;
-      else if (!page_first && full_hit[w] != 16'd0)
+      else if (!resolve_first && any_full)
         kind = TYPE_FULL;
-      else if (!page_first && upper_hit[w] != 16'd0)
+      else if (!resolve_first && any_upper)
         kind = TYPE_PARTIAL;
       else
         kind = TYPE_LITERAL;
 
       code_type[2*w +: 2]  = kind;
-      code_index[4*w +: 4] = (kind == TYPE_FULL) ? lowest_index(full_hit[w])
-                                                 : lowest_index(upper_hit[w]);
+      code_index[4*w +: 4] = (kind == TYPE_FULL) ? lowest_index(hit_full) : lowest_index(hit_upper);
       literal[w]           = (kind == TYPE_LITERAL);
     end
   end
@@ -125,22 +256,15 @@ module tme_compress_match (
   // ==========================================================================
 
   // Literal w goes to entry base + (literals ahead of it). The counts are
-  // kept one-hot and merged as a prefix tree, so each entry only picks the
+  // kept one-hot and merged as a prefix tree, so each lane only picks the
   // count that matches its own distance from base, which is known early.
-  // No select is active in reset, so the gated entries load zero then.
-  logic [7:0]  ahead      [8];
+  logic [15:0] live;
+  logic [3:0]  base;
   logic [8:0]  total;
-  logic [3:0]  literal_count;
-  logic [7:0]  select     [16];
-  logic [15:0] write;
-  logic [31:0] write_word [16];
+  logic [3:0]  next_pointer;
 
-  function automatic logic [8:0] merge(input logic [8:0] left, input logic [8:0] right);
-    merge = '0;
-    for (int i = 0; i < 9; i++)
-      for (int j = 0; j <= i; j++)
-        merge[i] = merge[i] | (left[j] & right[i-j]);
-  endfunction
+  assign live = resolve_first ? 16'd0 : entry_valid;
+  assign base = resolve_first ? 4'd0  : pointer;
 
   always_comb begin
     logic [8:0] single [8];
@@ -165,25 +289,27 @@ module tme_compress_match (
     prefix[7] = merge(prefix[4], merge(duo45, single[6]));
     total     = merge(prefix[4], quad47);
 
-    for (int w = 0; w < 8; w++)
-      ahead[w] = prefix[w][7:0];
-
-    literal_count = '0;
+    next_pointer = '0;
     for (int k = 0; k < 9; k++)
-      literal_count = literal_count | ({4{total[k]}} & 4'(k));
+      next_pointer = next_pointer | ({4{total[k]}} & (base + 4'(k)));
+
+    for (int l = 0; l < 8; l++) begin
+      logic [2:0] rank;
+      logic [7:0] place;
+
+      rank  = 3'(l) - base[2:0];
+      place = 8'(1 << rank);
+      for (int w = 0; w < 8; w++)
+        lane_select[l][w] = literal[w] && ((prefix[w][7:0] & place) != 8'd0);
+    end
 
     for (int e = 0; e < 16; e++) begin
       logic [3:0] distance;
-      logic [7:0] place;
 
-      distance      = 4'(e) - base;
-      place         = (distance < 4'd8) ? 8'(1 << distance[2:0]) : 8'd0;
-      write_word[e] = '0;
-      for (int w = 0; w < 8; w++) begin
-        select[e][w]  = rst_n && literal[w] && ((ahead[w] & place) != 8'd0);
-        write_word[e] = write_word[e] | ({32{select[e][w]}} & words[32*w +: 32]);
-      end
-      write[e] = select[e] != 8'd0;
+      distance = 4'(e) - base;
+      write[e] = 1'b0;
+      for (int k = 1; k < 9; k++)
+        write[e] = write[e] | (total[k] && (distance < 4'(k)));
     end
   end
 
@@ -191,32 +317,41 @@ module tme_compress_match (
   // Dictionary registers
   // ==========================================================================
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= '0;
+      pointer       <= '0;
+      pending_write <= '0;
+      for (int l = 0; l < 8; l++)
+        pending_select[l] <= '0;
+    end else begin
+      pending_write <= update ? write : 16'd0;
+      if (update) begin
+        entry_valid <= live | write;
+        pointer     <= next_pointer;
+        for (int l = 0; l < 8; l++)
+          pending_select[l] <= lane_select[l];
+      end
+    end
+  end
+
+  // No lane select is set in reset, so the gated entries load zero then.
   logic [15:0] entry_clk;
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic [31:0] stored;
+
     tme_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((update & write[e]) | ~rst_n),
+      .enable      (pending_write[e] | ~rst_n),
       .test_enable (scan_en),
       .gclk        (entry_clk[e])
     );
 
-    logic [31:0] stored;
-
     always_ff @(posedge entry_clk[e])
-      stored <= write_word[e];
+      stored <= lane_word[e % 8];
 
     assign entry[e] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      pointer     <= '0;
-    end else if (update) begin
-      entry_valid <= live | write;
-      pointer     <= base + literal_count;
-    end
   end
 
 endmodule
