@@ -97,35 +97,28 @@ module tme_store_port
     logic [POINTER_BITS-1:0] pointer;
   } request_t;
 
-  request_t              request_entry [SLICES][REQUEST_QUEUE];
-  request_t              request_head  [SLICES];
-  logic [1:0]            request_count [SLICES];
-  logic [SLICES-1:0]     request_pending;
-  logic [SLICES-1:0]     ar_grant;
-  logic [SLICE_BITS-1:0] ar_last;
-  logic                  ar_take;
-  logic [SLICE_BITS-1:0] take_slice;
-  request_t              take;
-  logic                  ar_next_valid;
-  logic [7:0]            ar_next_id;
-  logic [POINTER_BITS-1:0] ar_next_pointer;
-  logic                  ar_load;
+  localparam int REQUEST_BITS = $bits(request_t);
+
+  request_t                request_entry [SLICES][REQUEST_QUEUE];
+  logic [1:0]              request_count [SLICES];
+  logic [SLICES-1:0]       request_queued;
+  logic [REQUEST_BITS-1:0] request_offer [SLICES];
+  logic [SLICES-1:0]       ar_win;
 
   // an empty queue passes a new request straight to the arbiter
   for (genvar k = 0; k < SLICES; k++) begin : g_request
     logic     write_pointer;
     logic     read_pointer;
-    logic     empty;
     logic     push;
     logic     pull;
     request_t incoming;
 
-    assign empty    = (request_count[k] == '0);
-    assign incoming = '{entry: slice_cand_entry[k], pointer: slice_cand_pointer[k]};
-    assign request_pending[k] = !empty | slice_cand_valid[k];
-    assign request_head[k]    = empty ? incoming : request_entry[k][read_pointer];
-    assign push = slice_cand_valid[k] & !(empty & ar_grant[k]);
-    assign pull = ar_grant[k] & !empty;
+    assign incoming          = '{entry: slice_cand_entry[k], pointer: slice_cand_pointer[k]};
+    assign request_queued[k] = (request_count[k] != '0);
+    assign request_offer[k]  = request_queued[k]   ? request_entry[k][read_pointer] :
+                               slice_cand_valid[k] ? incoming                       : '0;
+    assign push = slice_cand_valid[k] & (request_queued[k] | !ar_win[k]);
+    assign pull = ar_win[k] & request_queued[k];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -139,8 +132,11 @@ module tme_store_port
       end
     end
 
+    // Every new request is written, also one that the arbiter takes at once.
+    // That entry stays free, because the write pointer does not move, and the
+    // write enable needs no grant.
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (slice_cand_valid[k]) begin
         request_entry[k][write_pointer] <= incoming;
       end
     end
@@ -150,75 +146,136 @@ module tme_store_port
   // Read address channel
   // ==========================================================================
 
-  // round robin, starting after the last slice granted
-  always_comb begin
-    ar_grant = '0;
-    for (int offset = 1; offset <= SLICES; offset++) begin
-      if (ar_grant == '0 && request_pending[SLICE_BITS'(ar_last + offset)]) begin
-        ar_grant[SLICE_BITS'(ar_last + offset)] = !ar_next_valid;
-      end
-    end
-  end
-
-  always_comb begin
-    take       = '0;
-    take_slice = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      if (ar_grant[k]) begin
-        take       = request_head[k];
-        take_slice = SLICE_BITS'(k);
-      end
-    end
-  end
-
-  assign ar_take = |ar_grant;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_last           <= SLICE_BITS'(SLICES - 1);
-      slice_cand_credit <= '0;
-    end else begin
-      if (ar_take) begin
-        ar_last <= take_slice;
-      end
-      slice_cand_credit <= ar_grant;
-    end
-  end
+  // The requests from the slices cross the strip, and the latency leaves no
+  // cycle for a register on the way, so cand_valid must reach the output
+  // registers through few gates. The round-robin order is held in registered
+  // masks (ar_ahead[k] marks the slices served before slice k), and the
+  // queued requests, ar_next_valid and ar_load are settled early. A new
+  // request then only clears the slices behind it and gates the last AND-OR.
+  logic [SLICES-1:0]       ar_ahead [SLICES];
+  logic [SLICES-1:0]       ar_open;
+  logic [SLICES-1:0]       ar_open_load;
+  logic [SLICES-1:0]       ar_open_hold;
+  logic [SLICES-1:0]       ar_clear;
+  logic [SLICES-1:0]       ar_win_load;
+  logic [SLICES-1:0]       ar_win_hold;
+  logic [SLICES-1:0]       ar_grant;
+  logic                    ar_take;
+  logic                    ar_load;
+  logic                    ar_next_valid;
+  logic                    ar_next_load;
+  logic [7:0]              ar_next_id;
+  logic [POINTER_BITS-1:0] ar_next_pointer;
+  logic [SLICE_BITS-1:0]   take_slice;
+  logic [SLICE_BITS-1:0]   take_slice_load;
+  logic [SLICE_BITS-1:0]   take_slice_hold;
+  request_t                take_load;
+  request_t                take_hold;
 
   // Each request makes two reads, beat 0 and then beat 1. arready steers only
   // the load of the output register; a granted request waits in the next
   // register while the output register is busy.
   assign ar_load = !m_axi_arvalid | (m_axi_arready & m_axi_araddr[0]);
 
+  // order after a grant to slice g, from g + 1 round to g
+  function automatic logic [SLICES-1:0] ahead_after(int k, int j);
+    for (int g = 0; g < SLICES; g++) begin
+      ahead_after[g] = (j + SLICES - 1 - g) % SLICES < (k + SLICES - 1 - g) % SLICES;
+    end
+  endfunction
+
+  // round robin, slice 0 first after reset
+  for (genvar k = 0; k < SLICES; k++) begin : g_order
+    for (genvar j = 0; j < SLICES; j++) begin : g_ahead
+      if (j == k) begin : g_self
+        assign ar_ahead[k][j] = 1'b0;
+      end else begin : g_other
+        logic ahead;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            ahead <= (j < k);
+          end else if (ar_take) begin
+            ahead <= |(ar_grant & ahead_after(k, j));
+          end
+        end
+
+        assign ar_ahead[k][j] = ahead;
+      end
+    end
+  end
+
+  // early terms
+  for (genvar k = 0; k < SLICES; k++) begin : g_open
+    assign ar_open[k]      = !ar_next_valid & !(|(ar_ahead[k] & request_queued));
+    assign ar_open_load[k] = ar_open[k] & ar_load;
+    assign ar_open_hold[k] = ar_open[k] & !ar_load;
+  end
+
+  // late terms
+  for (genvar k = 0; k < SLICES; k++) begin : g_win
+    assign ar_clear[k]    = !(|(ar_ahead[k] & slice_cand_valid));
+    assign ar_win[k]      = ar_open[k] & ar_clear[k];
+    assign ar_win_load[k] = ar_open_load[k] & ar_clear[k];
+    assign ar_win_hold[k] = ar_open_hold[k] & ar_clear[k];
+    assign ar_grant[k]    = ar_win[k] & (request_queued[k] | slice_cand_valid[k]);
+  end
+
+  assign ar_take      = !ar_next_valid & ((|request_queued) | (|slice_cand_valid));
+  assign ar_next_load = !ar_load & ar_take;
+
+  // one-hot select of the winning offer, zero when no slice wins
+  always_comb begin
+    logic [REQUEST_BITS-1:0] offer_load;
+    logic [REQUEST_BITS-1:0] offer_hold;
+
+    offer_load      = '0;
+    offer_hold      = '0;
+    take_slice      = '0;
+    take_slice_load = '0;
+    take_slice_hold = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      offer_load      = offer_load | ({REQUEST_BITS{ar_win_load[k]}} & request_offer[k]);
+      offer_hold      = offer_hold | ({REQUEST_BITS{ar_win_hold[k]}} & request_offer[k]);
+      take_slice      = take_slice | ({SLICE_BITS{ar_grant[k]}} & SLICE_BITS'(k));
+      take_slice_load = take_slice_load | ({SLICE_BITS{ar_grant[k] & ar_load}} & SLICE_BITS'(k));
+      take_slice_hold = take_slice_hold | ({SLICE_BITS{ar_grant[k] & !ar_load}} & SLICE_BITS'(k));
+    end
+    take_load = request_t'(offer_load);
+    take_hold = request_t'(offer_hold);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_cand_credit <= '0;
+    end else begin
+      slice_cand_credit <= ar_grant;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
       ar_next_valid <= 1'b0;
     end else begin
-      if (ar_load) begin
-        m_axi_arvalid <= ar_next_valid | ar_take;
-        ar_next_valid <= 1'b0;
-      end else if (ar_take) begin
-        ar_next_valid <= 1'b1;
-      end
+      m_axi_arvalid <= ar_load ? ar_next_valid | ar_take : m_axi_arvalid;
+      ar_next_valid <= !ar_load & (ar_next_valid | ar_take);
     end
   end
 
+  // The taken request is zero unless ar_load is high and ar_next_valid low,
+  // so it is ORed into the output register as the last gate.
   always_ff @(posedge clk) begin
-    if (ar_load) begin
-      if (ar_next_valid) begin
-        m_axi_arid   <= ar_next_id;
-        m_axi_araddr <= {store_base, ar_next_pointer, 1'b0};
-      end else begin
-        m_axi_arid   <= {take_slice, take.entry};
-        m_axi_araddr <= {store_base, take.pointer, 1'b0};
-      end
-    end else if (m_axi_arready) begin
-      m_axi_araddr[0] <= 1'b1;
-    end
-    if (!ar_load && ar_take) begin
-      ar_next_id      <= {take_slice, take.entry};
-      ar_next_pointer <= take.pointer;
+    m_axi_arid   <= {take_slice_load, take_load.entry}
+                    | ({8{ar_load & ar_next_valid}} & ar_next_id)
+                    | ({8{!ar_load}} & m_axi_arid);
+    m_axi_araddr <= {{STORE_BASE_BITS{1'b0}}, take_load.pointer, 1'b0}
+                    | ({ADDR_BITS{ar_load & ar_next_valid}} & {store_base, ar_next_pointer, 1'b0})
+                    | ({ADDR_BITS{ar_load & !ar_next_valid}} & {store_base, {(POINTER_BITS + 1){1'b0}}})
+                    | ({ADDR_BITS{!ar_load}} & {m_axi_araddr[ADDR_BITS-1:1], m_axi_araddr[0] | m_axi_arready});
+    if (ar_next_load) begin
+      ar_next_id      <= {take_slice_hold, take_hold.entry};
+      ar_next_pointer <= take_hold.pointer;
     end
   end
 
