@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
 sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
-R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's and R23d's (whole runs of the slice), R21c's (a whole run of the top) and R09's (whole runs of both levels), with the top's hold
+R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's, R23d's and R24's (whole runs of the slice), R21c's (a whole run of the top) and R09's (whole runs of both levels), with the top's hold
 from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
@@ -69,9 +69,10 @@ R23a   tme_slice   eco        +2.9        --         -16.8     --        0      
 R23b   tme_slice   fix        -5.7        --         -14.6     --        0        --               one round: a split leaf moved its sibling
 R23c   tme_slice   fix        -5.7        --         +5.4      --        11       --               two rounds; budgets read before parasitics
 R23d   tme_slice   fix        +2.4        --         +6.2      --        0        6,989.8          two rounds, budgets after parasitics; 2 opens
+R24    tme_slice   fix        +2.7        --         +4.3      --        0        6,989.9          every net wired; SIGNOFF PASS, recorded
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
 level. It is written by ``signoff run signoff/tme_slice.toml --record`` (and
 the same for tme_top), and the check record compares every later run with
-it. The slice's row comes from R23d, the top's from R21c.
+it. The slice's rows come from R24, the top's from R21c.

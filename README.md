@@ -17,16 +17,18 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. Neither level reaches SIGNOFF PASS. The
-figures below name their run, and each run's record names the commit of its
-scripts; this text describes main at the commit that holds it. R20 was built
+The design is not signed off. The slice reaches SIGNOFF PASS (R24, whole
+run with --record); the top does not. The figures below name their run, and
+each run's record names the commit of its scripts; this text describes main
+at the commit that holds it. R20 was built
 from the slice's floorplan with the scripts of commit 88766c0, and R21 from
 the top's synthesis with the same scripts, on R20's slice; R21c is its
 detailed route, final stage and sign-off. R23 runs the slice's stages after
 its first detailed route again with the scripts of commit 77d6400 (the repair
-on extracted parasitics, and the fix stage that routes only what it changes).
-The top was not laid out again on R23's slice, whose timing views differ from
-R20's, so a rebuild of the top starts from its tree.
+on extracted parasitics, and the fix stage that routes only what it changes),
+and R24 runs the fix stage again with the scripts of commit 5c7edce, which
+route every net that the stage makes. The top was not laid out again on
+R24's slice, whose timing views differ from R20's.
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
@@ -44,20 +46,20 @@ Closed:
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
-  top, 30 of 30 and 19 of 20 at the slice (R23d's sign-off run), with the
+  top, 29 of 30 and 19 of 20 at the slice (R24's sign-off run), with the
   survivors listed
   below; the retire order queue is filled (256 lines), a fabric reset is
   swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
   its owner's write response in each slice, and every slot owns a way while
   its copy arrives; the saturation run (65,535 duplicates) runs in `make
   signoff`;
-- the slice's timing (R23d): setup +2.4 ps at SS and hold +6.2 ps at
-  FF in both modes, no pin over the slew limit, clock pin slew within 60 ps
-  at TT, clock and port skew; its DRC, equivalence, rtl, crossings, power,
-  IR drop, gate-level simulation and the record of its figures (R23d, whole
-  sign-off with --record);
-- the slice's same-bucket update: +135.1 ps at SS with its registers on the
-  routed slice (R23d, flow's extraction), above the 60 ps that ECO 1 needs;
+- the slice, signed off (R24, SIGNOFF PASS, 28 checks, whole run with
+  --record): setup +2.7 ps at SS and hold +4.3 ps at FF in both modes, no pin
+  over the slew limit, clock pin slew 50.4 ps at TT, port skew 34.9 ps,
+  routing, LVS and DRC clean with every net wired, equivalence, rtl,
+  crossings, power, IR drop (0.39%) and gate-level simulation;
+- the slice's same-bucket update: +135.0 ps at SS with its registers on the
+  routed slice (R24, flow's extraction), above the 60 ps that ECO 1 needs;
 - the top's rtl check on its final netlist (R21c, 7 of 7 items), and its
   bench, coverage, mutants, gate-level simulation (22 of 22 on the final
   netlist), equivalence, crossings and IR drop (1.95%) in the same whole
@@ -70,12 +72,9 @@ Closed:
   holds (R22).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice (R23d): two nets open, net9082 and net9083, the outputs of two hold
-  buffers that the fix stage's first round added, which have no wire after
-  that round's route, retried once after DRT-1231, although the router
-  reported no marker (routing, lvs and parasitics fail on them); no rule
-  violation and no short. ECO 1 was not
-  run again on R23d;
+- slice mutant 24 (R24's draw) survives: it inverts way 0's pinned bit in
+  the bucket's choice of the oldest unpinned way, and no bench run sets up
+  that case;
 - top (R21c, on R20's slice): four detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
   where the compressor's match logic sits (37,971 rule violations, 19,070
@@ -167,19 +166,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.4 ps (sign-off); top routed: -581.6 ps (sign-off) | R23d, R21c |
-| hold | no violation at FF | slice +6.2 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R23d, R21c |
-| same-bucket update slack | at least 60 ps at SS | +135.1 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R23d, R22 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.7 ps (sign-off); top routed: -581.6 ps (sign-off) | R24, R21c |
+| hold | no violation at FF | slice +4.3 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R24, R21c |
+| same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R24, R22 |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 43,286 per routed slice; 99,814 at the top routed, taps and fill apart | R23d, R21c |
-| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R23d |
+| cells | about 116,000 placed | 43,287 per routed slice; 99,814 at the top routed, taps and fill apart | R24, R21c |
+| slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
-| SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R23d, R21c |
-| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R23d, R21 |
-| clock | insertion and skew across levels | slice register mean insertion 329.4 ps at SS, port skew 34.9 ps, clock pin slew 50.4 ps at TT (sign-off); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R23d, R21c |
-| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R23d, R21c |
-| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, 2 open nets (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R23d, R21c |
+| SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R24, R21c |
+| scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R24, R21 |
+| clock | insertion and skew across levels | slice register mean insertion 329.4 ps at SS, port skew 34.9 ps, clock pin slew 50.4 ps at TT (sign-off, R24); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R24, R21c |
+| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R24, R21c |
+| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, no open net (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R24, R21c |
 
 ## Tools
 
