@@ -606,9 +606,21 @@ module tme_tb;
     axi_read_reorder = 1'b0;
   endtask
 
-  // Tags A to D of one bucket in each slice, then E with D's fingerprint
-  // and other data
-  int lru_line [4][5];
+  // lines of one bucket in each slice, A to D first
+  int lru_line [4][6];
+
+  // count tags of one random bucket of the slice
+  task automatic lru_tags(input int slice, input int count);
+    logic [9:0]  spot;
+    logic [31:0] seen [$];
+    spot = {8'(stim_range(0, 255)), 2'(slice)};
+    for (int k = 0; k < count; k++) begin
+      do
+        lru_line[slice][k] = line_at(spot);
+      while (reference::fingerprint(line_pool[lru_line[slice][k]]) inside {seen});
+      seen.push_back(reference::fingerprint(line_pool[lru_line[slice][k]]));
+    end
+  endtask
 
   // the lines named by role in every slice, slices interleaved, zero lines after them
   task automatic lru_page(input int roles [$], input int outcome [$], input string what);
@@ -634,8 +646,6 @@ module tme_tb;
   // of E must take E's way. Copies of E, C and B then pin three ways while a
   // copy of A comes in, which must replace D, the only way unpinned.
   task automatic pressure_lru();
-    logic [9:0]  spot;
-    logic [31:0] seen [$];
     start_engine(8, 10'h2A5);
     axi_read_min     = 60;
     axi_read_max     = 60;
@@ -644,16 +654,9 @@ module tme_tb;
     axis_gap_max     = 0;
 
     for (int slice = 0; slice < 4; slice++) begin
-      spot = {8'(stim_range(0, 255)), 2'(slice)};
-      seen.delete();
-      for (int k = 0; k < 4; k++) begin
-        do
-          lru_line[slice][k] = line_at(spot);
-        while (reference::fingerprint(line_pool[lru_line[slice][k]]) inside {seen});
-        seen.push_back(reference::fingerprint(line_pool[lru_line[slice][k]]));
-      end
+      lru_tags(slice, 4);
       lru_line[slice][4] = stimulus::add_line(line_pool[lru_line[slice][3]] ^ reference::kernel(32'hFFFF_FFFF, 1'b0));
-      if (reference::fingerprint(line_pool[lru_line[slice][4]]) != seen[3])
+      if (reference::fingerprint(line_pool[lru_line[slice][4]]) != reference::fingerprint(line_pool[lru_line[slice][3]]))
         fail("bench LRU lines E and D differ in fingerprint");
     end
 
@@ -667,6 +670,36 @@ module tme_tb;
     lru_page('{0, 1, 2, 4, 3},
              '{OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_DUPLICATE, OUTCOME_COLLISION},
              "LRU buckets after the replacements");
+  endtask
+
+  // One bucket of each slice from the reset sweep, A to D in ways 3 to 0.
+  // Hits on A, then on B and C, make way 0 the least recently used way, so
+  // E's miss must replace D there and leave A in way 3. The same hits then
+  // age E in way 0, and a copy of E pins it just ahead of F's miss, which
+  // must replace A, the oldest unpinned way.
+  task automatic pressure_victim();
+    start_engine(8, 10'h2A5);
+    axi_read_min     = 60;
+    axi_read_max     = 60;
+    axi_read_reorder = 1'b0;
+    axis_gap_min     = 0;
+    axis_gap_max     = 0;
+
+    for (int slice = 0; slice < 4; slice++)
+      lru_tags(slice, 6);
+
+    // way 0 oldest, nothing pinned
+    lru_page('{0, 1, 2, 3}, '{OUTCOME_INSERTED, OUTCOME_INSERTED, OUTCOME_INSERTED, OUTCOME_INSERTED},
+             "victim buckets filled");
+    lru_page('{0}, '{OUTCOME_DUPLICATE}, "victim bucket, A used");
+    lru_page('{1, 2}, '{OUTCOME_DUPLICATE, OUTCOME_DUPLICATE}, "victim bucket, B and C used");
+    lru_page('{4}, '{OUTCOME_INSERTED}, "E replaces way 0 alone");
+    lru_page('{0}, '{OUTCOME_DUPLICATE}, "A kept in way 3");
+
+    // way 0 oldest and pinned
+    lru_page('{1, 2}, '{OUTCOME_DUPLICATE, OUTCOME_DUPLICATE}, "victim bucket, B and C used again");
+    lru_page('{4, 5}, '{OUTCOME_DUPLICATE, OUTCOME_INSERTED}, "F replaces A behind pinned way 0");
+    lru_page('{5, 0}, '{OUTCOME_DUPLICATE, OUTCOME_INSERTED}, "F kept, A replaced");
   endtask
 
   // PURGE written while the lines of a page still wait for their reads
@@ -1675,6 +1708,7 @@ module tme_tb;
     pressure_buckets();
     pressure_verify();
     pressure_lru();
+    pressure_victim();
   endtask
 
   // collision: equal fingerprints, read data of different IDs interleaved
