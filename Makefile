@@ -216,19 +216,23 @@ eco-synth: $(ECO_ROOT)/patched
 
 # The router keeps every net that has wires only in its first three passes
 # (0 to 2); later passes rip up old nets around any marker, such as the
-# 581 that the base route left (runs/r07). The ECO stops after pass 2.
-ECO_DRT_PASSES := 2
+# 581 that the base route left (runs/r07). The top's ECO stops after pass 2.
+# The slice's base route has no marker from R24 on, so later passes work
+# only around the ECO's own markers (7 after pass 2 in R26a), and the route
+# may run until it has none.
+ECO_DRT_PASSES_tme_slice := 24
+ECO_DRT_PASSES_tme_top   := 2
 
 # $(call eco_level,level,script,inputs read from the ECO root's build)
 define eco_level
 
 $(ECO_BUILD)/$(1)/eco_change.stamp: $(ECO_ROOT)/patched flow-always $(3)
 	$$(call flow_stamp,$(ECO_BASE)/$(1)/final.odb $(ECO_BASE)/$(1)/final.spef \
-	  $$(addprefix $(ECO_ROOT)/flow/,$(2) eco_lib.tcl settings.tcl) $(ECO_ROOT)/constraints/$(1).func.sdc $(3),passes $(ECO_DRT_PASSES) threads $$(FLOW_DRT_THREADS))
+	  $$(addprefix $(ECO_ROOT)/flow/,$(2) eco_lib.tcl settings.tcl) $(ECO_ROOT)/constraints/$(1).func.sdc $(3),passes $(ECO_DRT_PASSES_$(1)) threads $$(FLOW_DRT_THREADS))
 
 $(ECO_BUILD)/$(1)/eco_change.odb: $(ECO_BUILD)/$(1)/eco_change.stamp
 	@ln -sfn $(ECO_START)/$(1)/final.odb $(ECO_BUILD)/$(1)/base.odb
-	$$(call eco_run,$(1),eco_change,ECO_START=$(ECO_START)/$(1)/final.odb DRT_PASSES=$(ECO_DRT_PASSES) $$(FLOW_ROUTER) flow/$(2))
+	$$(call eco_run,$(1),eco_change,ECO_START=$(ECO_START)/$(1)/final.odb DRT_PASSES=$(ECO_DRT_PASSES_$(1)) $$(FLOW_ROUTER) flow/$(2))
 
 $(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/eco_change.odb
 	$$(call eco_run,$(1),final,SLICE_VIEWS=views FINAL_FROM=eco_change $$(FLOW_OPENROAD) flow/final.tcl)

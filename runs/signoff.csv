@@ -16,20 +16,20 @@ tme_slice-base,timed_endpoints,37918
 tme_slice-base,wire_length_um,494240
 tme_slice-eco,bench_cycles_per_line,2
 tme_slice-eco,bench_decision_cycles,8
-tme_slice-eco,bench_repeated_cycles_per_line,5.551
-tme_slice-eco,cell_area_um2,6976.4
+tme_slice-eco,bench_repeated_cycles_per_line,5.535
+tme_slice-eco,cell_area_um2,6993.08
 tme_slice-eco,core_area_um2,19303.5
 tme_slice-eco,die_area_um2,19609.6
 tme_slice-eco,eco_cells,30
 tme_slice-eco,excepted_endpoints,0
 tme_slice-eco,exceptions,2
-tme_slice-eco,hold_slack_ns,0.005314
+tme_slice-eco,hold_slack_ns,0.004311
 tme_slice-eco,period_ns,1.176
-tme_slice-eco,power_mw,38.6493
-tme_slice-eco,setup_slack_ns,-0.012635
+tme_slice-eco,power_mw,38.6944
+tme_slice-eco,setup_slack_ns,0.002685
 tme_slice-eco,synth_cells,35848
 tme_slice-eco,timed_endpoints,37918
-tme_slice-eco,wire_length_um,494236
+tme_slice-eco,wire_length_um,494485
 tme_top-base,bench_cycles_per_line,2
 tme_top-base,bench_decision_cycles,8
 tme_top-base,bench_repeated_cycles_per_line,5.551

@@ -68,8 +68,11 @@ Closed:
   netlists, SPEF and stand-alone SDC of each level, each read back; the
   slice's from R23d, of the ECO revision from R16, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
-  12 of 12 runs; ECO 1 on R20 is equivalent to the patched RTL and frozen
-  holds (R22).
+  12 of 12 runs;
+- ECO 1 on R24, signed off (R26b, SIGNOFF PASS tme_slice-eco, 28 checks,
+  whole run with --record from the ECO root): 30 cells added, 18 spares
+  used, 87 nets rerouted to no marker; equivalent to the patched RTL, frozen
+  holds; the same-bucket update keeps +113.2 ps at SS (flow).
 
 Open (figures and causes in signoff/pending and the run records):
 - slice mutant 24 (R24's draw) survives: it inverts way 0's pinned bit in
@@ -90,11 +93,9 @@ Open (figures and causes in signoff/pending and the run records):
   were not run on R21c;
 - top size: 73,102 logic cells against at most 48,000; the dictionary match
   at 8 words a cycle is most of it (R12a, R21c);
-- ECO 1 on R20 (R22, 30 cells added, 18 spares used, 87 nets rerouted):
-  equivalent to the patched RTL and frozen, update path +131.0 ps at SS,
-  with the base's misses and 299 router markers and 9 shorts of its own
-  route; ECO 2 (R13c) was last laid out on an older top, and the own checks
-  do not run on the ECO revision;
+- ECO 2 (R13c) was last laid out on an older top, and the own checks do not
+  run on the ECO revision; the ECO revision's sign-off runs from its own
+  root, where the lock check has no limits to compare (not applicable);
 - a page of one repeated line runs at 5.55 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
@@ -168,7 +169,7 @@ measured, with the run that made it.
 |---|---|---|---|
 | core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.7 ps (sign-off); top routed: -581.6 ps (sign-off) | R24, R21c |
 | hold | no violation at FF | slice +4.3 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R24, R21c |
-| same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +131.0 ps on R20 | R24, R22 |
+| same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +113.2 ps on R24 | R24, R26b |
 | rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,287 per routed slice; 99,814 at the top routed, taps and fill apart | R24, R21c |
