@@ -70,6 +70,9 @@ R23b   tme_slice   fix        -5.7        --         -14.6     --        0      
 R23c   tme_slice   fix        -5.7        --         +5.4      --        11       --               two rounds; budgets read before parasitics
 R23d   tme_slice   fix        +2.4        --         +6.2      --        0        6,989.8          two rounds, budgets after parasitics; 2 opens
 R24    tme_slice   fix        +2.7        --         +4.3      --        0        6,989.9          every net wired; SIGNOFF PASS, recorded
+R25a   tme_top     placed     +35.2       0.0        --        --        --       --               two-stage match alone; placement meets
+R25b   tme_top     placed     +3.3        0.0        --        --        --       --               with the shallow read path; placement meets
+R25c   tme_top     groute     -435.3      --         -119.4    6,021     --       --               match region overflows; not routed
 R26b   tme_slice   eco        +2.7        --         +4.3      --        0        6,993.1          ECO 1 on R24; SIGNOFF PASS, recorded
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 

@@ -34,8 +34,13 @@ The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
 enter and leave reset one core cycle after the top (the plan, Sections 11
 and 16.3; commit 387dbe8), and synthesis keeps every RTL register apart and
-under its own name (commit 5a93a6e). The RTL is frozen again as at commit
-387dbe8.
+under its own name (commit 5a93a6e). In R25 the compressor's dictionary
+match became two-stage with a circular input FIFO (commit c4f8de6, the plan,
+Section 7.2), and the store port's read request path from the slices'
+cand_valid was cut from 16 gate levels to 6 with the latency unchanged
+(commit a02ae11). The bench, coverage and the mutant check pass on this RTL;
+its gate-level simulation waits for a laid-out netlist. The RTL is frozen
+again as at commit a02ae11.
 
 Closed:
 - the specification, interface, integration notes and design review,
@@ -45,7 +50,7 @@ Closed:
 - the full-size RTL of every unit, synthesized at both levels;
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
-  top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 17 of 20 at the
+  top, 99.8% and 99.7% at the slice; mutants 29 of 30 and 18 of 20 at the
   top, 29 of 30 and 19 of 20 at the slice (R24's sign-off run), with the
   survivors listed
   below; the retire order queue is filled (256 lines), a fabric reset is
@@ -78,7 +83,13 @@ Open (figures and causes in signoff/pending and the run records):
 - slice mutant 24 (R24's draw) survives: it inverts way 0's pinned bit in
   the bucket's choice of the oldest unpinned way, and no bench run sets up
   that case;
-- top (R21c, on R20's slice): four detailed route passes end with 70,715
+- top, new RTL (R25c, on R24's slice, global route only): the global route
+  overflows 6,021 times, nearly all on M2, M4 and M6 in x 450 to 560 um of
+  the strip where the compressor's new match sits (R21: 44); setup -435.3 ps
+  at SS before repair (R21: -487.4 ps), still worst on slice 3's cand_valid;
+  the strip's west 200 um holds almost no cells. Not routed;
+- top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
+  detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
   where the compressor's match logic sits (37,971 rule violations, 19,070
   shorts in the routing check, 607 LVS shorts, 8,150 judged DRC markers on
@@ -91,12 +102,17 @@ Open (figures and causes in signoff/pending and the run records):
   off. Flat timing with R20's slices fails alike (setup -586.1 ps at SS,
   hold -43.6 ps at FF in shift mode); scan shift, four-state and targets
   were not run on R21c;
-- top size: 73,102 logic cells against at most 48,000; the dictionary match
-  at 8 words a cycle is most of it (R12a, R21c);
+- top size: 73,102 logic cells against at most 48,000 (R21c); 75,648 in
+  the synthesis of the new RTL (R25), since the two-stage match adds about
+  2,800 cells; the dictionary match at 8 words a cycle is most of the
+  compressor;
 - ECO 2 (R13c) was last laid out on an older top, and the own checks do not
   run on the ECO revision; the ECO revision's sign-off runs from its own
   root, where the lock check has no limits to compare (not applicable);
-- a page of one repeated line runs at 5.55 cycles a line (stated in the
+- the store port's new read request path is not proved sequentially
+  equivalent to the earlier one (PDR undecided after 60 minutes); the bench
+  gives the same figures on both;
+- a page of one repeated line runs at 5.54 cycles a line (stated in the
   specification, Section 13, as outside the rate);
 - a core reset is not visible to firmware while the fabric copy of
   STORE_BASE keeps its value (Design Review, V14);
@@ -106,24 +122,22 @@ Open (figures and causes in signoff/pending and the run records):
 
 ### Surviving mutants and bench weaknesses
 
-At the top the benches catch 28 of 30 mutants over all modules and 17 of 20
-in control logic. Survivor 6 makes the page buffer issue the second beat of a
+At the top the benches catch 29 of 30 mutants over all modules and 18 of 20
+in control logic (the mutant check on the RTL of commit 8f2943e, which
+draws from the new compressor and store port). Survivor 9 makes the page
+buffer issue the second beat of a
 row one cycle later when it holds a single row. This changes timing only, and
 the specification bounds the buffer's drain from above (Section 7.3) but sets
 no minimum rate. With it the workload run still gives the same records at
-2.00 cycles a line. Survivor 11 removes the second push into FIFO entry 0 of
-the compressor, which needs a pop from an empty FIFO. The compressor pops only
-a valid head, so the removed term is never true. Survivors 95, 99 and 109
-change registers that are never read while they differ, or are loaded again
-before any read. In slice 3 purge_high_next is loaded in every cycle except
+2.00 cycles a line. Survivors 95 and 100 change registers that are loaded
+again before any read. In slice 3 purge_high_next is loaded in every cycle except
 the purge's first, and the pointer bus holds the purge base until every slice
 has swept, so the value is correct before the first purge row is compared.
 drain_count leaves reset at 2 instead of 0 and is loaded when the page header
-settles, before header_drain lets it be read. In slice 0 done_owner is loaded
-in every cycle instead of in the update phase, and each of its readers
-qualifies it with done_valid, which follows the update phase. A copy of the
-RTL that carries each of these registers beside its mutated twin showed no
-difference at any read in the eleven runs, so no port shows them.
+settles, before header_drain lets it be read. A copy of the RTL that carries
+each of these registers beside its mutated twin showed no difference at any
+read in the eleven runs, so no port shows them (shown on the earlier RTL,
+where the same mutants were numbered 6, 95 and 99).
 
 At the slice R20b's sign-off run caught 29 of 30 mutants over all modules
 and 19 of 20 in control logic. Survivor 1 forced one bit of a way's LRU rank
@@ -157,8 +171,10 @@ cycles. The test adds about 2 s to the latency run, so the eleven runs take
 40 s that sign-off allows for a bench that the mutant and gate-level checks
 repeat.
 
-The mutant figures come from the mutant check run on commit 6be3d3a with
-the last-insert test of commit fc2521e applied, which is fc2521e's bench.
+The top's mutant figures come from the mutant check run on the RTL and
+bench of commit 8f2943e (`signoff run signoff/tme_top.toml --only
+mutants`). The slice's figures come from R24's whole sign-off run, on the
+bench before its pressure_victim test.
 
 ## Targets and results
 
