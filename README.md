@@ -51,8 +51,8 @@ Closed:
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 29 of 30 and 18 of 20 at the
-  top, 29 of 30 and 19 of 20 at the slice (R24's sign-off run), with the
-  survivors listed
+  top, 30 of 30 and 19 of 20 at the slice (mutant check on the bench of
+  commit 8f2943e), with the survivors listed
   below; the retire order queue is filled (256 lines), a fabric reset is
   swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
   its owner's write response in each slice, and every slot owns a way while
@@ -80,9 +80,6 @@ Closed:
   holds; the same-bucket update keeps +113.2 ps at SS (flow).
 
 Open (figures and causes in signoff/pending and the run records):
-- slice mutant 24 (R24's draw) survives: it inverts way 0's pinned bit in
-  the bucket's choice of the oldest unpinned way, and no bench run sets up
-  that case;
 - top, new RTL (R25c, on R24's slice, global route only): the global route
   overflows 6,021 times, nearly all on M2, M4 and M6 in x 450 to 560 um of
   the strip where the compressor's new match sits (R21: 44); setup -435.3 ps
@@ -147,7 +144,12 @@ run now ends with a directed LRU test (pressure_lru): in each slice one bucket
 is filled, a collision evicts the least recently used way so that two ways
 hold one tag, and copies must find the right way while others are pinned. It
 fails on the mutant and passes on the design. The slice's whole sign-off
-run of R23a, on this bench, caught 30 of 30 and 19 of 20.
+run of R23a, on this bench, caught 30 of 30 and 19 of 20. R24's draw held a
+second survivor of the same kind (see below), and a second directed test
+(pressure_victim) now makes the oldest way the victim, first unpinned and
+then pinned, and reads the bucket again to see which way took the tag. It
+fails on the mutant (same_bucket: page 28 line 0 expected a duplicate, got
+kind 2) and passes on the design.
 
 Survivor 106 moves verify entry 14 to its operation state while the pick
 register is still full, so the entry never issues its bucket operation and
@@ -173,8 +175,10 @@ repeat.
 
 The top's mutant figures come from the mutant check run on the RTL and
 bench of commit 8f2943e (`signoff run signoff/tme_top.toml --only
-mutants`). The slice's figures come from R24's whole sign-off run, on the
-bench before its pressure_victim test.
+mutants`), and the slice's from the slice's mutant check on the same
+commit. R24's whole sign-off run, on the bench before the pressure_victim
+test, caught 29 of 30: its survivor 24 inverted way 0's pinned bit in the
+bucket's choice of the oldest unpinned way, which the new test catches.
 
 ## Targets and results
 
