@@ -246,14 +246,16 @@ setup            607 arcs, -125.0 to 294.2 ps at SS,     625 arcs, -612.6 to 190
 SPEF             43 of 45,649 nets without parasitics    46 of 95,518 nets without parasitics
 ===============  ======================================  ======================================
 
-The slice's base views were built again from run R23d and pass every check.
-They give 952 signal pins, 341 clock-to-output arcs (largest 511.7 ps at SS
-and 297.8 ps at FF) and 607 setup arcs (-171.3 to 406.5 ps at SS, -111.0 to
-227.2 ps at FF), and 49 of 44,626 nets are without parasitics. The largest
-setup value is rst_n's, whose path to the slice's reset loads takes most of
-the period (specification, Section 16.3). The slice's ECO views were last
-built from run R16, on R14b's slice, and the top's views were not built again
-after R09.
+The slice's base views were built again from run R24, the signed-off slice,
+and pass every check. They give 952 signal pins, 341 clock-to-output arcs
+(largest 511.7 ps at SS and 297.7 ps at FF) and 607 setup arcs (-171.3 to
+406.5 ps at SS, -111.0 to 227.2 ps at FF), and 47 of 44,627 nets are without
+parasitics. The largest setup value is rst_n's, whose path to the slice's
+reset loads takes most of the period (specification, Section 16.3). The
+slice's ECO views were built from run R26b (ECO 1 on R24) and pass every
+check with the same pin count and arc ranges, and 46 of 44,658 nets without
+parasitics. Each check failed first on its planted fault in both builds. The
+top's views were not built again after R09.
 
 Most setup values are negative, because the clock's insertion delay inside
 the level exceeds the data path from the port. A setup value can grow at FF

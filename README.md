@@ -71,7 +71,7 @@ Closed:
   sign-off run with --record;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's from R23d, of the ECO revision from R16, the top's last from R09;
+  slice's from R24, of the ECO revision's slice from R26b, the top's last from R09;
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs;
 - ECO 1 on R24, signed off (R26b, SIGNOFF PASS tme_slice-eco, 28 checks,
