@@ -235,3 +235,49 @@ rst_n pin (specification, Section 11). A slice then drives zeros from the
 second edge of the top's reset, and the store captures hold them from the
 third. V9 therefore holds for a core reset that spans at least one clock edge,
 which the minimum length of 20 ns ensures. No run applies a shorter pulse.
+
+5 Review of the two-stage match and the read request path
+=========================================================
+
+The compressor's two-stage dictionary match, its circular FIFO and the store
+port's read request path changed the plan again (Sections 7.2, 8.1, 13 and
+14). A reader who had no part in the change, with only the requirements and
+those sections, tried to break them: the coding rule across the stages, page
+ends and flush markers, stalls, pointer wrap within and across groups, the
+FIFO's depth, the rate and latency bounds and resets in mid-traffic. Cases W1
+to W6 are its findings.
+
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| Case   | Failing case                               | Severity   | Fix or reason for none                 | Covered by         | Status             |
++========+============================================+============+========================================+====================+====================+
+| W1     | Beat 0 of a page's first unique line was   | serious    | Section 7.2 now says that the beat     | every bench run    | text fixed         |
+|        | not told to ignore its own hits, so it     |            | ignores every hit, writes from entry 0 | (page records      |                    |
+|        | could be coded against the previous page's |            | and leaves only its own literals       | against the model) |                    |
+|        | entries.                                   |            | valid, as the RTL does.                |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| W2     | The compressor's flush_valid row did not   | minor      | The interface row of Section 7.2 lists | random, workload   | text fixed         |
+|        | list a flush with the next page's first    |            | the case.                              |                    |                    |
+|        | beat 0, which the text allows and queues   |            |                                        |                    |                    |
+|        | ahead of that beat.                        |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| W3     | Section 8.1 did not say that an empty      | minor      | Section 8.1 says so and names the      | latency (8 cycles) | text fixed         |
+|        | request FIFO is passed in the same cycle,  |            | m_axi_ar register as the read address  |                    |                    |
+|        | without which the decision takes 9 cycles. |            | register.                              |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| W4     | Eight FIFO places have no margin when a    | note       | None: the mixes of Section 13 have     | workload; no run   | open, listed       |
+|        | run of unique lines crosses a page end,    |            | gaps, so at most one cycle a page is   | of 8 unique lines  |                    |
+|        | and the flush's own pop delays later beats |            | lost.                                  | across a page end  |                    |
+|        | by a cycle.                                |            |                                        | at full rate       |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| W5     | Synthesis could merge the nine copies of   | note       | The copies are kept registers; the     | synthesis (R25)    | holds              |
+|        | the FIFO's read pointer.                   |            | top's synthesis keeps all 72 flops.    |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| W6     | The compressor state that a core reset     | note       | None in this revision.                 | resets             | open, listed       |
+|        | clears is not listed.                      |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+
+The reader traced four consecutive beats through the stages and found the
+forwarding, the overlay of the pending write, the survivor rule after a page
+start, the lane use when the replacement pointer wraps within a group and
+across groups, output stalls and flushes in the resolve stage sound, and the
+figures of Sections 13 and 14 unchanged by the extra stage.

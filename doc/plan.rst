@@ -530,9 +530,11 @@ each lane takes, and the entries that survive. An entry survives when the beat
 ahead neither writes it nor starts a page. A word then hits entry e when the
 beat ahead writes e with an equal word, or when e survives and its compare
 hit. When the beat ahead is a flush, or has left the resolve stage before the
-pop, no word is forwarded and every entry survives. Each group is therefore
-coded against the dictionary as it stood before the group, and the codes are
-those of the table above.
+pop, no word is forwarded and every entry survives. Beat 0 of a page's first
+unique line ignores every hit, on entries and on the beat ahead alike, writes
+its literals from entry 0, and leaves only its own literals valid. Each group
+is therefore coded against the dictionary as it stood before the group, and
+the codes are those of the table above.
 
 The literals are written through 8 lanes. Entries e and e + 8 share lane
 e mod 8, and a lane takes the literal whose rank in the group equals the
@@ -563,7 +565,8 @@ in_page_first       in   first unique line of a page (with beat 0), clears the
                          dictionary
 in_free[3:0]        out  free places in the input FIFO
 flush_valid         in   end of page, with or after its last unique line's
-                         beat 1, or alone
+                         beat 1, with the next page's first beat 0 (queued
+                         ahead of it), or alone
 res_valid           out  per line, in order, with res_offset[12:0],
                          res_length[6:0] and res_raw
 page_valid          out  per flushed page, after all its results, with
@@ -603,7 +606,10 @@ out_ready           in   beat taken
 ---------
 
 The store port is the AXI4 master. Each slice has a request FIFO of depth 2,
-served round robin. A candidate becomes two single-beat reads, beat 0 first,
+served round robin. A request that finds its FIFO empty passes it in the same
+cycle, so the m_axi_ar output register, which is the read address register,
+loads a request one cycle after the slice's request output register (Section
+14). A candidate becomes two single-beat reads, beat 0 first,
 with ARID = {slice[1:0], entry[5:0]} and the address {STORE_BASE[9:0],
 pointer[23:0], beat, 5'b0}. The slice gets cand_credit when its request leaves
 the per-slice FIFO for the read address registers, which can be before the first
