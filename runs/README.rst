@@ -73,6 +73,7 @@ R24    tme_slice   fix        +2.7        --         +4.3      --        0      
 R25a   tme_top     placed     +35.2       0.0        --        --        --       --               two-stage match alone; placement meets
 R25b   tme_top     placed     +3.3        0.0        --        --        --       --               with the shallow read path; placement meets
 R25c   tme_top     groute     -435.3      --         -119.4    6,021     --       --               match region overflows; not routed
+R27    tme_top     groute     -295.8      --         -155.4    5,991     --       --               density cap at the match: overflow moves west
 R26b   tme_slice   eco        +2.7        --         +4.3      --        0        6,993.1          ECO 1 on R24; SIGNOFF PASS, recorded
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 

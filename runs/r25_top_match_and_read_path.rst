@@ -14,7 +14,8 @@ and lays the top out again from synthesis to the global route on R24's
 slice. The compressor change is commit c4f8de6 and the store port change
 commit a02ae11. The scripts are those of commit 5c7edce. R25a is the
 placement with the compressor change alone, R25b the placement with both,
-and R25c the tree and global route of R25b.
+and R25c the tree and global route of R25b. R27 repeats R25b's placement
+with a density cap at the compressor (Section 6).
 
 2 Causes
 ========
@@ -156,15 +157,57 @@ lower density on its own, because the flattened netlist names only its
 registers, and a lower target for the whole top raised both the wire demand
 and the overflow in R08.
 
-6 What is decided and what is left
+6 R27: a density cap at the compressor
+======================================
+
+R27 placed the same netlist again with a partial placement blockage over
+x 440 to 570 um and the full strip height, which left 70% of the sites there
+to global placement, and removed it before legalization (a trial of
+place.tcl, not kept). The tree and the global route followed with the flow's
+settings. The cell density in x 450 to 600 um fell from 0.62 to 0.43 to 0.45,
+and the cells moved west into x 200 to 350 um. The overflow did not fall:
+
+::
+
+    R27   Total  8639072  3177570  36.78%  18 / 16 /  5991
+          M2 2854, M4 2099, M6 804
+          setup WNS -295.8 ps, hold WNS -155.4 ps   (SS)
+
+==============================  ======================  ======================
+Figure                          R25c                    R27
+==============================  ======================  ======================
+setup WNS after the tree, SS    -193.0 ps               -148.6 ps
+setup WNS, global route, SS     -435.3 ps               -295.8 ps
+global route wire               2.95 million um         3.18 million um
+overflow                        6,021                   5,991
+overflow in x 450 to 500 um     1,641                   5,278
+==============================  ======================  ======================
+
+.. image:: img/tme_top_r27_congestion.png
+
+.. image:: img/tme_top_r27_placed.png
+
+The overflow moved west with the cells and gathered in a band at x 450 to
+510 um that spans the strip's full height. The demand there is horizontal
+wire that crosses the band, not the cells inside it: the match ties the
+FIFO head, the 16 entries and the code register together, and when its cells
+spread along the strip their wires cross the same cut. The strip's 59 um
+hold about 1,500 M2, 1,230 M4 and 920 M6 tracks across any cut, and the
+match needs more. Spreading the cells cannot fix this, and the die is at its
+locked area, so the strip cannot grow.
+
+7 What is decided and what is left
 ==================================
 
 The two-stage match removes the match loop from the timing but does not fit
 the strip: detailed routing does not start at 6,021 overflows, so R25 stops
-at the global route. The next run needs the compressor's cells spread over
-more of the strip, for which synthesis must keep the unit apart (as a
-region or as padded cells), or a match with fewer compares per cycle, which
-the rate of Section 13 does not allow at 8 words a cycle. The read request
+at the global route. R27 shows that a lower cell density does not help,
+because the match's wires across the strip's height exceed its horizontal
+tracks. What is left is more horizontal capacity (M8 carries only the
+grid's straps at the top, but the platform's RC settings stop at M7, so the
+flow's timing would not see wire on it), or a match with less wiring across
+the unit, such as fewer words compared per cycle, which the rate of Section
+13 does not allow at 8 words a cycle without a change to the plan. The read request
 path's logic is shallower, but the slice's late launch (slice clock pin at
 628 ps for a capture register at 774 ps) and the strip wire still cost most
 of the cycle.

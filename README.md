@@ -84,7 +84,10 @@ Open (figures and causes in signoff/pending and the run records):
   overflows 6,021 times, nearly all on M2, M4 and M6 in x 450 to 560 um of
   the strip where the compressor's new match sits (R21: 44); setup -435.3 ps
   at SS before repair (R21: -487.4 ps), still worst on slice 3's cand_valid;
-  the strip's west 200 um holds almost no cells. Not routed;
+  the strip's west 200 um holds almost no cells. A density cap at the match
+  (R27, not kept) spread its cells but left 5,991 overflows in a band across
+  the strip's height: the match's wires across the strip need more
+  horizontal tracks than its 59 um hold. Not routed;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
