@@ -133,7 +133,7 @@ Figure                          R21 (global route)      R25c (global route)
 setup WNS, SS                   -487.4 ps               -435.3 ps
 setup WNS after the tree, SS    -214.4 ps               -193.0 ps
 hold buffers of the tree        5,216                   5,789
-global route wire               2.77 million um         2.95 million um
+global route wire length       1.84 million um         1.95 million um
 overflow                        44                      6,021
 ==============================  ======================  ======================
 
@@ -142,9 +142,10 @@ to 560 um and y 0 to 60 um of the strip, where the compressor sits: 5,714
 of the 5,993 that the congestion report lists lie there. The flow and the
 floorplan are as in R21, so the rise comes from the new match logic, whose
 compares with the beat ahead and write lanes add wire in the same place (the
-global route's wire grew by about 189,000 um). The worst path is still slice 3's cand_valid into m_axi_araddr, now
-through 10 gates instead of 16, but with the strip wire and two cells of the
-crowded region driving 24 fF at 210 ps of slew before repair.
+global route's wire length grew by about 112,000 um). The worst path is
+still slice 3's cand_valid into m_axi_araddr, now through 10 gates instead
+of 16, but with the strip wire and two cells of the crowded region driving
+24 fF at 210 ps of slew before repair.
 
 .. image:: img/tme_top_r25_congestion.png
 
@@ -178,7 +179,7 @@ Figure                          R25c                    R27
 ==============================  ======================  ======================
 setup WNS after the tree, SS    -193.0 ps               -148.6 ps
 setup WNS, global route, SS     -435.3 ps               -295.8 ps
-global route wire               2.95 million um         3.18 million um
+global route wire length       1.95 million um         2.09 million um
 overflow                        6,021                   5,991
 overflow in x 450 to 500 um     1,641                   5,278
 ==============================  ======================  ======================
@@ -203,11 +204,14 @@ The two-stage match removes the match loop from the timing but does not fit
 the strip: detailed routing does not start at 6,021 overflows, so R25 stops
 at the global route. R27 shows that a lower cell density does not help,
 because the match's wires across the strip's height exceed its horizontal
-tracks. What is left is more horizontal capacity (M8 carries only the
-grid's straps at the top, but the platform's RC settings stop at M7, so the
-flow's timing would not see wire on it), or a match with less wiring across
-the unit, such as fewer words compared per cycle, which the rate of Section
-13 does not allow at 8 words a cycle without a change to the plan. The read request
+tracks. A scratch global route of R25c's database with M8 open to signals
+(same settings otherwise, not a flow change) ended with no overflow, 1.77
+million um of wire and 12.5% of M8 used, which confirms the cause. The
+requirements end the top's signal layers at M7 and keep M8 and M9 for power,
+so that capacity is not available. What is left is a match with less wiring
+across the unit, such as fewer words compared per cycle, which the rate of
+Section 13 does not allow at 8 words a cycle without a change to the plan,
+or a floorplan that gives the compressor a taller part of the die. The read request
 path's logic is shallower, but the slice's late launch (slice clock pin at
 628 ps for a capture register at 774 ps) and the strip wire still cost most
 of the cycle.

@@ -87,7 +87,9 @@ Open (figures and causes in signoff/pending and the run records):
   the strip's west 200 um holds almost no cells. A density cap at the match
   (R27, not kept) spread its cells but left 5,991 overflows in a band across
   the strip's height: the match's wires across the strip need more
-  horizontal tracks than its 59 um hold. Not routed;
+  horizontal tracks than its 59 um hold on M2 to M7 (a scratch global route
+  with M8 open had none, but the requirements keep M8 for power). Not
+  routed;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
