@@ -133,7 +133,7 @@ Figure                          R21 (global route)      R25c (global route)
 setup WNS, SS                   -487.4 ps               -435.3 ps
 setup WNS after the tree, SS    -214.4 ps               -193.0 ps
 hold buffers of the tree        5,216                   5,789
-global route wire length       1.84 million um         1.95 million um
+global route wire length        1.84 million um         1.95 million um
 overflow                        44                      6,021
 ==============================  ======================  ======================
 
@@ -179,7 +179,7 @@ Figure                          R25c                    R27
 ==============================  ======================  ======================
 setup WNS after the tree, SS    -193.0 ps               -148.6 ps
 setup WNS, global route, SS     -435.3 ps               -295.8 ps
-global route wire length       1.95 million um         2.09 million um
+global route wire length        1.95 million um         2.09 million um
 overflow                        6,021                   5,991
 overflow in x 450 to 500 um     1,641                   5,278
 ==============================  ======================  ======================
