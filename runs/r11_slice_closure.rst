@@ -226,8 +226,8 @@ Figure                          R07d                    R11c
 setup WNS, SS                   -348.5 ps (123)         -70.6 ps (128)
 setup WNS, TT                   -24.2 ps                +62.8 ps
 hold WNS, FF                    -1.5 ps                 -6.7 ps (13)
-same-bucket update, SS          +102.0 ps (R02, placed) +264.5 ps, +113.3 ps
-                                                        with the registers
+same-bucket update, SS          +102.0 ps (R02,         +264.5 ps, +113.3 ps
+                                placed)                 with the registers
 pins over the slew limit, SS    314                     224
 clock pin slew, TT (limit 60)   met                     75.5 ps, 11 pins
 router markers (sign-off)       586                     295

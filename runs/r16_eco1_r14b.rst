@@ -44,7 +44,7 @@ Figure                          R14b (base)             R16 (ECO 1)
 ==============================  ======================  ======================
 standard cells, routed          42,639                  42,665
 same-bucket update, SS (flow)   +89.6 ps with regs      +89.6 ps with regs
-new compares, SS (global route) +301.0 ps (before)      +287.3 ps
+new compares, SS (groute)       +301.0 ps (before)      +287.3 ps
 setup WNS, SS (sign-off)        -31.8 ps                -31.8 ps
 hold WNS, FF (sign-off)         -7.8 ps                 -7.8 ps
 pins over the slew limit, SS    50                      50

@@ -27,12 +27,12 @@ after routing read the constraints first and the parasitics after, so they
 picked another register than sign-off, which reads the parasitics first.
 On R18a's layout the two orders gave:
 
-====================================  ================  ================
+====================================  =================  ================
 Path (R18a)                           Constraints first  Parasitics first
-====================================  ================  ================
-hold, line_data[170] at FF            +17.3 ps          -3.2 ps
-setup, rst_n to a slot gate at SS     -77.7 ps          -49.4 ps
-====================================  ================  ================
+====================================  =================  ================
+hold, line_data[170] at FF            +17.3 ps           -3.2 ps
+setup, rst_n to a slot gate at SS     -77.7 ps           -49.4 ps
+====================================  =================  ================
 
 Sign-off read -3.2 and -46.2 ps. eco.tcl and report_final.tcl now read the
 parasitics first, and the flow's figures agree with sign-off's within

@@ -2,9 +2,9 @@
 .. r20_slice_pins.rst : slice pin row over its loads, reset retimed at the top
 .. ============================================================================
 
-==========================================================
+===========================================================
 R20 Slice: pin row over its loads, reset retimed at the top
-==========================================================
+===========================================================
 
 1 Run
 =====
