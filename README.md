@@ -27,8 +27,9 @@ detailed route, final stage and sign-off. R23 runs the slice's stages after
 its first detailed route again with the scripts of commit 77d6400 (the repair
 on extracted parasitics, and the fix stage that routes only what it changes),
 and R24 runs the fix stage again with the scripts of commit 5c7edce, which
-route every net that the stage makes. The top was not laid out again on
-R24's slice, whose timing views differ from R20's.
+route every net that the stage makes. The top was laid out on R24's slice
+and the RTL of commit a02ae11 only to its global route (R25 and R27, with
+the scripts of commit 5c7edce).
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
@@ -45,7 +46,8 @@ again as at commit a02ae11.
 Closed:
 - the specification, interface, integration notes and design review,
   including a second review of the changed plan (cases V1 to V16, V7 with a
-  directed sweep);
+  directed sweep) and a third of the two-stage match and the read request
+  path (cases W1 to W6);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels;
 - the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
@@ -100,8 +102,8 @@ Open (figures and causes in signoff/pending and the run records):
   m_axi_araddr through the store port's read arbitration, then from the
   compressor's match entries; hold -39.4 ps at FF; 635 slew pins at SS;
   clock slew 200.3 ps at TT on 16 pins and port register skew 72.2 ps
-  against 58.8. The top's levels check fails while the slice is not signed
-  off. Flat timing with R20's slices fails alike (setup -586.1 ps at SS,
+  against 58.8. The top's levels check fails, since R21c was laid out on
+  R20's slice, which was not signed off. Flat timing with R20's slices fails alike (setup -586.1 ps at SS,
   hold -43.6 ps at FF in shift mode); scan shift, four-state and targets
   were not run on R21c;
 - top size: 73,102 logic cells against at most 48,000 (R21c); 75,648 in
