@@ -987,6 +987,30 @@ die height                       95 um slices + 50 um strip + about 2.5 um at
 channels between slices          12 um at most
 ===============================  ==============================================
 
+The top as built is 700.002 um by 188.190 um (131,733 um2, 3.7:1) from run
+R28 on. The slice row is as wide as the four slices and their channels allow,
+and the strip takes the height that the locked area leaves over it. The
+channel between slices 1 and 2 keeps 12 um for the ingest bus. The outer two
+channels carry nothing, so they are narrowed to twice the macro halo, and
+neither holds a row. The table gives the flow's figures.
+
+===============================  ==============================================
+Item                             Flow (um)
+===============================  ==============================================
+slice places (x)                 5.184, 176.688, 355.968, 527.472, at y 68.496
+channels                         4.158, 11.934, 4.158 (steps of the slice pitch
+                                 rounded down to the 0.432 um grid)
+end margins                      5.184 west, 5.184 east
+strip                            66.0 between the south edge margin (2.5) and
+                                 the slice row
+===============================  ==============================================
+
+At 59 um the strip's global route overflowed at one cut under slices 2 and 3
+(run R25). The line bus, the read data bus and the store bus to those slices
+and the compressor's match wiring cross that cut together. The narrower outer
+channels and end margins give the strip 7 um more height within the same
+area.
+
 15.2 Slice
 ----------
 

@@ -70,7 +70,7 @@ if {$level eq "tme_slice"} {
   set slice [$db findMaster $top_slice_master]
   set slice_width  [microns [$slice getWidth]]
   set slice_height [microns [$slice getHeight]]
-  set die_width  [expr {2 * $top_end_margin + 4 * $slice_width + 3 * $top_channel}]
+  set die_width  [expr {2 * $top_end_margin + 4 * $slice_width + [tcl::mathop::+ {*}$top_channels]}]
   set die_height [expr {2 * $top_edge_margin + $slice_height + $top_strip}]
   set margin      $top_margin
   set core_width  [snap [expr {$die_width - 2 * $margin} ] $site_width]
@@ -159,15 +159,17 @@ if {$level eq "tme_slice"} {
     error "expected 4 slices, found [llength $slices]"
   }
   set slice_y [expr {floor(($die_height - $top_edge_margin - $slice_height) / 0.048) * 0.048}]
+  # Each step is rounded down to the placement grid, so no channel grows
+  # past its width.
+  set x [expr {ceil($top_end_margin / 0.432) * 0.432}]
   foreach entry [lsort -integer -index 0 $slices] {
     lassign $entry index inst
-    # The pitch is rounded down to the placement grid, so no channel grows
-    # past its width.
-    set pitch [expr {floor(($slice_width + $top_channel) / 0.432) * 0.432}]
-    set x [expr {ceil($top_end_margin / 0.432) * 0.432 + $index * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
     lappend placed $inst R0
     set slice_x($index) $x
+    if {$index < 3} {
+      set x [expr {$x + floor(($slice_width + [lindex $top_channels $index]) / 0.432) * 0.432}]
+    }
   }
 
   # The strip's macros sit on its south edge.
@@ -306,7 +308,7 @@ if {$level eq "tme_slice"} {
 } else {
   # Ingest pins centred on the middle channel
   set ports  [ordered_ports $top_north_order]
-  set middle [expr {$slice_x(1) + $slice_width + $top_channel / 2.0}]
+  set middle [expr {$slice_x(1) + $slice_width + [lindex $top_channels 1] / 2.0}]
   set span   [expr {[llength $ports] * $top_north_pitch}]
   place_edge north $top_north_layer $ports [expr {$middle - $span / 2.0}] [expr {$middle + $span / 2.0}]
 

@@ -171,13 +171,16 @@ set slice_pin_order {
 # ----------------------------------------------------------------------------
 
 # Slices in a row along the north edge, shared strip along the south edge.
-set top_channel      12.0
-set top_end_margin   10.0
+# The channel between slices 1 and 2 carries the ingest bus. The outer two
+# carry nothing, and at twice the macro halo they hold no rows.
+set top_channels     {4.32 12.0 4.32}
+set top_end_margin   5.0
 set top_edge_margin  2.5
-# The strip is 59 um high: its logic is about four times the plan's, and
-# at 50 um its global route overflowed (runs/r08). 59 um keeps the die
-# within the locked 132,000 um2.
-set top_strip        59.0
+# The strip takes the height that the locked 132,000 um2 leaves over the
+# slice row. At 59 um the compressor's match and the three 256-bit buses to
+# slices 2 and 3 needed more horizontal tracks at one cut than the strip
+# holds (runs/r28).
+set top_strip        66.0
 set top_margin       0.540
 
 set top_slice_master  tme_slice
