@@ -1100,6 +1100,16 @@ bus wires pass over them on M6. From west to east the strip holds:
 * the page buffer pair (2 x 33.25 um x 46.8 um, both R0 with pins west, about
   10 um apart) at the east end, under the fourth slice.
 
+Global placement holds the compressor to a region 200 um long that ends 3 um
+west of the page buffer, 8 um above the south edge and 10 um below the slice
+row. It takes the compressor's registers and the gates whose every register
+load is the compressor's own, and it keeps every other cell out. The bands
+above and below stay free for the port registers, and the region is removed
+after global placement, so that repair and the tree place their buffers
+freely. Without it the compressor spread over 200 um of the strip, and its
+match wiring crossed one cut under slice 2 together with the slice buses and
+the store chain (run R28).
+
 The store port registers run along the south edge under their pins, west of the
 page buffer, and each slice's reset flop stands beside that slice's rst_n pin
 (Section 11). The plan sized the strip by its wires and expected the top's cells

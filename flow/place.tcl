@@ -66,7 +66,27 @@ set modes -timing_driven
 if {$place_routability} {
   lappend modes -routability_driven
 }
+if {$level eq "tme_top"} {
+  source flow/fence.tcl
+  set block [ord::get_db_block]
+  lassign $top_page_buffer master low_pattern
+  set macro [find_instance *page*$low_pattern]
+  set x1 [expr {[[$macro getBBox] xMin] - [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+  set x0 [expr {$x1 - [ord::microns_to_dbu $top_compress_length]}]
+  set y0 [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu $top_compress_south]}]
+  set y1 [expr {[[[find_instance ${top_slice_pattern}0] getBBox] yMin] - [ord::microns_to_dbu $top_compress_north]}]
+  set cells [unit_cells $top_compress_unit]
+  set group [fence_cells compress $cells $x0 $y0 $x1 $y1]
+  puts [format "fence %s: %d cells in x %.1f to %.1f um, y %.1f to %.1f um" $top_compress_unit \
+    [llength $cells] [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+}
+
 global_placement -skip_initial_place -density $place_density {*}$modes
+
+# Repair and the tree place their buffers freely.
+if {$level eq "tme_top"} {
+  remove_fence $group
+}
 
 # ----------------------------------------------------------------------------
 # Slice reset registers

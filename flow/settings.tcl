@@ -221,6 +221,15 @@ set top_west_order {
   ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata* irq
 }
 
+# The compressor is held to a region west of the page buffer during global
+# placement. Spread through the strip, its match wiring met the slice buses
+# and the store chain at one cut under slice 2 (runs/r28). Bands along the
+# south edge and under the slices stay free for the port registers.
+set top_compress_unit   u_compress
+set top_compress_length 200.0
+set top_compress_south  8.0
+set top_compress_north  10.0
+
 # Rows stop this far from every macro, which keeps the macro pins reachable.
 set macro_halo 2.0
 
