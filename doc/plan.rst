@@ -1110,6 +1110,12 @@ freely. Without it the compressor spread over 200 um of the strip, and its
 match wiring crossed one cut under slice 2 together with the slice buses and
 the store chain (run R28).
 
+The ingest bus comes down the middle channel into the strip. Global
+placement keeps the channel's south 60 um free of cells and places the strip
+20 um under its mouth, and 14 um to either side, at half density. With the
+compressor's region alone, every overflow of the global route lay at that
+mouth, among about 200 ingest registers and 400 repair buffers (run R28).
+
 The store port registers run along the south edge under their pins, west of the
 page buffer, and each slice's reset flop stands beside that slice's rst_n pin
 (Section 11). The plan sized the strip by its wires and expected the top's cells

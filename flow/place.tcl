@@ -75,6 +75,20 @@ if {$level eq "tme_top"} {
   set x0 [expr {$x1 - [ord::microns_to_dbu $top_compress_length]}]
   set y0 [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu $top_compress_south]}]
   set y1 [expr {[[[find_instance ${top_slice_pattern}0] getBBox] yMin] - [ord::microns_to_dbu $top_compress_north]}]
+  # The ingest bus comes down the middle channel into the strip. Its lower
+  # part stays free of cells, and the strip under its mouth is placed at half
+  # density, which global placement alone keeps.
+  set west [[find_instance ${top_slice_pattern}1] getBBox]
+  set east [[find_instance ${top_slice_pattern}2] getBBox]
+  set row_y [$west yMin]
+  set channel [odb::dbBlockage_create $block [$west xMax] $row_y [$east xMin] \
+    [expr {$row_y + [ord::microns_to_dbu $top_mouth_clear]}]]
+  $channel setSoft
+  set side [ord::microns_to_dbu $top_mouth_side]
+  set mouth [odb::dbBlockage_create $block [expr {[$west xMax] - $side}] \
+    [expr {$row_y - [ord::microns_to_dbu $top_mouth_depth]}] [expr {[$east xMin] + $side}] $row_y]
+  $mouth setMaxDensity $top_mouth_density
+
   set cells [unit_cells $top_compress_unit]
   set group [fence_cells compress $cells $x0 $y0 $x1 $y1]
   puts [format "fence %s: %d cells in x %.1f to %.1f um, y %.1f to %.1f um" $top_compress_unit \
@@ -86,6 +100,7 @@ global_placement -skip_initial_place -density $place_density {*}$modes
 # Repair and the tree place their buffers freely.
 if {$level eq "tme_top"} {
   remove_fence $group
+  odb::dbBlockage_destroy $mouth
 }
 
 # ----------------------------------------------------------------------------

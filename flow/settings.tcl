@@ -230,6 +230,15 @@ set top_compress_length 200.0
 set top_compress_south  8.0
 set top_compress_north  10.0
 
+# Middle channel mouth: the channel's south 60 um holds no cells (soft), and
+# the strip 20 um under it and 14 um to each side is placed at 50%. With the
+# compressor's region alone, every overflow lay there, among 200 ingest
+# registers and 400 repair buffers (runs/r28).
+set top_mouth_clear   60.0
+set top_mouth_depth   20.0
+set top_mouth_side    14.0
+set top_mouth_density 50
+
 # Rows stop this far from every macro, which keeps the macro pins reachable.
 set macro_halo 2.0
 
