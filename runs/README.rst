@@ -75,6 +75,9 @@ R25b   tme_top     placed     +3.3        0.0        --        --        --     
 R25c   tme_top     groute     -435.3      --         -119.4    6,021     --       --               match region overflows; not routed
 R27    tme_top     groute     -295.8      --         -155.4    5,991     --       --               density cap at the match: overflow moves west
 R26b   tme_slice   eco        +2.7        --         +4.3      --        0        6,993.1          ECO 1 on R24; SIGNOFF PASS, recorded
+R28a   tme_top     groute     -399.6      --         -151.1    1,837     --       --               66 um strip: overflow at one cut under slice 2
+R28d   tme_top     groute     -407.6      --         -108.4    444       --       --               compressor region: overflow at the middle channel
+R28f   tme_top     groute     -479.0      --         -120.7    90        --       --               channel mouth kept clear: strip nearly routable
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each

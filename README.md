@@ -28,8 +28,10 @@ its first detailed route again with the scripts of commit 77d6400 (the repair
 on extracted parasitics, and the fix stage that routes only what it changes),
 and R24 runs the fix stage again with the scripts of commit 5c7edce, which
 route every net that the stage makes. The top was laid out on R24's slice
-and the RTL of commit a02ae11 only to its global route (R25 and R27, with
-the scripts of commit 5c7edce).
+and the RTL of commit a02ae11 only to its global route: R25 and R27 with
+the scripts of commit 5c7edce, and R28 with a taller strip, a placement
+region for the compressor and a clear channel mouth (commits f5ad61b,
+94c2158 and e7199cc; R28f ran the scripts of e7199cc in a scratch checkout).
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
@@ -82,16 +84,17 @@ Closed:
   holds; the same-bucket update keeps +113.2 ps at SS (flow).
 
 Open (figures and causes in signoff/pending and the run records):
-- top, new RTL (R25c, on R24's slice, global route only): the global route
-  overflows 6,021 times, nearly all on M2, M4 and M6 in x 450 to 560 um of
-  the strip where the compressor's new match sits (R21: 44); setup -435.3 ps
-  at SS before repair (R21: -487.4 ps), still worst on slice 3's cand_valid;
-  the strip's west 200 um holds almost no cells. A density cap at the match
-  (R27, not kept) spread its cells but left 5,991 overflows in a band across
-  the strip's height: the match's wires across the strip need more
-  horizontal tracks than its 59 um hold on M2 to M7 (a scratch global route
-  with M8 open had none, but the requirements keep M8 for power). Not
-  routed;
+- top, new RTL (R28f, on R24's slice, global route only): with the strip
+  at 66 um (outer channels and end margins narrowed, die 700.0 x 188.2 um),
+  the compressor held to a region west of the page buffer during global
+  placement and the middle channel's mouth kept clear, the global route
+  before repair overflows 90 times, none over two tracks on an edge (R25c
+  on the 59 um strip: 6,021; R28a with the taller strip alone: 1,837).
+  Setup is -479.0 ps at SS before repair, on slice 3's cand_valid to the
+  read address registers (the slice's output leaves 467 ps after its clock
+  pin, and the registers are clocked about 160 ps before the slice's flops);
+  hold -120.7 ps at FF. The repair after the global route, detailed route,
+  final stage and sign-off were not run on this layout;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
@@ -201,7 +204,7 @@ measured, with the run that made it.
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,287 per routed slice; 99,814 at the top routed, taps and fill apart | R24, R21c |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
-| outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 725.4 x 181.2 um (131,418 um2) | R14b, R15 |
+| outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 700.0 x 188.2 um (131,733 um2) | R14b, R28 |
 | SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R24, R21c |
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R24, R21 |
 | clock | insertion and skew across levels | slice register mean insertion 329.4 ps at SS, port skew 34.9 ps, clock pin slew 50.4 ps at TT (sign-off, R24); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R24, R21c |
