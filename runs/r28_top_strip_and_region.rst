@@ -146,10 +146,19 @@ the buffers of placement, and the read address registers are clocked about
 parasitics on R28d's database the compressor's worst endpoint is at
 -18.4 ps and the store port's at -285.3 ps at SS.
 
-4 Not run
+4 Repair after the global route
+===============================
+
+The flow's repair after the global route (slew, load and hold, the top's
+setting) was started on R28e's database. After 27 minutes its repair_design
+was still in its first iteration, with 97,762 nets left to check, and it was
+stopped. No figure after repair exists for R28.
+
+5 Not run
 =========
 
 R28 did not run the detailed route, the final stage or sign-off. Its
 setup miss is far from "nearly met", so no detailed route was started. The
-repair after the global route ran on R28e only (Section 5). The region does not touch the netlist, so bench,
+repair after the global route was started on R28e only and stopped
+unfinished (Section 4). The region does not touch the netlist, so bench,
 coverage and mutants stand from R25.
