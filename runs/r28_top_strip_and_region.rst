@@ -150,7 +150,7 @@ parasitics on R28d's database the compressor's worst endpoint is at
 ===============================
 
 The flow's repair after the global route (slew, load and hold, the top's
-setting) was started on R28e's database. After 27 minutes its repair_design
+setting) was started on R28e's database. After about half an hour its repair_design
 was still in its first iteration, with 97,762 nets left to check, and it was
 stopped. No figure after repair exists for R28.
 
@@ -158,7 +158,7 @@ stopped. No figure after repair exists for R28.
 =========
 
 R28 did not run the detailed route, the final stage or sign-off. Its
-setup miss is far from "nearly met", so no detailed route was started. The
+setup miss is far from nearly met, so no detailed route was started. The
 repair after the global route was started on R28e only and stopped
 unfinished (Section 4). The region does not touch the netlist, so bench,
 coverage and mutants stand from R25.
