@@ -42,6 +42,144 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Slice clock pins aimed again on this route (top)
+# ----------------------------------------------------------------------------
+
+# The tree stage aims the slices' clock pins on a trial route made before
+# the scan restitch and the hold repair. On R28f's route slice 3's pin
+# came 69 ps later than on that trial (663.6 against 594.6 ps at SS), past
+# the window of 5% of the period that the targets give a slice's registers
+# around the top registers' mean. Here each slice pin is measured against
+# that window's centre, the top registers' mean less the slice's own
+# insertion, on the route that repair and detailed routing start from. A
+# late pin loses stages from the chain of single buffers and delay cells
+# that stands beside it; an early one gets buffers there.
+proc slice_view_insertion {} {
+  global slice_views
+  set file [open $slice_views/tme_slice_SS.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path on the slice's clock pin"
+  }
+  return $value
+}
+
+proc pin_arrival {name} {
+  set value [get_property [sta::find_pin $name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no clock arrival at $name ($value)"
+  }
+  return $value
+}
+
+# The targets' centre: mean clock arrival of the top's core registers
+proc top_register_mean {} {
+  global top_slice_master
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $top_slice_master} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "no timed core register"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Single-load buffers and delay cells in front of a pin, nearest first,
+# that the tree stage put there (its chains, pin stages, aim stages)
+proc pin_stages {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} break
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^(slice_delay_|aim_stage_)} [$inst getName]]} break
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+if {$level eq "tme_top"} {
+  set block [ord::get_db_block]
+  set slice_insertion [slice_view_insertion]
+  set slice_tolerance 15.0
+  set slice_stage_master BUFx12f_ASAP7_75t_L
+  set slice_stage_index 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set target [expr {[top_register_mean] - $slice_insertion}]
+    set edits 0
+    global_route -start_incremental -allow_congestion
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $top_slice_master} continue
+      set name [$inst getName]
+      set iterm [$inst findITerm clk]
+      set arrival [pin_arrival $name/clk]
+      set late [expr {$arrival - $target}]
+      set action ""
+      if {$late > $slice_tolerance} {
+        set left $late
+        foreach stage [pin_stages $iterm] {
+          set delay [expr {[pin_arrival [$stage getName]/Y] - [pin_arrival [$stage getName]/A]}]
+          if {$delay > $left + $slice_tolerance / 2} break
+          set input [[$stage findITerm A] getNet]
+          set output [[$stage findITerm Y] getNet]
+          $iterm disconnect
+          odb::dbInst_destroy $stage
+          odb::dbNet_destroy $output
+          $iterm connect $input
+          set left [expr {$left - $delay}]
+          lappend action "-[format %.1f $delay]"
+        }
+      } elseif {$late < -$slice_tolerance} {
+        set stage_delay 20.0
+        set stages [expr {min(8, int(round(-$late / $stage_delay)))}]
+        for {set i 0} {$i < $stages} {incr i} {
+          set stage_name slice_aim_${slice_stage_index}
+          incr slice_stage_index
+          set stage [odb::dbInst_create $block [[ord::get_db] findMaster $slice_stage_master] $stage_name]
+          lassign [$iterm getAvgXY] ok x y
+          $stage setLocation $x $y
+          $stage setPlacementStatus PLACED
+          $stage setSourceType TIMING
+          set output [odb::dbNet_create $block ${stage_name}_net]
+          $output setSigType CLOCK
+          set source [$iterm getNet]
+          $iterm disconnect
+          [$stage findITerm A] connect $source
+          [$stage findITerm Y] connect $output
+          $iterm connect $output
+          lappend action "+stage"
+        }
+      }
+      puts [format "slice aim pass %d: %-10s clock pin %6.1f ps for %6.1f ps (%+.1f) %s" \
+        $pass $name $arrival $target $late [join $action " "]]
+      if {[llength $action]} { incr edits }
+    }
+    legalize
+    global_connect
+    global_route -end_incremental -allow_congestion
+    # global_connect edits the database; without a new estimate after it
+    # the repair below stops on EST-0104 (inconsistent parasitics state).
+    estimate_parasitics -global_routing
+    if {!$edits} break
+  }
+}
+
 foreach corner {SS FF} {
   puts "global route, corner $corner"
   puts [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -59,9 +197,9 @@ save_stage groute_unrepaired
 
 # GROUTE_REPAIR=0 leaves the repair to the stage on extracted parasitics,
 # for a level whose repair here makes no progress. 2 repairs slew, load and
-# hold but not setup: the top's setup misses are clock-gate enables and
-# slice ports, on which setup repair made no progress in 55 minutes
-# (runs/r08), while its slew misses (7,823 pins in R09) had no repair.
+# hold but not setup: on the top's old RTL setup repair here made no
+# progress in 55 minutes (runs/r08), while its slew misses (7,823 pins in
+# R09) had no repair. 1 repairs all four.
 # The incremental route takes -allow_congestion as the first route did:
 # without it, the top's incremental route after repair stopped on GRT-0232
 # at 34 overflows (runs/r12), which the detailed router clears.
@@ -71,8 +209,16 @@ if {$::env(GROUTE_REPAIR)} {
   # after routing on nets that were under it here, such as an INVx1 that
   # drives about 86 um to the staging channel (runs/r11).
   repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+  # The top repairs setup here with a margin of 20 ps: it has no repair on
+  # extracted parasitics ahead of its detailed route, and its worst paths
+  # (slice 3's candidate request to the read address registers) cross the
+  # strip on the layers that the detailed router crowds most.
   if {$::env(GROUTE_REPAIR) == 1} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    if {$level eq "tme_top"} {
+      repair_timing -setup -setup_margin 20 -skip_last_gasp
+    } else {
+      repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    }
   }
   # Hold buffers may be the kit's delay cells, which the platform otherwise
   # keeps out; a chain link between neighbouring flops needs one each.
