@@ -4,7 +4,16 @@
 
 source flow/settings.tcl
 
-read_stage cts
+# The top's repair runs in a session of its own (GROUTE_RESUME=1, started
+# below), from the saved route: after the slice clock pins are aimed in the
+# route's session, the repair there stopped on EST-0104 (inconsistent
+# parasitics state), even with the parasitics estimated again.
+set resume [expr {[info exists ::env(GROUTE_RESUME)] && $::env(GROUTE_RESUME)}]
+if {$resume} {
+  read_stage groute_unrepaired
+} else {
+  read_stage cts
+}
 read_corners
 read_constraints_after_tree $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -29,6 +38,8 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+
+if {!$resume} {
 
 # Extra iterations against overflow: the top's 30 took three quarters of
 # its hour of global route and left 20,831 overflows (runs/r06), so it stops
@@ -173,8 +184,6 @@ if {$level eq "tme_top"} {
     legalize
     global_connect
     global_route -end_incremental -allow_congestion
-    # global_connect edits the database; without a new estimate after it
-    # the repair below stops on EST-0104 (inconsistent parasitics state).
     estimate_parasitics -global_routing
     if {!$edits} break
   }
@@ -190,6 +199,15 @@ report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap f
   > $reports/groute_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $reports/groute_hold.rpt
 save_stage groute_unrepaired
+
+if {$level eq "tme_top"} {
+  exec env GROUTE_RESUME=1 openroad -no_init -threads [thread_count] -exit flow/groute.tcl >@ stdout 2>@ stderr
+  exit
+}
+} else {
+  # The saved route's guides give the parasitics.
+  estimate_parasitics -global_routing
+}
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
