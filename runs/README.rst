@@ -78,6 +78,7 @@ R26b   tme_slice   eco        +2.7        --         +4.3      --        0      
 R28a   tme_top     groute     -399.6      --         -151.1    1,837     --       --               66 um strip: overflow at one cut under slice 2
 R28d   tme_top     groute     -407.6      --         -108.4    444       --       --               compressor region: overflow at the middle channel
 R28f   tme_top     groute     -479.0      --         -120.7    90        --       --               channel mouth kept clear: strip nearly routable
+R29    tme_top     groute     -48.1       -136.0     -21.0     90        --       --               slices aimed on the route; setup repaired there
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
