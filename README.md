@@ -32,6 +32,10 @@ and the RTL of commit a02ae11 only to its global route: R25 and R27 with
 the scripts of commit 5c7edce, and R28 with a taller strip, a placement
 region for the compressor and a clear channel mouth (commits f5ad61b,
 94c2158 and e7199cc; R28f ran the scripts of e7199cc in a scratch checkout).
+R29 continues R28f's tree in the main build from the global route on, with
+the scripts of commit fce90c0 (the slices' clock pins aimed on the route,
+setup repaired there); its detailed route (commit 78aa8cc) was stopped in
+its third pass.
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset now leaves a register of the top beside its rst_n pin, so the slices
@@ -84,17 +88,22 @@ Closed:
   holds; the same-bucket update keeps +113.2 ps at SS (flow).
 
 Open (figures and causes in signoff/pending and the run records):
-- top, new RTL (R28f, on R24's slice, global route only): with the strip
+- top, new RTL (R28f and R29, on R24's slice, not routed): with the strip
   at 66 um (outer channels and end margins narrowed, die 700.0 x 188.2 um),
   the compressor held to a region west of the page buffer during global
   placement and the middle channel's mouth kept clear, the global route
   before repair overflows 90 times, none over two tracks on an edge (R25c
   on the 59 um strip: 6,021; R28a with the taller strip alone: 1,837).
-  Setup is -479.0 ps at SS before repair, on slice 3's cand_valid to the
-  read address registers (the slice's output leaves 467 ps after its clock
-  pin, and the registers are clocked about 160 ps before the slice's flops);
-  hold -120.7 ps at FF. The repair after the global route, detailed route,
-  final stage and sign-off were not run on this layout;
+  With the slices' clock pins aimed on that route and setup repaired there
+  (R29), setup is -48.1 ps at SS after the repair (-13.9 ps read again from
+  the saved route; R28f: -479.0 ps before repair), still on slice 3's
+  cand_valid to the read address registers, and hold -21.0 ps at FF. The
+  detailed route does not converge: its first two passes leave 283,730 and
+  205,951 violations (R29, stopped), where the cells stand at up to 82% of
+  a 10 um bin in x 180 to 620 um and the strip west of x 180 um is nearly
+  empty. Placed at a density of 0.48 with the compressor's region at 260
+  um, no bin is over 58% (scratch placement, R29 Section 5.1). The final
+  stage and sign-off were not run on the new RTL;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
