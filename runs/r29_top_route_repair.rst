@@ -182,10 +182,49 @@ empty strip (30 to 48%), and the region's own density then binds (55 to
 quarter. These placements were taken to the tree and the global route in
 the same scratch checkouts (Section 5.2).
 
+5.2 The spread placements at global route
+-----------------------------------------
+
+Both scratch placements went through the tree stage (4 threads) and the
+global route stage without repair (GROUTE_REPAIR 0, 4 threads):
+
+==================================  ============  ============  ============
+Figure                              R29           0.48, 200 um  0.48, 260 um
+==================================  ============  ============  ============
+setup WNS after the tree, SS        -204.0 ps     -238.5 ps     -145.0 ps
+overflow, before repair             90            504           29,984
+global route wire length            2.02 M um     2.22 M um     2.45 M um
+route demand                        3.08 M        3.42 M        3.72 M
+setup WNS after the aim, SS         -388.1 ps     -344.5 ps     --
+hold WNS after the aim, FF          -62.3 ps      -95.7 ps      --
+==================================  ============  ============  ============
+
+Spreading the cells lowers the bins' density but raises the wire demand
+across the strip, as R08 found at 0.42, and the wider region overflows
+across the strip (the run was stopped after its route). Neither is adopted.
+A remedy has to cap the density where the cells crowd without moving them
+apart along the strip, for instance by padding or a partial blockage over x
+180 to 620 um; it was not tried.
+
+5.3 A weakness of the aim
+-------------------------
+
+On the first spread placement (0.48, 200 um) the aim overshot. Slice 0 was
+30.0 ps late; one stage of 34.3 ps came out and the pin then read 100.6 ps
+late. Slice 2 was 117.9 ps early, got six BUFx12f stages and then read 58.3
+ps late. The stages that the aim adds (slice_aim) are not among those it
+may take out again, so it could not correct either. On R29's own route it
+converged within 15 ps (Section 4). The aim needs to undo a step that moves
+a pin the wrong way and to count its own stages; not changed.
+
 6 Not run
 =========
 
 The floorplan, placement and tree stages were not run again (Section 1).
-The final stage, sign-off and the own checks were not run on R29 in this
-version of the record. The netlist's logic is R25's, so bench, coverage
-and mutants stand from R25.
+R29's detailed route was stopped (Section 5), so the final stage, sign-off,
+the own checks (flat timing, scan shift, four-state, targets) and the
+gate-level simulation of the new RTL were not run. The overflow after the
+repair's incremental route was not read, since that route prints no
+congestion report. The netlist's logic is R25's, so bench, coverage and
+mutants stand from R25. The density figures come from a script of the run
+that is not in the repository.

@@ -102,8 +102,9 @@ Open (figures and causes in signoff/pending and the run records):
   205,951 violations (R29, stopped), where the cells stand at up to 82% of
   a 10 um bin in x 180 to 620 um and the strip west of x 180 um is nearly
   empty. Placed at a density of 0.48 with the compressor's region at 260
-  um, no bin is over 58% (scratch placement, R29 Section 5.1). The final
-  stage and sign-off were not run on the new RTL;
+  um, no bin is over 58%, but the global route then overflows 29,984 times
+  (504 at 0.48 alone; scratch runs, R29 Section 5). The final stage and
+  sign-off were not run on the new RTL;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
