@@ -68,8 +68,6 @@ package tme_pkg;
   localparam int ROW_BASE_QUEUE   = 4;
   localparam int REQUEST_QUEUE    = 2;    // candidate requests per slice
   localparam int LINE_WRITE_QUEUE = 8;    // shared-store beats
-  localparam int WRITE_TAGS       = 128;  // writes waiting for BRESP
-  localparam int ACK_TAGS         = 32;   // shared-store lines waiting for BRESP
 
   // ==========================================================================
   // CRC-32C

@@ -85,6 +85,8 @@ module tme_store_port
   output logic                                store_idle
 );
 
+  localparam int WRITE_TAGS     = 128;  // writes waiting for BRESP
+  localparam int ACK_TAGS       = 32;   // shared-store lines waiting for BRESP
   localparam int TAG_INDEX_BITS = $clog2(WRITE_TAGS);
   localparam int ACK_INDEX_BITS = $clog2(ACK_TAGS);
 
