@@ -147,10 +147,12 @@ also sets STATUS.axi_error.
 3.2 Writes
 ----------
 
-Every write is a single beat with ID 0. A write presents its AW and W beat in
-the same cycle. If only one of them is accepted, the other stays valid until it
-is, and the next write waits for both. The writes are listed below, with B the
-record base of the page and p the pointer of an inserted line.
+Every write is a single beat with ID 0. The AW and W of a write are loaded
+together. When one channel is accepted and the other waits, the accepted
+channel can present the next write, so either channel runs at most one write
+ahead of the other, as AXI4 allows. W beats follow the order of their AW. The
+writes are listed below, with B the record base of the page and p the pointer
+of an inserted line.
 
 ==================  ===========================================  ==============
 Write               Address                                      Data
