@@ -147,11 +147,10 @@ An extent pushed before its purge has finished can still be named by a way.
 Each purge extent must end at or below the top of the 24-bit pointer space.
 STORE_BASE is changed only while the block is idle.
 
-A fabric reset during a FREE_PUSH abandons the AHB transfer, but if the request
-had already reached the core domain the push still lands once. Firmware cannot
-tell which happened, so it cannot safely push the extent again. This is an open
-weakness of the block (Interface Specification, Section 7.3). A reset of either
-domain sets no sticky STATUS bit.
+A fabric reset during a FREE_PUSH abandons the AHB transfer, and the push may
+or may not have been applied. Firmware tells the two apart by the PUSHES check
+of the Interface Specification, Section 7.3, before it pushes the extent again.
+A reset of either domain sets no sticky STATUS bit.
 
 7 Power
 =======
