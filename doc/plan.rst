@@ -747,9 +747,12 @@ fabric side sees the acknowledge low. STORE_BASE is held in the core domain, and
 the fabric copy serves reads.
 
 An event toggle that a core reset returns to 0 would look like a new event. To
-avoid this the toggles pass one more fabric flop than core_ready, and the edge
-detectors ignore changes while the synchronized core_ready is low and for four
-fabric cycles after the fabric domain leaves reset.
+avoid this a core_alive level, 0 in reset and 1 from the first core cycle out
+of it, passes a tme_sync like core_ready. The edge detectors ignore changes
+while the synchronized core_alive is low and for four fabric cycles after the
+fabric domain leaves reset. The core clears the toggles three core cycles after
+core_alive falls, so the fabric side sees core_alive low by the time the
+cleared toggles arrive.
 
 11 Resets
 =========
