@@ -238,6 +238,9 @@ Cycle  ahb_hreadyout  ahb_hresp  Meaning
                                  be taken
 =====  =============  =========  =========================================
 
+An access that ends with ERROR without crossing has its two ERROR cycles after
+the two wait states and ends in the fourth cycle.
+
 4.2 Register map
 ----------------
 
