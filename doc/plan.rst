@@ -323,10 +323,11 @@ macro. Beats of different entries may interleave, and each entry counts its
 own. An error response counts as not equal and raises the AXI error event.
 
 A local entry (a waiter) compares its own staged line with the owner's, both
-halves, and then waits until the owner's outcome is final. The staging macros
-serve these compare reads in the cycles that line writes and retire reads leave
-free. Remote and local compares share one compare path, which takes one
-staging read a cycle, so a waiter's compare needs four reads.
+halves, and when they are equal it waits until the owner's outcome is final. A
+waiter whose compare differs takes its replacement op at once. The staging
+macros serve these compare reads in the cycles that line writes and retire
+reads leave free. Remote and local compares share one compare path, which
+takes one staging read a cycle, so a waiter's compare needs four reads.
 
 The results are listed below.
 
