@@ -335,8 +335,10 @@ The results are listed below.
 Compare            Result
 =================  ===========================================================
 remote, equal      update op on w. At count 65,535 the way is unchanged and the
-                   line is unique, not inserted. Otherwise count + 1, rank 0,
-                   and the line is a duplicate of w's pointer.
+                   line is unique, not inserted. Otherwise count + 1 and rank
+                   0, ways whose rank was below w's old rank move up by one,
+                   as for an insert, and the line is a duplicate of w's
+                   pointer.
 remote, differ     collision. The line releases w and takes a replacement op,
                    which follows case 4 or 5 of Section 6.3 with the same
                    bucket and tag.

@@ -12,16 +12,16 @@
  2     hit on w, w has an owner o            The line becomes a waiter of o with
                                              a local verify entry and pins w. It
                                              issues no read.
-@@ -333,7 +333,7 @@
+@@ -334,7 +334,7 @@
  =================  ===========================================================
  Compare            Result
  =================  ===========================================================
 -remote, equal      update op on w. At count 65,535 the way is unchanged and the
 +remote, equal      update op on w. At count 4,095 the way is unchanged and the
-                    line is unique, not inserted. Otherwise count + 1, rank 0,
-                    and the line is a duplicate of w's pointer.
- remote, differ     collision. The line releases w and takes a replacement op,
-@@ -421,6 +421,31 @@
+                    line is unique, not inserted. Otherwise count + 1 and rank
+                    0, ways whose rank was below w's old rank move up by one,
+                    as for an insert, and the line is a duplicate of w's
+@@ -424,6 +424,31 @@
  which releases a credit to the top for every beat taken out. Each beat is
  compared with the staging half that matches its beat number.
  
@@ -53,7 +53,7 @@
  7 Retire and compression
  ========================
  
-@@ -1170,10 +1195,20 @@
+@@ -1364,10 +1389,20 @@
  19 Revisions
  ============
  
@@ -83,7 +83,7 @@
 +chains.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -494,8 +494,8 @@
+@@ -499,8 +499,8 @@
  Several waiters of one owner, and several lines that verify one way one after
  another, each add 1 to the count through their own update. The order of these
  updates is free, and the final count is the same. A way's count is 1 at insert
@@ -94,7 +94,7 @@
  
  6.3 One pointer
  ---------------
-@@ -572,6 +572,61 @@
+@@ -577,6 +577,61 @@
    slice,
  * every count follows Section 6.2.
  
