@@ -136,13 +136,14 @@ ARADDR       {STORE_BASE[9:0], pointer[23:0], beat}, so bits [39:30] are
              STORE_BASE, [29:6] the pointer and [5] the beat
 ===========  ==============================================================
 
-An ARID is reused only after both beats of its previous candidate have
-returned, so the two beats of one ID return in order. Beats of different IDs
-may return in any order and may interleave. m_axi_rready is high only while the
-top holds at least 2 read credits for every slice, so it can be low for any
-number of cycles. An RRESP other than OKAY makes the candidate differ, and the
-line is treated as a collision (Cottontail-TME Specification, Section 6.5). It
-also sets STATUS.axi_error.
+A slice issues its candidate requests in any order, not necessarily in the
+order of its lookups. An ARID is reused only after both beats of its previous
+candidate have returned, so the two beats of one ID return in order. Beats of
+different IDs may return in any order and may interleave. m_axi_rready is high
+only while the top holds at least 2 read credits for every slice, so it can be
+low for any number of cycles. An RRESP other than OKAY makes the candidate
+differ, and the line is treated as a collision (Cottontail-TME Specification,
+Section 6.5). It also sets STATUS.axi_error.
 
 3.2 Writes
 ----------

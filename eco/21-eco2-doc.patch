@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -435,8 +435,9 @@
+@@ -438,8 +438,9 @@
  
  A line that meets the limit at its lookup takes no verify entry, pins nothing
  and issues no candidate read. It is not compared, so a line that differs from
@@ -12,7 +12,7 @@
  
  A line that meets the limit at its update op already holds the way, as its
  owner after a remote verify or as a waiter, and it keeps the pin until its slot
-@@ -703,6 +704,8 @@
+@@ -762,6 +763,8 @@
  free_full
  purge done, framing error, AXI error       core > fab  toggle, tme_sync, edge
                                                         detect
@@ -21,7 +21,7 @@
  =========================================  ==========  ========================
  
  For a command the fabric side holds the payload stable and raises a request
-@@ -780,7 +783,8 @@
+@@ -873,7 +876,8 @@
  framing (tlast)           STATUS.framing_error set, header flag bit 0 of the
                            page set, page boundary kept by the beat count
  read response not OKAY    the candidate counts as not equal (collision), the
@@ -31,7 +31,7 @@
  write response not OKAY   the write counts as complete for ordering and
                            retire_ack, STATUS.axi_error set, no retry
  AHB access refused        ERROR response, no effect (Interface Specification,
-@@ -1204,10 +1208,12 @@
+@@ -1398,10 +1402,12 @@
  ======  =====  ===========================  ====================================
  ECO 1   slice  counts stop at 65,535        counts stop at 4,095, with the same
                                              rule otherwise (Section 6.11)
@@ -48,16 +48,17 @@
  each slice and at the top, with spare flops on existing clock leaves and scan
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -142,7 +142,7 @@
- top holds at least 2 read credits for every slice, so it can be low for any
- number of cycles. An RRESP other than OKAY makes the candidate differ, and the
- line is treated as a collision (Cottontail-TME Specification, Section 6.5). It
--also sets STATUS.axi_error.
-+also sets STATUS.axi_error, and STATUS.collision as for any collision.
+@@ -143,7 +143,8 @@
+ only while the top holds at least 2 read credits for every slice, so it can be
+ low for any number of cycles. An RRESP other than OKAY makes the candidate
+ differ, and the line is treated as a collision (Cottontail-TME Specification,
+-Section 6.5). It also sets STATUS.axi_error.
++Section 6.5). It also sets STATUS.axi_error, and STATUS.collision as for any
++collision.
  
  3.2 Writes
  ----------
-@@ -271,7 +271,7 @@
+@@ -277,7 +278,7 @@
  3      purge_done     sticky  a purge finished
  4      framing_error  sticky  a tlast was missing or misplaced
  5      axi_error      sticky  a read or write response was not OKAY
@@ -66,7 +67,7 @@
  7      free_full      level   the free list holds 256 extents
  =====  =============  ======  ===================================================
  
-@@ -279,8 +279,7 @@
+@@ -285,8 +286,7 @@
  ignored. When a core event sets a sticky bit in the same fabric cycle as a
  write clears it, the set wins and the bit stays 1.
  
@@ -76,7 +77,7 @@
  
  ======  ==============  ================================================
  Bit     Field           Meaning
-@@ -289,6 +288,7 @@
+@@ -295,6 +295,7 @@
  3       purge_done      interrupt on purge_done
  4       framing_error   interrupt on framing_error
  5       axi_error       interrupt on axi_error
@@ -84,7 +85,7 @@
  ======  ==============  ================================================
  
  FREE_PUSH and PURGE take an extent of shared-store lines.
-@@ -349,10 +349,48 @@
+@@ -355,10 +356,48 @@
  4.5 Interrupt
  -------------
  
@@ -134,7 +135,7 @@
  5 Slice ports
  =============
  
-@@ -594,7 +632,7 @@
+@@ -600,7 +639,7 @@
  
  A line that finds the way saturated at its lookup is not compared. A line that
  differs from the stored one but has its fingerprint is therefore unique and not
