@@ -120,8 +120,9 @@ Firmware brings the block up in this order:
 
 1. Release both resets and wait until STATUS.core_ready reads 1.
 2. Write STORE_BASE with address bits [39:30] of the shared store.
-3. Push free extents with FREE_PUSH, each 1 to 255 lines. The list holds 256
-   extents, and a push to a full list ends with ERROR.
+3. Push free extents with FREE_PUSH, each 1 to 255 lines and ending at or
+   below the top of the 24-bit pointer space. The list holds 256 extents, and a
+   push to a full list ends with ERROR.
 4. Set IRQ_ENABLE, typically free_empty, framing_error and axi_error.
 5. Start the page stream.
 
@@ -144,7 +145,7 @@ to the extent's lines any more, firmware returns it in two steps:
    FREE_PUSH.
 
 An extent pushed before its purge has finished can still be named by a way.
-Each purge extent must end at or below the top of the 24-bit pointer space.
+A purge extent has the same limits as a pushed one.
 STORE_BASE is changed only while the block is idle.
 
 A fabric reset during a FREE_PUSH abandons the AHB transfer, and the push may

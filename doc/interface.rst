@@ -297,7 +297,8 @@ Bit     Field           Meaning
 5       axi_error       interrupt on axi_error
 ======  ==============  ================================================
 
-FREE_PUSH and PURGE take an extent of shared-store lines.
+FREE_PUSH and PURGE take an extent of shared-store lines, which must not run
+past the top of the 24-bit pointer space (base + length at most 2^24).
 
 =========  ======  =============================================
 Bits       Field   Meaning
@@ -311,9 +312,8 @@ slices, and a slice uses a pointer once. A PURGE stops line intake, waits for
 an idle engine, clears every way whose pointer lies in [base, base + length) in
 all four slices and then resumes. It takes about 512 core cycles once the
 engine is idle. purge_busy is high from the accepted write until the purge
-ends, and purge_done is set at its end. A PURGE extent must not run past the
-top of the 24-bit pointer space (base + length at most 2^24), and the rules for
-choosing it are in Section 6.3.
+ends, and purge_done is set at its end. The rules for choosing a PURGE extent
+are in Section 6.3.
 
 STORE_BASE[9:0] holds the shared-store address bits [39:30]. The core domain
 keeps its own copy, which the reads and writes use, and the fabric copy serves

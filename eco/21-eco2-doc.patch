@@ -84,7 +84,7 @@
 +6       collision       interrupt on collision
  ======  ==============  ================================================
  
- FREE_PUSH and PURGE take an extent of shared-store lines.
+ FREE_PUSH and PURGE take an extent of shared-store lines, which must not run
 @@ -355,10 +356,48 @@
  4.5 Interrupt
  -------------
