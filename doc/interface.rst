@@ -587,13 +587,11 @@ Section 11. A reset of either domain alone sets no sticky STATUS bit.
 7.1 Core reset
 --------------
 
-From the second core_clk edge at which core_rst_n is low, s_axis_tready,
-m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready and m_axi_rready are
-low. The first edge passes the reset through its synchronizer, and the
-outputs hold their current values until then, so a transfer can still
-complete at that first edge. The AXI partners reset with core_rst_n, so a transfer in progress is
-abandoned on both sides. After core_rst_n rises, s_axis_tready rises within 300
-core cycles.
+From the second core_clk edge at which core_rst_n is low (Cottontail-TME
+Specification, Section 11), s_axis_tready, m_axi_awvalid, m_axi_wvalid,
+m_axi_arvalid, m_axi_bready and m_axi_rready are low. The AXI partners reset
+with core_rst_n, so a transfer in progress is abandoned on both sides. After
+core_rst_n rises, s_axis_tready rises within 300 core cycles.
 
 The core domain returns to its reset state. The page in progress is lost and
 the next beat is beat 0 of a page. Records whose header was not acknowledged

@@ -761,8 +761,10 @@ cleared toggles arrive.
 =========
 
 core_rst_n and fab_rst_n are active low and asserted asynchronously. During its
-domain's reset a port accepts no transfer, from the first clock edge at which
-the reset is low. The table below gives what a reset of one domain alone does.
+domain's reset a port accepts no transfer after the first clock edge at which
+the reset is low. At the first edge the outputs still hold their values, so a
+handshake can complete there, and what the engine takes at that edge has no
+effect. The table below gives what a reset of one domain alone does.
 
 ==========  ==================================================================
 Reset       Effect
