@@ -109,9 +109,11 @@ scan_in     in   20     chain inputs, chains 0 to 15 in the slices and 16
 scan_out    out  20     chain outputs
 ==========  ===  =====  ==================================================
 
-The block has two modes, func (scan_mode 0) and shift (scan_mode 1 with
-scan_en 1), and an SDC for each. In shift mode scan_clk runs at 100 MHz. The
-19 SRAM macros are not on the chains.
+The block has two modes, func (scan_mode 0 and scan_en 0) and shift (scan_mode
+1 with scan_en 1), and an SDC for each. scan_mode does not gate scan_en, so a
+high scan_en in func mode makes the reset synchronizers load scan_in and opens
+every clock gate. In shift mode scan_clk runs at 100 MHz. The 19 SRAM macros
+are not on the chains.
 
 6 Register programming
 ======================
