@@ -147,8 +147,10 @@ to the extent's lines any more, firmware returns it in two steps:
    FREE_PUSH.
 
 An extent pushed before its purge has finished can still be named by a way.
-A purge extent has the same limits as a pushed one.
-STORE_BASE is changed only while the block is idle.
+A core reset abandons a purge in progress. purge_busy falls and purge_done is
+not set. The bucket tables are then empty, so after steps 1 to 3 of the
+bring-up the extent is pushed without a purge. A purge extent has the same
+limits as a pushed one. STORE_BASE is changed only while the block is idle.
 
 A fabric reset during a FREE_PUSH abandons the AHB transfer, and the push may
 or may not have been applied. Firmware tells the two apart by the PUSHES check
