@@ -133,7 +133,9 @@ bus until the core domain answers. FREE_PUSH and PURGE end with ERROR while
 core_ready is 0, and STORE_BASE writes and PAGES reads while the core domain is
 in reset. After a core reset alone, steps 1 to 3 are repeated, because the core
 copy of STORE_BASE and the free list are cleared. After a fabric reset alone,
-IRQ_ENABLE is written again.
+IRQ_ENABLE is written again. STORE_BASE then reads 0 while the core keeps its
+value. After a fabric reset during a STORE_BASE write, which may or may not
+have been applied, firmware writes STORE_BASE again.
 
 The block never reuses a shared-store pointer by itself. A slice keeps
 inserting from an extent it holds even after a purge of that extent, so
