@@ -285,6 +285,10 @@ A write of 1 to a sticky bit clears it, and writes to the other bits are
 ignored. When a core event sets a sticky bit in the same fabric cycle as a
 write clears it, the set wins and the bit stays 1.
 
+free_empty is 1 while the free list holds no extent, including while every
+pushed extent has been granted to a slice. It can fall for a few cycles after a
+push that a slice takes at once.
+
 IRQ_ENABLE enables the interrupt for STATUS bits [5:2]. Bit 6 is reserved for
 the collision enable, reads 0 and ignores writes.
 
@@ -357,7 +361,7 @@ a core reset during the handshake                  FREE_PUSH, PURGE,
 
 irq is a flop that holds the OR of STATUS[5:2] AND IRQ_ENABLE[5:2]. It follows
 the STATUS bits by one fabric cycle. free_empty is a level, so its interrupt
-stays high until extents are pushed.
+stays high while the bit is 1.
 
 5 Slice ports
 =============
@@ -600,8 +604,7 @@ and PAGES restart at 0, and the core copy of STORE_BASE is 0 while the fabric
 copy keeps its value. Firmware writes STORE_BASE and pushes extents again.
 
 In the fabric domain, STATUS shows core_ready 0 until the core is ready,
-purge_busy 0, and free_empty 1 until extents are pushed again. Sticky bits and
-IRQ_ENABLE keep their values.
+purge_busy 0 and free_empty 1. Sticky bits and IRQ_ENABLE keep their values.
 
 7.2 Fabric reset
 ----------------

@@ -21,7 +21,7 @@
  =========================================  ==========  ========================
  
  For a command the fabric side holds the payload stable and raises a request
-@@ -873,7 +876,8 @@
+@@ -875,7 +878,8 @@
  framing (tlast)           STATUS.framing_error set, header flag bit 0 of the
                            page set, page boundary kept by the beat count
  read response not OKAY    the candidate counts as not equal (collision), the
@@ -31,7 +31,7 @@
  write response not OKAY   the write counts as complete for ordering and
                            retire_ack, STATUS.axi_error set, no retry
  AHB access refused        ERROR response, no effect (Interface Specification,
-@@ -1398,10 +1402,12 @@
+@@ -1400,10 +1404,12 @@
  ======  =====  ===========================  ====================================
  ECO 1   slice  counts stop at 65,535        counts stop at 4,095, with the same
                                              rule otherwise (Section 6.11)
@@ -67,9 +67,9 @@
  7      free_full      level   the free list holds 256 extents
  =====  =============  ======  ===================================================
  
-@@ -285,8 +286,7 @@
- ignored. When a core event sets a sticky bit in the same fabric cycle as a
- write clears it, the set wins and the bit stays 1.
+@@ -289,8 +290,7 @@
+ pushed extent has been granted to a slice. It can fall for a few cycles after a
+ push that a slice takes at once.
  
 -IRQ_ENABLE enables the interrupt for STATUS bits [5:2]. Bit 6 is reserved for
 -the collision enable, reads 0 and ignores writes.
@@ -77,7 +77,7 @@
  
  ======  ==============  ================================================
  Bit     Field           Meaning
-@@ -295,6 +295,7 @@
+@@ -299,6 +299,7 @@
  3       purge_done      interrupt on purge_done
  4       framing_error   interrupt on framing_error
  5       axi_error       interrupt on axi_error
@@ -85,14 +85,14 @@
  ======  ==============  ================================================
  
  FREE_PUSH and PURGE take an extent of shared-store lines, which must not run
-@@ -355,10 +356,48 @@
+@@ -359,10 +360,48 @@
  4.5 Interrupt
  -------------
  
 -irq is a flop that holds the OR of STATUS[5:2] AND IRQ_ENABLE[5:2]. It follows
 +irq is a flop that holds the OR of STATUS[6:2] AND IRQ_ENABLE[6:2]. It follows
  the STATUS bits by one fabric cycle. free_empty is a level, so its interrupt
- stays high until extents are pushed.
+ stays high while the bit is 1.
  
 +4.6 Collision status
 +--------------------
@@ -135,7 +135,7 @@
  5 Slice ports
  =============
  
-@@ -600,7 +639,7 @@
+@@ -604,7 +643,7 @@
  
  A line that finds the way saturated at its lookup is not compared. A line that
  differs from the stored one but has its fingerprint is therefore unique and not
