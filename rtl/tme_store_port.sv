@@ -85,8 +85,8 @@ module tme_store_port
   output logic                                store_idle
 );
 
-  localparam int WRITE_TAGS     = 128;  // writes waiting for BRESP
-  localparam int ACK_TAGS       = 32;   // shared-store lines waiting for BRESP
+  localparam int WRITE_TAGS     = 256;  // writes waiting for BRESP
+  localparam int ACK_TAGS       = 64;   // shared-store lines waiting for BRESP
   localparam int TAG_INDEX_BITS = $clog2(WRITE_TAGS);
   localparam int ACK_INDEX_BITS = $clog2(ACK_TAGS);
 
@@ -534,60 +534,87 @@ module tme_store_port
 
   // A header leaves only after every earlier write has its response: first
   // the shared-store beats queued ahead of it and the rows of its page must
-  // issue, then the writes outstanding at that point must all answer.
-  logic                      header_held;
-  logic [PAGE_BASE_BITS-1:0] header_base_q;
-  logic [HEADER_FIELDS-1:0]  header_data_q;
-  logic                      header_rows;
-  logic [3:0]                header_line_wait;
-  logic                      header_drain;
-  logic [TAG_INDEX_BITS:0]   drain_count;
-  logic [2:0]                row_pages_done;
-  logic                      header_issued;
-  logic                      header_go;
-  logic                      header_settle;
+  // issue, then the writes outstanding at that point must all answer. Headers
+  // wait for their responses in a queue, so that later pages keep the write
+  // channel busy for that time.
+  localparam int HEADER_QUEUE      = 2;
+  localparam int HEADER_INDEX_BITS = $clog2(HEADER_QUEUE);
 
-  assign header_ready  = !header_held;
-  assign header_settle = header_held & !header_drain & (header_line_wait == '0) &
+  logic [PAGE_BASE_BITS-1:0]    header_base_q  [HEADER_QUEUE];
+  logic [HEADER_FIELDS-1:0]     header_data_q  [HEADER_QUEUE];
+  logic [TAG_INDEX_BITS:0]      drain_count    [HEADER_QUEUE];
+  logic [HEADER_INDEX_BITS-1:0] header_write_index;
+  logic [HEADER_INDEX_BITS-1:0] header_read_index;
+  logic [HEADER_INDEX_BITS:0]   header_fill;
+  logic                         header_held;
+  logic                         header_rows;
+  logic [3:0]                   header_line_wait;
+  logic [2:0]                   row_pages_done;
+  logic                         header_accept;
+  logic                         header_issued;
+  logic                         header_go;
+  logic                         header_settle;
+
+  // the newest header settles while older ones drain
+  assign header_ready  = !header_held & (header_fill != (HEADER_INDEX_BITS + 1)'(HEADER_QUEUE));
+  assign header_accept = header_valid & header_ready;
+  assign header_settle = header_held & (header_line_wait == '0) &
                          (!header_rows | (row_pages_done != '0));
-  assign header_go     = header_drain & (drain_count == '0);
+  assign header_go     = (header_fill != '0) & !(header_held & (header_fill == 1)) &
+                         (drain_count[header_read_index] == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_held      <= 1'b0;
-      header_drain     <= 1'b0;
-      header_line_wait <= '0;
-      drain_count      <= '0;
-      row_pages_done   <= '0;
+      header_held        <= 1'b0;
+      header_line_wait   <= '0;
+      header_write_index <= '0;
+      header_read_index  <= '0;
+      header_fill        <= '0;
+      row_pages_done     <= '0;
     end else begin
-      if (header_valid && !header_held) begin
+      if (header_accept) begin
         header_held      <= 1'b1;
         header_line_wait <= line_count - {3'd0, line_pop};
-      end else if (header_issued) begin
+      end else if (header_settle) begin
         header_held <= 1'b0;
       end else if (line_pop && header_line_wait != '0) begin
         header_line_wait <= header_line_wait - 1'b1;
       end
 
-      if (header_settle) begin
-        header_drain <= 1'b1;
-        drain_count  <= tag_count_next;
-      end else if (header_issued) begin
-        header_drain <= 1'b0;
-      end else if (b_valid && drain_count != '0) begin
-        drain_count <= drain_count - 1'b1;
-      end
+      header_write_index <= header_write_index + HEADER_INDEX_BITS'(header_accept);
+      header_read_index  <= header_read_index + HEADER_INDEX_BITS'(header_issued);
+      header_fill        <= header_fill + (HEADER_INDEX_BITS + 1)'(header_accept)
+                            - (HEADER_INDEX_BITS + 1)'(header_issued);
 
       row_pages_done <= row_pages_done + {2'd0, row_page_done}
-                        - {2'd0, header_issued & header_rows};
+                        - {2'd0, header_settle & header_rows};
+    end
+  end
+
+  // Every response counts down each waiting header. The settling header's
+  // count is loaded when it settles, which already takes this cycle's
+  // response.
+  for (genvar h = 0; h < HEADER_QUEUE; h++) begin : g_header
+    logic settling;
+
+    assign settling = header_settle & (header_write_index == HEADER_INDEX_BITS'(h + 1));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_count[h] <= '0;
+      end else if (settling) begin
+        drain_count[h] <= tag_count_next;
+      end else if (b_valid && drain_count[h] != '0) begin
+        drain_count[h] <= drain_count[h] - 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_valid && !header_held) begin
-      header_base_q <= header_base;
-      header_data_q <= header_data;
-      header_rows   <= (header_data[OFFSET_BITS-1:0] != '0);
+    if (header_accept) begin
+      header_base_q[header_write_index] <= header_base;
+      header_data_q[header_write_index] <= header_data;
+      header_rows                       <= (header_data[OFFSET_BITS-1:0] != '0);
     end
   end
 
@@ -628,8 +655,8 @@ module tme_store_port
     push_addr = '0;
     push_data = '0;
     if (header_issued) begin
-      push_addr = {header_base_q, HEADER_BEAT};
-      push_data = {{(BEAT_BITS - HEADER_FIELDS){1'b0}}, header_data_q};
+      push_addr = {header_base_q[header_read_index], HEADER_BEAT};
+      push_data = {{(BEAT_BITS - HEADER_FIELDS){1'b0}}, header_data_q[header_read_index]};
     end
     if (pick_line) begin
       push_addr = {store_base, line_head.pointer, line_head.beat};
