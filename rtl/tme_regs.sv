@@ -6,6 +6,7 @@ module tme_regs (
   // fabric domain
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        fab_release,
   input  logic        ahb_hsel,
   input  logic [7:0]  ahb_haddr,
   input  logic        ahb_htrans,
@@ -66,7 +67,7 @@ module tme_regs (
   logic        accept;
   logic        address_invalid;
   logic        reset_held;
-  logic        fab_reset_q;
+  logic        reset_capture;
   logic [2:0]  index_q;
   logic        invalid_q;
   logic        write_q;
@@ -131,7 +132,6 @@ module tme_regs (
   // These flops take no reset because an address phase must be captured while
   // the fabric reset synchronizer is still releasing.
   always_ff @(posedge fab_clk) begin
-    fab_reset_q <= !fab_rst_n;
     if (accept) begin
       index_q   <= ahb_haddr[4:2];
       invalid_q <= address_invalid;
@@ -171,15 +171,17 @@ module tme_regs (
                   || ((bus_state == BUS_HANDSHAKE) && source_done && source_answer[32])
                   || command_cancel;
 
-  // In reset, a transfer is taken only when the previous edge was in reset
-  // too, which can only be the release window, and is held over the one
-  // reset edge left in that window. A transfer that was running
-  // when the reset arrived is dropped, so HREADYOUT is high during reset.
+  // In reset, a transfer is taken only once the reset synchronizer's first
+  // stage has seen fab_rst_n high, which is the release window, and is held
+  // while the window lasts. Any other transfer in reset ends at once, since
+  // HREADYOUT stays high during reset.
+  assign reset_capture = fab_release && (accept || reset_held);
+
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      ahb_hresp <= 1'b0;
-      reset_held <= accept && fab_reset_q;
-      if ((accept && fab_reset_q) || reset_held) begin
+      ahb_hresp  <= 1'b0;
+      reset_held <= reset_capture;
+      if (reset_capture) begin
         bus_state     <= BUS_DECODE;
         ahb_hreadyout <= 1'b0;
       end else begin
@@ -243,8 +245,11 @@ module tme_regs (
     endcase
   end
 
+  // a read that ends during reset returns 0, not the last value read
   always_ff @(posedge fab_clk) begin
-    if (local_done && !write_q) begin
+    if (!fab_rst_n) begin
+      ahb_hrdata <= 32'd0;
+    end else if (local_done && !write_q) begin
       ahb_hrdata <= read_data;
     end else if (command_ok && !write_q) begin
       ahb_hrdata <= source_answer[31:0];
