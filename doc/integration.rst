@@ -64,8 +64,8 @@ The store port is one AXI4 master with 256-bit data, a 40-bit address (bits
 port is left out and write responses must return in issue order. A read ID is
 {slice, entry}, and read data of different IDs may interleave. m_axi_bready is
 high whenever the core domain is out of reset. On the workload mix the block
-keeps its full rate while write responses return within about 120 cycles and
-candidate reads within 250 cycles (Cottontail-TME Specification, Section 13). The signals below are not
+keeps its full rate while candidate reads and write responses return within
+250 cycles (Cottontail-TME Specification, Section 13). The signals below are not
 ports, and the interconnect ties them as shown.
 
 ===============================  ==================  =========================

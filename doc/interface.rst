@@ -184,7 +184,7 @@ pages may be issued while the header waits. The testbench checks this order.
 
 m_axi_bready is a flop that is high whenever the core domain is out of reset.
 Responses return in issue order, because every write has ID 0. The full rate
-needs write responses within about 120 cycles (Cottontail-TME Specification,
+needs write responses within 250 cycles (Cottontail-TME Specification,
 Section 13), and slower responses make writes wait. The response of beat 1 of a
 shared-store write is the write's acknowledge, which releases the line's slot in
 its slice. A BRESP other than OKAY sets STATUS.axi_error, and the write still
@@ -610,11 +610,22 @@ purge_busy 0 and free_empty 1. Sticky bits and IRQ_ENABLE keep their values.
 ----------------
 
 From the second fab_clk edge at which fab_rst_n is low, and as long as it
-stays low, ahb_hreadyout is high, ahb_hresp is OKAY and irq is low. STATUS sticky bits, IRQ_ENABLE and the fabric copy of STORE_BASE return to
-0. The core domain keeps running with its own STORE_BASE and free list.
+stays low, ahb_hreadyout is high, ahb_hresp is OKAY and irq is low. An address
+phase in that time ends at once with OKAY, reads 0 and has no effect. STATUS
+sticky bits, IRQ_ENABLE and the fabric copy of STORE_BASE return to 0. The core
+domain keeps running with its own STORE_BASE and free list.
 
-An address phase in the two fab_clk cycles after fab_rst_n rises is captured.
-Its data phase waits with ahb_hreadyout low and completes normally afterwards.
+fab_rst_n passes a two-stage synchronizer, so the fabric domain leaves reset at
+the second fab_clk edge at which fab_rst_n is high. An address phase at that
+edge is captured. Its data phase waits with ahb_hreadyout low and completes
+normally afterwards. An address phase at the first edge at which fab_rst_n is
+high is taken as during the reset, because the engine can tell it apart only by
+sampling the asynchronous input at that edge. It ends at once with OKAY, reads
+0 and has no effect. A master whose own reset is fab_rst_n, released after a
+fab_clk edge, presents its first address phase at the second edge at the
+earliest. When fab_rst_n rises within a flop's recovery time of an edge, that
+edge can count as low, and the window moves one edge later.
+
 A core event during the fabric reset or in the four fabric cycles after it is
 not recorded in STATUS.
 

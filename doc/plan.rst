@@ -626,7 +626,7 @@ slice has at least 2 credits.
 Every write is one beat with ID 0, so write responses return in issue order. The
 sources are shared-store line writes (2 beats), record rows from the page buffer
 (2 beats), descriptor beats and headers. A tag FIFO in issue order tells which
-write each response completes. It holds 128 write tags, and 32 acknowledge tags
+write each response completes. It holds 256 write tags, and 64 acknowledge tags
 name the slice and slot of the shared-store lines among them. No write is issued
 while the write tags are full, and no shared-store line while the acknowledge
 tags are full. The response to the second beat of a shared-store write sends
@@ -635,11 +635,14 @@ is out of reset. The address and data of a write leave their own output
 registers, in the same cycle when both readies allow.
 
 A page header becomes ready when the page's record rows, its 16 descriptor
-beats and the shared-store writes queued ahead of it have been issued. The header is then held until the
-write response of every write issued before that point has returned. These
-cover its record rows and descriptor beats, every shared-store write that its
-descriptors refer to, and all earlier writes. Writes of later pages may be
-issued while the header waits.
+beats and the shared-store writes queued ahead of it have been issued. The
+header is then held until the write response of every write issued before that
+point has returned. These cover its record rows and descriptor beats, every
+shared-store write that its descriptors refer to, and all earlier writes.
+Writes of later pages may be issued while the header waits. Two headers can
+wait for their responses at once, each with its own count of the responses
+still due, and a third waits until the older of them is issued. Headers are
+issued in page order.
 
 8.3 Free list
 -------------
@@ -828,9 +831,10 @@ core_rst_n  20 ns     17            8           300 core cycles at most
                                                 (256-row sweep, with the 64
                                                 slot credits returned during
                                                 it)
-fab_rst_n   20 ns     17            8           2 fabric cycles (an access is
-                                                held, Interface Specification,
-                                                Section 7)
+fab_rst_n   20 ns     17            8           2 fabric cycles (an access
+                                                at the second edge is held,
+                                                Interface Specification,
+                                                Section 7.2)
 ==========  ========  ============  ==========  ===============================
 
 A core reset therefore takes at least 317 core cycles (373 ns) from assertion to
@@ -909,10 +913,13 @@ The limit in the second row is u = (2 - 0.27) / 2.875 = 0.60. A random line
 codes to 16 literals (68 bytes) and is stored raw. On the workload the read
 channel carries 2 beats per remote verify, about 0.25 beats a cycle.
 
-The write path holds the full rate while write responses return within about
-120 cycles, which its 128 write tags and 32 acknowledge tags allow (Section
-8.2). Slower responses stall the writes, and at 250-cycle responses the
-testbench measured 2.2 cycles per line.
+The write path holds the full rate while write responses return within 250
+cycles, as slow as the candidate reads. At full rate about 0.85 write beats are
+issued a cycle and a shared-store line is inserted every 4 cycles, so 250
+cycles of responses hold about 213 writes and 63 acknowledges, within the 256
+write tags and 64 acknowledge tags. A header waits about 250 cycles for its
+responses while a page takes 128, so two headers wait at once (Section 8.2).
+Slower responses stall the writes once the acknowledge tags run out.
 
 A page of one repeated line sends every line to one slice, and after the first
 every line waits on the first line's way. The plan estimated one line per 3 to
@@ -931,8 +938,9 @@ The measured rates below come from the testbench's workload and repeated runs.
 ========  ============================================  ===============
 Run       Condition                                     Cycles per line
 ========  ============================================  ===============
-workload  workload mix, candidate reads in 250 cycles   2.00
-repeated  one repeated line per page                    5.54
+workload  workload mix, candidate reads and write       2.00
+          responses in 250 cycles
+repeated  one repeated line per page                    5.56
 ========  ============================================  ===============
 
 14 Latency plan
