@@ -2077,6 +2077,90 @@ module tme_tb;
     pressure_purge_span();
   endtask
 
+  // One fabric reset of 60 to 100 edges with one address phase at its 9th to
+  // 16th edge, from a master outside the reset. The access must end at once
+  // with OKAY and change nothing.
+  task automatic fabric_reset_access(input int kind, input int index);
+    logic [31:0] value;
+    int          response;
+    int          wait_states;
+    bit          finished;
+    int          length;
+    int          start_edge;
+    string       what;
+    length     = stim_range(60, 100);
+    start_edge = stim_range(9, 16);
+    case (kind)
+      0:       what = "STATUS read";
+      1:       what = "IRQ_ENABLE write";
+      default: what = "FREE_PUSH";
+    endcase
+    what        = $sformatf("%s at edge %0d of a %0d-edge fabric reset", what, start_edge, length);
+    response    = RESP_ABORT;
+    wait_states = -1;
+    finished    = 1'b0;
+
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b0;
+    @(posedge fab_clk);
+
+    // HREADYOUT and HRESP seen here are sampled at the next edge
+    for (int position = 2; position <= length; position++) begin
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("%s: HREADYOUT %b HRESP %b at edge %0d", what, ahb_hreadyout, ahb_hresp, position));
+      if (position == start_edge)
+        fork
+          begin
+            case (kind)
+              0:       reg_access(1'b0, REG_STATUS, 32'd0, value, response, 3'd2, 1'b1);
+              1:       reg_access(1'b1, REG_IRQ_ENABLE, 32'h3C, value, response, 3'd2, 1'b1);
+              default: reg_access(1'b1, REG_FREE_PUSH, {8'd4, 24'h20_0000 + 24'(16 * index)}, value, response,
+                                  3'd2, 1'b1);
+            endcase
+            wait_states = ahb.waits;
+            finished    = 1'b1;
+          end
+        join_none
+      @(posedge fab_clk);
+    end
+
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b1;
+    if (!finished || response != RESP_OKAY || wait_states != 0)
+      fail($sformatf("%s: %s after %0d wait states, expected OKAY at once", what,
+                     finished ? response_name(response) : "no response", wait_states));
+
+    // first access at the second edge with fab_rst_n high
+    @(posedge fab_clk);
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, {what, ", IRQ_ENABLE after it"});
+    expect_pushes({what, ", PUSHES after it"});
+    reg_expect(REG_STORE_BASE, 32'd0, '1, {what, ", STORE_BASE fabric copy after it"});
+  endtask
+
+  // each kind of access twice, in random order, with the core idle
+  task automatic fabric_reset_transfers();
+    int kinds [6] = '{0, 0, 1, 1, 2, 2};
+    int pick;
+    int kind;
+    for (int i = 5; i > 0; i--) begin
+      pick        = stim_range(0, i);
+      kind        = kinds[i];
+      kinds[i]    = kinds[pick];
+      kinds[pick] = kind;
+    end
+
+    ahb.outside_reset = 1'b1;
+    foreach (kinds[i])
+      fabric_reset_access(kinds[i], i);
+    ahb.outside_reset = 1'b0;
+
+    // the core kept its STORE_BASE and free list
+    send(stimulus::unique_page());
+    wait_records(3000, "page after the fabric resets");
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the fabric resets");
+  endtask
+
   // registers: reset values, access rules, sticky bits, interrupts
   task automatic test_registers();
     logic [31:0] value;
@@ -2248,6 +2332,8 @@ module tme_tb;
     reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FF40, "reserved STATUS bits");
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
     expect_pushes("PUSHES at the end");
+
+    fabric_reset_transfers();
   endtask
 
   // saturate: one stored line reaches the count limit

@@ -25,11 +25,21 @@ module tme_tb_ahb_master (
   localparam int RESP_ERROR = 1;
   localparam int RESP_ABORT = 2;
 
-  bit     data_phase  = 1'b0;
-  bit     error_first = 1'b0;
-  bit     busy        = 1'b0;
-  longint transfers   = 0;
+  bit     data_phase    = 1'b0;
+  bit     error_first   = 1'b0;
+  bit     busy          = 1'b0;
+  longint transfers     = 0;
   event   address_phase;
+
+  // wait states of the last transfer, -1 when a reset cut it short
+  int     waits         = 0;
+
+  // Set for a master that fab_rst_n does not reset, which keeps driving its
+  // transfers through a fabric reset.
+  bit     outside_reset = 1'b0;
+  logic   master_rst_n;
+
+  assign master_rst_n = rst_n || outside_reset;
 
   // --------------------------------------------------------------------------
   // Single transfer
@@ -42,13 +52,14 @@ module tme_tb_ahb_master (
     int waited;
     response   = RESP_ABORT;
     read_value = 32'd0;
+    waits      = -1;
     if (busy)
       fail("bench drives two AHB transfers at once");
     if (!now) begin
       @(negedge clk);
-      while (rst_n && !hreadyout)
+      while (master_rst_n && !hreadyout)
         @(negedge clk);
-      if (!rst_n)
+      if (!master_rst_n)
         return;
     end
     busy       = 1'b1;
@@ -67,7 +78,7 @@ module tme_tb_ahb_master (
     htrans = 1'b0;
     haddr  = $urandom();
     hwdata = value;
-    if (!rst_n) begin
+    if (!master_rst_n) begin
       data_phase = 1'b0;
       busy       = 1'b0;
       return;
@@ -76,7 +87,7 @@ module tme_tb_ahb_master (
     // data phase, until HREADYOUT
     waited = 0;
     forever begin
-      if (!rst_n) begin
+      if (!master_rst_n) begin
         data_phase = 1'b0;
         busy       = 1'b0;
         return;
@@ -91,6 +102,7 @@ module tme_tb_ahb_master (
         fail($sformatf("AHB transfer to %h still waiting after %0d cycles", address, waited));
       @(negedge clk);
     end
+    waits = waited;
     @(negedge clk);
     data_phase = 1'b0;
     busy       = 1'b0;
