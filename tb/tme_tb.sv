@@ -397,6 +397,14 @@ module tme_tb;
       fab_rst_n = 1'b1;
   endtask
 
+  // Called as fab_rst_n rises, between edges. Returns at the falling edge
+  // ahead of the second edge with fab_rst_n high, the first edge at which the
+  // fabric side takes an address phase again.
+  task automatic wait_fabric_release();
+    @(posedge tb_fab_clk);
+    @(negedge tb_fab_clk);
+  endtask
+
   // s_axis_tready must rise within 300 core cycles of core_rst_n rising
   task automatic check_ready_rise(input string what);
     longint start;
@@ -1782,6 +1790,7 @@ module tme_tb;
     logic [31:0] value;
     int          response;
     int          second;
+    int          second_waits;
     int          base;
     int          earlier;
     int          abandoned_applied;
@@ -1844,9 +1853,11 @@ module tme_tb;
     #20.0;
     settle(1'b0, 1'b1);
     fab_rst_n = 1'b1;
+    wait_fabric_release();
     reg_access(1'b1, REG_IRQ_ENABLE, 32'h28, value, response, 3'd2, 1'b1);
-    if (response != RESP_OKAY)
-      fail($sformatf("write in the first cycle after the fabric reset answered %s", response_name(response)));
+    if (response != RESP_OKAY || ahb.waits < 2)
+      fail($sformatf("write in the first cycle after the fabric reset answered %s after %0d wait states",
+                     response_name(response), ahb.waits));
     reg_expect(REG_IRQ_ENABLE, 32'h28, '1, "write in the first cycle after the fabric reset");
     reg_expect(REG_STORE_BASE, 32'd0, '1, "STORE_BASE fabric copy after the fabric reset");
     reg_expect(REG_STATUS, 32'd0, STATUS_PURGE_DONE | STATUS_FRAMING | STATUS_AXI_ERROR,
@@ -1869,9 +1880,11 @@ module tme_tb;
     fork
       check_ready_rise("both resets");
       begin
+        wait_fabric_release();
         reg_access(1'b1, REG_IRQ_ENABLE, 32'h04, value, response, 3'd2, 1'b1);
-        if (response != RESP_OKAY)
-          fail($sformatf("write in the first cycle after both resets answered %s", response_name(response)));
+        if (response != RESP_OKAY || ahb.waits < 2)
+          fail($sformatf("write in the first cycle after both resets answered %s after %0d wait states",
+                         response_name(response), ahb.waits));
       end
     join
     reg_expect(REG_IRQ_ENABLE, 32'h04, '1, "write in the first cycle after both resets");
@@ -1923,14 +1936,16 @@ module tme_tb;
           repeat (step)
             @(posedge fab_clk);
           pulse_resets(1'b0, 1'b1, 20.0);
+          wait_fabric_release();
           reg_access(1'b0, REG_STATUS, 32'd0, value, second, 3'd2, 1'b1);
+          second_waits = ahb.waits;
         end
       join
       if (response == RESP_ERROR)
         fail($sformatf("FREE_PUSH with a fabric reset %0d cycles into it answered ERROR", step));
-      if (second != RESP_OKAY)
-        fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
-                       response_name(second)));
+      if (second != RESP_OKAY || second_waits < 2)
+        fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s after %0d wait states",
+                       step, response_name(second), second_waits));
       reg_read(REG_PUSHES, value, $sformatf("PUSHES after the fabric reset at step %0d", step));
 
       if (response == RESP_OKAY) begin
@@ -1976,6 +1991,14 @@ module tme_tb;
                      abandoned_applied, abandoned_lost));
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
     expect_pushes("PUSHES after the resets");
+
+    // a write at the first edge with fab_rst_n high is taken as in the reset
+    pulse_resets(1'b0, 1'b1, 20.0);
+    reg_access(1'b1, REG_IRQ_ENABLE, 32'h3C, value, response, 3'd2, 1'b1);
+    if (response != RESP_OKAY || ahb.waits != 0)
+      fail($sformatf("write at the first edge after the fabric reset: %s after %0d wait states, expected OKAY at once",
+                     response_name(response), ahb.waits));
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "write at the first edge after the fabric reset");
   endtask
 
   // free_list: exhausted, refilled, full, purged
