@@ -1537,7 +1537,7 @@ module tme_tb;
   // Runs
   // ==========================================================================
 
-  // workload: sustained mix at 250-cycle candidate reads
+  // workload: sustained mix at 250-cycle candidate reads and write responses
   task automatic test_workload();
     int     pages [$];
     int     warm;
@@ -1546,8 +1546,8 @@ module tme_tb;
     watchdog(40000.0);
     axi_read_min  = 250;
     axi_read_max  = 250;
-    axi_write_min = 8;
-    axi_write_max = 24;
+    axi_write_min = 250;
+    axi_write_max = 250;
     run_vectors("workload", 4000);
 
     warm     = 8;
