@@ -41,11 +41,18 @@ module tme_tb_ahb_master (
 
   assign master_rst_n = rst_n || outside_reset;
 
+  // A master reset with fab_rst_n leaves reset at a rising edge, so its
+  // first address phase comes at the second edge with fab_rst_n high.
+  bit     awake = 1'b0;
+
+  always @(posedge clk)
+    awake = master_rst_n;
+
   // --------------------------------------------------------------------------
   // Single transfer
   // --------------------------------------------------------------------------
   // With now set the address phase is driven at once, not at the next falling
-  // edge, so a transfer can start in the first cycle after a reset.
+  // edge, so a transfer can start at any edge after a reset.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [2:0] size,
                           input logic [31:0] value, output logic [31:0] read_value, output int response,
                           input bit now);
@@ -57,7 +64,7 @@ module tme_tb_ahb_master (
       fail("bench drives two AHB transfers at once");
     if (!now) begin
       @(negedge clk);
-      while (master_rst_n && !hreadyout)
+      while (master_rst_n && (!hreadyout || !awake))
         @(negedge clk);
       if (!master_rst_n)
         return;
