@@ -397,6 +397,14 @@ module tme_tb;
       fab_rst_n = 1'b1;
   endtask
 
+  // Called as fab_rst_n rises, between edges. Returns at the falling edge
+  // ahead of the second edge with fab_rst_n high, the first edge at which the
+  // fabric side takes an address phase again.
+  task automatic wait_fabric_release();
+    @(posedge tb_fab_clk);
+    @(negedge tb_fab_clk);
+  endtask
+
   // s_axis_tready must rise within 300 core cycles of core_rst_n rising
   task automatic check_ready_rise(input string what);
     longint start;
@@ -1529,7 +1537,7 @@ module tme_tb;
   // Runs
   // ==========================================================================
 
-  // workload: sustained mix at 250-cycle candidate reads
+  // workload: sustained mix at 250-cycle candidate reads and write responses
   task automatic test_workload();
     int     pages [$];
     int     warm;
@@ -1538,8 +1546,8 @@ module tme_tb;
     watchdog(40000.0);
     axi_read_min  = 250;
     axi_read_max  = 250;
-    axi_write_min = 8;
-    axi_write_max = 24;
+    axi_write_min = 250;
+    axi_write_max = 250;
     run_vectors("workload", 4000);
 
     warm     = 8;
@@ -1782,6 +1790,7 @@ module tme_tb;
     logic [31:0] value;
     int          response;
     int          second;
+    int          second_waits;
     int          base;
     int          earlier;
     int          abandoned_applied;
@@ -1844,9 +1853,11 @@ module tme_tb;
     #20.0;
     settle(1'b0, 1'b1);
     fab_rst_n = 1'b1;
+    wait_fabric_release();
     reg_access(1'b1, REG_IRQ_ENABLE, 32'h28, value, response, 3'd2, 1'b1);
-    if (response != RESP_OKAY)
-      fail($sformatf("write in the first cycle after the fabric reset answered %s", response_name(response)));
+    if (response != RESP_OKAY || ahb.waits < 2)
+      fail($sformatf("write in the first cycle after the fabric reset answered %s after %0d wait states",
+                     response_name(response), ahb.waits));
     reg_expect(REG_IRQ_ENABLE, 32'h28, '1, "write in the first cycle after the fabric reset");
     reg_expect(REG_STORE_BASE, 32'd0, '1, "STORE_BASE fabric copy after the fabric reset");
     reg_expect(REG_STATUS, 32'd0, STATUS_PURGE_DONE | STATUS_FRAMING | STATUS_AXI_ERROR,
@@ -1869,9 +1880,11 @@ module tme_tb;
     fork
       check_ready_rise("both resets");
       begin
+        wait_fabric_release();
         reg_access(1'b1, REG_IRQ_ENABLE, 32'h04, value, response, 3'd2, 1'b1);
-        if (response != RESP_OKAY)
-          fail($sformatf("write in the first cycle after both resets answered %s", response_name(response)));
+        if (response != RESP_OKAY || ahb.waits < 2)
+          fail($sformatf("write in the first cycle after both resets answered %s after %0d wait states",
+                         response_name(response), ahb.waits));
       end
     join
     reg_expect(REG_IRQ_ENABLE, 32'h04, '1, "write in the first cycle after both resets");
@@ -1923,14 +1936,16 @@ module tme_tb;
           repeat (step)
             @(posedge fab_clk);
           pulse_resets(1'b0, 1'b1, 20.0);
+          wait_fabric_release();
           reg_access(1'b0, REG_STATUS, 32'd0, value, second, 3'd2, 1'b1);
+          second_waits = ahb.waits;
         end
       join
       if (response == RESP_ERROR)
         fail($sformatf("FREE_PUSH with a fabric reset %0d cycles into it answered ERROR", step));
-      if (second != RESP_OKAY)
-        fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s", step,
-                       response_name(second)));
+      if (second != RESP_OKAY || second_waits < 2)
+        fail($sformatf("read in the first cycle after the fabric reset at step %0d answered %s after %0d wait states",
+                       step, response_name(second), second_waits));
       reg_read(REG_PUSHES, value, $sformatf("PUSHES after the fabric reset at step %0d", step));
 
       if (response == RESP_OKAY) begin
@@ -1976,6 +1991,14 @@ module tme_tb;
                      abandoned_applied, abandoned_lost));
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
     expect_pushes("PUSHES after the resets");
+
+    // a write at the first edge with fab_rst_n high is taken as in the reset
+    pulse_resets(1'b0, 1'b1, 20.0);
+    reg_access(1'b1, REG_IRQ_ENABLE, 32'h3C, value, response, 3'd2, 1'b1);
+    if (response != RESP_OKAY || ahb.waits != 0)
+      fail($sformatf("write at the first edge after the fabric reset: %s after %0d wait states, expected OKAY at once",
+                     response_name(response), ahb.waits));
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "write at the first edge after the fabric reset");
   endtask
 
   // free_list: exhausted, refilled, full, purged
@@ -2075,6 +2098,90 @@ module tme_tb;
     pressure_purge();
     pressure_refill();
     pressure_purge_span();
+  endtask
+
+  // One fabric reset of 60 to 100 edges with one address phase at its 9th to
+  // 16th edge, from a master outside the reset. The access must end at once
+  // with OKAY and change nothing.
+  task automatic fabric_reset_access(input int kind, input int index);
+    logic [31:0] value;
+    int          response;
+    int          wait_states;
+    bit          finished;
+    int          length;
+    int          start_edge;
+    string       what;
+    length     = stim_range(60, 100);
+    start_edge = stim_range(9, 16);
+    case (kind)
+      0:       what = "STATUS read";
+      1:       what = "IRQ_ENABLE write";
+      default: what = "FREE_PUSH";
+    endcase
+    what        = $sformatf("%s at edge %0d of a %0d-edge fabric reset", what, start_edge, length);
+    response    = RESP_ABORT;
+    wait_states = -1;
+    finished    = 1'b0;
+
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b0;
+    @(posedge fab_clk);
+
+    // HREADYOUT and HRESP seen here are sampled at the next edge
+    for (int position = 2; position <= length; position++) begin
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("%s: HREADYOUT %b HRESP %b at edge %0d", what, ahb_hreadyout, ahb_hresp, position));
+      if (position == start_edge)
+        fork
+          begin
+            case (kind)
+              0:       reg_access(1'b0, REG_STATUS, 32'd0, value, response, 3'd2, 1'b1);
+              1:       reg_access(1'b1, REG_IRQ_ENABLE, 32'h3C, value, response, 3'd2, 1'b1);
+              default: reg_access(1'b1, REG_FREE_PUSH, {8'd4, 24'h20_0000 + 24'(16 * index)}, value, response,
+                                  3'd2, 1'b1);
+            endcase
+            wait_states = ahb.waits;
+            finished    = 1'b1;
+          end
+        join_none
+      @(posedge fab_clk);
+    end
+
+    settle(1'b0, 1'b1);
+    fab_rst_n = 1'b1;
+    if (!finished || response != RESP_OKAY || wait_states != 0)
+      fail($sformatf("%s: %s after %0d wait states, expected OKAY at once", what,
+                     finished ? response_name(response) : "no response", wait_states));
+
+    // first access at the second edge with fab_rst_n high
+    @(posedge fab_clk);
+    reg_expect(REG_IRQ_ENABLE, 32'd0, '1, {what, ", IRQ_ENABLE after it"});
+    expect_pushes({what, ", PUSHES after it"});
+    reg_expect(REG_STORE_BASE, 32'd0, '1, {what, ", STORE_BASE fabric copy after it"});
+  endtask
+
+  // each kind of access twice, in random order, with the core idle
+  task automatic fabric_reset_transfers();
+    int kinds [6] = '{0, 0, 1, 1, 2, 2};
+    int pick;
+    int kind;
+    for (int i = 5; i > 0; i--) begin
+      pick        = stim_range(0, i);
+      kind        = kinds[i];
+      kinds[i]    = kinds[pick];
+      kinds[pick] = kind;
+    end
+
+    ahb.outside_reset = 1'b1;
+    foreach (kinds[i])
+      fabric_reset_access(kinds[i], i);
+    ahb.outside_reset = 1'b0;
+
+    // the core kept its STORE_BASE and free list
+    send(stimulus::unique_page());
+    wait_records(3000, "page after the fabric resets");
+    reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the fabric resets");
   endtask
 
   // registers: reset values, access rules, sticky bits, interrupts
@@ -2248,6 +2355,8 @@ module tme_tb;
     reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FF40, "reserved STATUS bits");
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
     expect_pushes("PUSHES at the end");
+
+    fabric_reset_transfers();
   endtask
 
   // saturate: one stored line reaches the count limit

@@ -25,30 +25,48 @@ module tme_tb_ahb_master (
   localparam int RESP_ERROR = 1;
   localparam int RESP_ABORT = 2;
 
-  bit     data_phase  = 1'b0;
-  bit     error_first = 1'b0;
-  bit     busy        = 1'b0;
-  longint transfers   = 0;
+  bit     data_phase    = 1'b0;
+  bit     error_first   = 1'b0;
+  bit     busy          = 1'b0;
+  longint transfers     = 0;
   event   address_phase;
+
+  // wait states of the last transfer, -1 when a reset cut it short
+  int     waits         = 0;
+
+  // Set for a master that fab_rst_n does not reset, which keeps driving its
+  // transfers through a fabric reset.
+  bit     outside_reset = 1'b0;
+  logic   master_rst_n;
+
+  assign master_rst_n = rst_n || outside_reset;
+
+  // A master reset with fab_rst_n leaves reset at a rising edge, so its
+  // first address phase comes at the second edge with fab_rst_n high.
+  bit     awake = 1'b0;
+
+  always @(posedge clk)
+    awake = master_rst_n;
 
   // --------------------------------------------------------------------------
   // Single transfer
   // --------------------------------------------------------------------------
   // With now set the address phase is driven at once, not at the next falling
-  // edge, so a transfer can start in the first cycle after a reset.
+  // edge, so a transfer can start at any edge after a reset.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [2:0] size,
                           input logic [31:0] value, output logic [31:0] read_value, output int response,
                           input bit now);
     int waited;
     response   = RESP_ABORT;
     read_value = 32'd0;
+    waits      = -1;
     if (busy)
       fail("bench drives two AHB transfers at once");
     if (!now) begin
       @(negedge clk);
-      while (rst_n && !hreadyout)
+      while (master_rst_n && (!hreadyout || !awake))
         @(negedge clk);
-      if (!rst_n)
+      if (!master_rst_n)
         return;
     end
     busy       = 1'b1;
@@ -67,7 +85,7 @@ module tme_tb_ahb_master (
     htrans = 1'b0;
     haddr  = $urandom();
     hwdata = value;
-    if (!rst_n) begin
+    if (!master_rst_n) begin
       data_phase = 1'b0;
       busy       = 1'b0;
       return;
@@ -76,7 +94,7 @@ module tme_tb_ahb_master (
     // data phase, until HREADYOUT
     waited = 0;
     forever begin
-      if (!rst_n) begin
+      if (!master_rst_n) begin
         data_phase = 1'b0;
         busy       = 1'b0;
         return;
@@ -91,6 +109,7 @@ module tme_tb_ahb_master (
         fail($sformatf("AHB transfer to %h still waiting after %0d cycles", address, waited));
       @(negedge clk);
     end
+    waits = waited;
     @(negedge clk);
     data_phase = 1'b0;
     busy       = 1'b0;
