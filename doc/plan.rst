@@ -940,7 +940,7 @@ Run       Condition                                     Cycles per line
 ========  ============================================  ===============
 workload  workload mix, candidate reads and write       2.00
           responses in 250 cycles
-repeated  one repeated line per page                    5.56
+repeated  one repeated line per page                    5.54
 ========  ============================================  ===============
 
 14 Latency plan

@@ -13,11 +13,11 @@ index 038621e..d9da89d 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/tme_tb.sv b/tb/tme_tb.sv
-index 3759166..7b4642f 100644
+index 86427a0..dd2e292 100644
 --- a/tb/tme_tb.sv
 +++ b/tb/tme_tb.sv
-@@ -2010,34 +2010,167 @@ module tme_tb;
-     expect_pushes("PUSHES at the end");
+@@ -2359,34 +2359,167 @@ module tme_tb;
+     fabric_reset_transfers();
    endtask
  
 -  // saturate: one stored line reaches the count limit

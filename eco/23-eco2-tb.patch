@@ -1,5 +1,5 @@
 diff --git a/tb/tme_tb.sv b/tb/tme_tb.sv
-index 7b4642f..7b23243 100644
+index dd2e292..3d2f433 100644
 --- a/tb/tme_tb.sv
 +++ b/tb/tme_tb.sv
 @@ -264,6 +264,7 @@ module tme_tb;
@@ -10,7 +10,7 @@ index 7b4642f..7b23243 100644
    localparam logic [31:0] STATUS_FREE_FULL  = 32'h80;
  
    logic [9:0] run_store_base = 10'h2A5;
-@@ -1549,7 +1550,7 @@ module tme_tb;
+@@ -1798,7 +1799,7 @@ module tme_tb;
      int          finished_first;
      int          source;
      int          copy;
@@ -19,16 +19,15 @@ index 7b4642f..7b23243 100644
      axi_read_min     = 10;
      axi_read_max     = 120;
      axi_read_reorder = 1'b1;
-@@ -1736,6 +1737,8 @@ module tme_tb;
-                      abandoned_applied, abandoned_lost));
-     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the resets");
-     expect_pushes("PUSHES after the resets");
-+
+@@ -1999,6 +2000,7 @@ module tme_tb;
+       fail($sformatf("write at the first edge after the fabric reset: %s after %0d wait states, expected OKAY at once",
+                      response_name(response), ahb.waits));
+     reg_expect(REG_IRQ_ENABLE, 32'd0, '1, "write at the first edge after the fabric reset");
 +    collision_resets();
    endtask
  
    // free_list: exhausted, refilled, full, purged
-@@ -1848,7 +1851,7 @@ module tme_tb;
+@@ -2195,7 +2197,7 @@ module tme_tb;
      logic [7:0]  unaligned [11] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h0A, 8'h11, 8'h16, 8'h19, 8'h1A};
      logic [7:0]  unmapped  [7] = '{8'h1C, 8'h1D, 8'h20, 8'h24, 8'h40, 8'h80, 8'hFC};
      logic [2:0]  sizes     [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
@@ -37,7 +36,7 @@ index 7b4642f..7b23243 100644
  
      // fabric up, core held in reset
      #0.1;
-@@ -1882,7 +1885,7 @@ module tme_tb;
+@@ -2229,7 +2231,7 @@ module tme_tb;
  
      // read and write
      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, RESP_OKAY, "IRQ_ENABLE");
@@ -46,7 +45,7 @@ index 7b4642f..7b23243 100644
      expect_irq(1'b1, "free_empty interrupt");
      reg_write(REG_IRQ_ENABLE, 32'd0, RESP_OKAY, "IRQ_ENABLE");
      expect_irq(1'b0, "interrupts disabled");
-@@ -2002,12 +2005,15 @@ module tme_tb;
+@@ -2349,14 +2351,16 @@ module tme_tb;
      reg_expect(REG_STATUS, 32'd0, STATUS_PURGE_DONE, "purge_done cleared");
      expect_irq(1'b0, "purge_done interrupt cleared");
  
@@ -60,13 +59,14 @@ index 7b4642f..7b23243 100644
 +    reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FF40, "unused STATUS bits");
      reg_expect(REG_PAGES, epoch_records, '1, "PAGES");
      expect_pushes("PUSHES at the end");
-+
+ 
+     fabric_reset_transfers();
 +    collision_status();
 +    collision_clear();
    endtask
  
    // saturate: one line in each slice brought near the count limit on an
-@@ -2122,6 +2128,7 @@ module tme_tb;
+@@ -2471,6 +2475,7 @@ module tme_tb;
        end
        limit_page(lines, outcome, 0, 0, 0, "copies back to back at the limit");
        limit_page(lines, outcome, 0, 0, 0, "second page of copies at the limit");
@@ -74,7 +74,7 @@ index 7b4642f..7b23243 100644
      end
  
      // Slice 2: a page of copies at 4,094 behind slow reads. The first copy
-@@ -2180,6 +2187,338 @@ module tme_tb;
+@@ -2529,6 +2534,338 @@ module tme_tb;
      pressure_owner_release();
    endtask
  
@@ -413,7 +413,7 @@ index 7b4642f..7b23243 100644
    // scan_clock: scan clock running, then the design on scan_clk alone
    task automatic test_scan_clock();
      watchdog(40000.0);
-@@ -2240,7 +2579,8 @@ module tme_tb;
+@@ -2589,7 +2926,8 @@ module tme_tb;
      seed_all(seed);
      reference::prepare();
      if (!(test_name inside {"workload", "latency", "repeated", "random", "same_bucket", "collision", "resets",
@@ -423,7 +423,7 @@ index 7b4642f..7b23243 100644
        fail($sformatf("unknown test %s", test_name));
      #0.01;
      -> start;
-@@ -2344,4 +2684,31 @@ module tme_tb;
+@@ -2693,4 +3031,31 @@ module tme_tb;
      end
    end
  
