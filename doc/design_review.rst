@@ -281,3 +281,116 @@ forwarding, the overlay of the pending write, the survivor rule after a page
 start, the lane use when the replacement pointer wraps within a group and
 across groups, output stalls and flushes in the resolve stage sound, and the
 figures of Sections 13 and 14 unchanged by the extra stage.
+
+6 Review of the header queue and the fabric reset's release window
+==================================================================
+
+The store port now lets two page headers wait for their write responses at
+once, each with its own count of responses still due, and its write and
+acknowledge tags grew to 256 and 64. The control port takes an address phase
+during a fabric reset only once the first stage of the fabric reset
+synchronizer has seen fab_rst_n high, and a read that ends in reset returns 0
+(Cottontail-TME Specification, Sections 8.2, 11 and 13, and Interface
+Specification, Sections 3.2, 3.3 and 7.2). A reader who had no part in the
+change worked cases through both, cycle by cycle. For the store port these were
+the header order, the ready rule against responses in the same cycle, a full
+queue, error responses, both tag counts at their limits, a core reset with
+headers queued and the rate at 250-cycle responses. For the control port they
+were transfers at every edge of a fabric reset and at the first and second
+edges after it, a reset that falls again in the window, short resets, scan mode
+and the crossing of the first stage. The cases were run on the testbench with
+changed response times and a checker of the header rule bound to the store
+port, and on a directed bench of the control port. Cases X1 to X4 are the
+findings.
+
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| Case   | Failing case                               | Severity   | Fix or reason for none                 | Covered by         | Status             |
++========+============================================+============+========================================+====================+====================+
+| X1     | A write (IRQ_ENABLE = 0x28) has its        | serious    | The resets run, the Integration Notes, | resets (fails at   | open               |
+|        | address phase at the first fab_clk edge    |            | R6 and the README take the rule of     | seeds 7 and 11)    |                    |
+|        | after fab_rst_n rises. The first stage is  |            | Interface Specification Section 7.2,   |                    |                    |
+|        | still low before that edge, so the write   |            | with a test that a write at the first  |                    |                    |
+|        | ends at the next edge with OKAY and no     |            | edge has no effect and one at the      |                    |                    |
+|        | effect, and IRQ_ENABLE reads 0. The resets |            | second edge is held and applied.       |                    |                    |
+|        | run fails on this write at both seeds. The |            | Holding the first edge's transfer      |                    |                    |
+|        | Integration Notes (Section 3), case R6 and |            | again would need the first stage at    |                    |                    |
+|        | the README's count of passing runs still   |            | the port (X3).                         |                    |                    |
+|        | say that such an access is held.           |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| X2     | fab_rst_n is the AHB bus reset, as the     | minor      | The Interface Specification requires   | none, a flop's     | open               |
+|        | Integration Notes (Section 2) allow, and   |            | fab_rst_n to rise clear of the         | resolution cannot  |                    |
+|        | rises within a recovery time of edge E1.   |            | recovery time of a fab_clk edge        | be simulated       |                    |
+|        | The master's flops see the release at E1   |            | (released from a flop on fab_clk), or  |                    |                    |
+|        | and present the first write at E2, while   |            | a master's first transfer at the third |                    |                    |
+|        | the first stage stays low at E1. E2 is     |            | edge.                                  |                    |                    |
+|        | then the engine's first edge high, and the |            |                                        |                    |                    |
+|        | write ends with OKAY and no effect.        |            |                                        |                    |                    |
+|        | Interface Specification Section 7.2 states |            |                                        |                    |                    |
+|        | both facts but not the loss. Before the    |            |                                        |                    |                    |
+|        | change, the capture of any address phase   |            |                                        |                    |                    |
+|        | in reset held this write.                  |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| X3     | The first stage now feeds u_regs           | serious    | Let the first stage feed the second    | crossings (not     | open               |
+|        | (reset_capture into bus_state,             |            | alone. A flop can capture an address   | run, it needs the  |                    |
+|        | ahb_hreadyout and reset_held) as well as   |            | phase at any edge in reset, and once   | final netlist)     |                    |
+|        | the second stage. The reset rule of the    |            | the synchronized reset rises one gate  |                    |                    |
+|        | sign-off crossing check lets the raw reset |            | holds ahb_hreadyout low while that     |                    |                    |
+|        | reach only chains in which every stage but |            | flop is set. This keeps the rule of    |                    |                    |
+|        | the last feeds the next flop alone, so the |            | Interface Specification Section 7.2    |                    |                    |
+|        | check is expected to fail on fab_rst_n.    |            | without the first stage. Otherwise the |                    |                    |
+|        | The stage's resolution time is also the    |            | path needs a bound and the crossing a  |                    |                    |
+|        | period less a path that nothing bounds,    |            | written reason.                        |                    |                    |
+|        | and these loads can resolve apart. With a  |            |                                        |                    |                    |
+|        | late resolution after E1, ahb_hreadyout    |            |                                        |                    |                    |
+|        | can load 1 and bus_state BUS_DECODE at E2. |            |                                        |                    |                    |
+|        | The write at E2 then ends at E3 with OKAY  |            |                                        |                    |                    |
+|        | while it runs, a second write presented at |            |                                        |                    |                    |
+|        | E3 reloads index_q and write_q, and the    |            |                                        |                    |                    |
+|        | first write's data lands in the second's   |            |                                        |                    |                    |
+|        | register. With the split forced, 0x28      |            |                                        |                    |                    |
+|        | meant for IRQ_ENABLE went to STORE_BASE.   |            |                                        |                    |                    |
+|        | reset_held acts only when these loads and  |            |                                        |                    |                    |
+|        | the second stage disagree.                 |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+| X4     | The Cottontail-TME Specification (Section  | minor      | The workload run, or a second one,     | none in the        | open               |
+|        | 13) gives 2.00 cycles a line for the       |            | applies 250-cycle write responses over | testbench          |                    |
+|        | workload run with write responses in 250   |            | about 100 pages. Section 13 counts a   |                    |                    |
+|        | cycles, but the workload run sets them to  |            | tag's life as the response time plus 2 |                    |                    |
+|        | 8 to 24 cycles. No run covers the row or   |            | cycles and states the margin.          |                    |                    |
+|        | the 250-cycle figure of the Integration    |            |                                        |                    |                    |
+|        | Notes (Section 4). The run's 24 measured   |            |                                        |                    |                    |
+|        | pages also hide a deficit, because the     |            |                                        |                    |                    |
+|        | queues absorb it. With 120 pages the rate  |            |                                        |                    |                    |
+|        | is 2.000 at 250 cycles, 2.007 at 254,      |            |                                        |                    |                    |
+|        | 2.026 at 256 and 2.070 at 262, where 24    |            |                                        |                    |                    |
+|        | pages give 2.000. An acknowledge tag lives |            |                                        |                    |                    |
+|        | from its push to the registered response,  |            |                                        |                    |                    |
+|        | 252 cycles at 250, so the 64 tags fill and |            |                                        |                    |                    |
+|        | hold the rate to about 254 cycles.         |            |                                        |                    |                    |
++--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
+
+The header queue itself showed no fault. In every run with the checker,
+headers left in page order, and none was issued before the response of every
+write issued before it settled. The runs covered headers settling in the cycle
+of a response, in the cycle of the older header's issue and with the queue
+full, write responses of 8 to 1,000 cycles, one run in which every response
+was SLVERR, the write tags at 256 and the acknowledge tags at 64, and a core
+reset with two headers queued and 202 writes outstanding. row_pages_done now
+drops when a header settles, so the next header cannot take its token, and
+header_line_wait serves only the held header. At 250-cycle responses the write
+tags peaked at 220, close to the 213 of Section 13. At 300 cycles a queue of
+four headers left the rate at 2.33, while 128 acknowledge tags raised it to
+2.20, so the acknowledge tags are the first limit, as Section 13 says.
+
+The control port kept ahb_hreadyout high at every edge from the second edge of
+a fabric reset while a master presented a transfer at every edge. Before the
+change it was low at five such edges. A write at the second edge after release
+was held and applied. When fab_rst_n fell again before the second edge, or
+after the capture, the transfer ended with OKAY and no effect, and
+ahb_hreadyout was high from the second edge of the new reset. A reset one edge
+long and a pulse between two edges act as a full reset. In scan mode the
+synchronizer's clear is held off. In shift the control port's flops load their
+scan inputs, so the first stage cannot act there, which was checked by reading
+only. No other port holds a transfer across its reset, because the core
+domain's ports take none in reset and the core synchronizer's first stage
+feeds only its second.
