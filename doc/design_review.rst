@@ -56,8 +56,8 @@ the state of the case in the design as built.
 |      | s_axis_tready stay high for three edges  |          | release after two edges. Ports       | registers        |                  |
 |      | into a reset, and an AHB write in the    |          | refuse transfers from the first edge |                  |                  |
 |      | first cycle after fab_rst_n rises is     |          | of a reset, and the AHB slave holds  |                  |                  |
-|      | lost.                                    |          | an early address phase until it      |                  |                  |
-|      |                                          |          | leaves reset.                        |                  |                  |
+|      | lost.                                    |          | an address phase at the second edge  |                  |                  |
+|      |                                          |          | after release until it leaves reset. |                  |                  |
 +------+------------------------------------------+----------+--------------------------------------+------------------+------------------+
 | R7   | The bucket table is never initialized.   | serious  | Each slice writes all 256 rows       | resets,          | fixed            |
 |      | The first lookup reads unknown data, and |          | empty, with ranks 0 to 3, before     | four-state       |                  |
@@ -287,10 +287,10 @@ figures of Sections 13 and 14 unchanged by the extra stage.
 
 The store port now lets two page headers wait for their write responses at
 once, each with its own count of responses still due, and its write and
-acknowledge tags grew to 256 and 64. The control port takes an address phase
-during a fabric reset only once the first stage of the fabric reset
-synchronizer has seen fab_rst_n high, and a read that ends in reset returns 0
-(Cottontail-TME Specification, Sections 8.2, 11 and 13, and Interface
+acknowledge tags grew to 256 and 64. In its first form the control port took
+an address phase during a fabric reset only once the first stage of the fabric
+reset synchronizer had seen fab_rst_n high, and a read that ends in reset
+returns 0 (Cottontail-TME Specification, Sections 8.2, 11 and 13, and Interface
 Specification, Sections 3.2, 3.3 and 7.2). A reader who had no part in the
 change worked cases through both, cycle by cycle. For the store port these were
 the header order, the ready rule against responses in the same cycle, a full
@@ -301,13 +301,17 @@ edges after it, a reset that falls again in the window, short resets, scan mode
 and the crossing of the first stage. The cases were run on the testbench with
 changed response times and a checker of the header rule bound to the store
 port, and on a directed bench of the control port. Cases X1 to X4 are the
-findings.
+findings. After X3 the control port was changed: the first stage feeds only
+the second, every address phase in reset is taken as if the reset were ending,
+and ahb_hreadyout is forced high from the second reset edge by the
+synchronized reset and a flop of it, so only the phase taken at the last reset
+edge keeps its wait states.
 
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
 | Case   | Failing case                               | Severity   | Fix or reason for none                 | Covered by         | Status             |
 +========+============================================+============+========================================+====================+====================+
-| X1     | A write (IRQ_ENABLE = 0x28) has its        | serious    | The resets run, the Integration Notes, | resets (fails at   | open               |
-|        | address phase at the first fab_clk edge    |            | R6 and the README take the rule of     | seeds 7 and 11)    |                    |
+| X1     | A write (IRQ_ENABLE = 0x28) has its        | serious    | The resets run, the Integration Notes, | resets, registers  | fixed              |
+|        | address phase at the first fab_clk edge    |            | R6 and the README take the rule of     |                    |                    |
 |        | after fab_rst_n rises. The first stage is  |            | Interface Specification Section 7.2,   |                    |                    |
 |        | still low before that edge, so the write   |            | with a test that a write at the first  |                    |                    |
 |        | ends at the next edge with OKAY and no     |            | edge has no effect and one at the      |                    |                    |
@@ -317,7 +321,7 @@ findings.
 |        | the README's count of passing runs still   |            | the port (X3).                         |                    |                    |
 |        | say that such an access is held.           |            |                                        |                    |                    |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
-| X2     | fab_rst_n is the AHB bus reset, as the     | minor      | The Interface Specification requires   | none, a flop's     | open               |
+| X2     | fab_rst_n is the AHB bus reset, as the     | minor      | The Interface Specification requires   | none, a flop's     | fixed, text        |
 |        | Integration Notes (Section 2) allow, and   |            | fab_rst_n to rise clear of the         | resolution cannot  |                    |
 |        | rises within a recovery time of edge E1.   |            | recovery time of a fab_clk edge        | be simulated       |                    |
 |        | The master's flops see the release at E1   |            | (released from a flop on fab_clk), or  |                    |                    |
@@ -330,9 +334,9 @@ findings.
 |        | change, the capture of any address phase   |            |                                        |                    |                    |
 |        | in reset held this write.                  |            |                                        |                    |                    |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
-| X3     | The first stage now feeds u_regs           | serious    | Let the first stage feed the second    | crossings (not     | open               |
-|        | (reset_capture into bus_state,             |            | alone. A flop can capture an address   | run, it needs the  |                    |
-|        | ahb_hreadyout and reset_held) as well as   |            | phase at any edge in reset, and once   | final netlist)     |                    |
+| X3     | The first stage now feeds u_regs           | serious    | Let the first stage feed the second    | registers, resets; | fixed              |
+|        | (reset_capture into bus_state,             |            | alone. A flop can capture an address   | crossings not run  |                    |
+|        | ahb_hreadyout and reset_held) as well as   |            | phase at any edge in reset, and once   | (final netlist)    |                    |
 |        | the second stage. The reset rule of the    |            | the synchronized reset rises one gate  |                    |                    |
 |        | sign-off crossing check lets the raw reset |            | holds ahb_hreadyout low while that     |                    |                    |
 |        | reach only chains in which every stage but |            | flop is set. This keeps the rule of    |                    |                    |
@@ -352,9 +356,9 @@ findings.
 |        | reset_held acts only when these loads and  |            |                                        |                    |                    |
 |        | the second stage disagree.                 |            |                                        |                    |                    |
 +--------+--------------------------------------------+------------+----------------------------------------+--------------------+--------------------+
-| X4     | The Cottontail-TME Specification (Section  | minor      | The workload run, or a second one,     | none in the        | open               |
-|        | 13) gives 2.00 cycles a line for the       |            | applies 250-cycle write responses over | testbench          |                    |
-|        | workload run with write responses in 250   |            | about 100 pages. Section 13 counts a   |                    |                    |
+| X4     | The Cottontail-TME Specification (Section  | minor      | The workload run, or a second one,     | workload at 250    | text fixed, run    |
+|        | 13) gives 2.00 cycles a line for the       |            | applies 250-cycle write responses over | cycles, 24 pages;  | partly             |
+|        | workload run with write responses in 250   |            | about 100 pages. Section 13 counts a   | no 100-page run    |                    |
 |        | cycles, but the workload run sets them to  |            | tag's life as the response time plus 2 |                    |                    |
 |        | 8 to 24 cycles. No run covers the row or   |            | cycles and states the margin.          |                    |                    |
 |        | the 250-cycle figure of the Integration    |            |                                        |                    |                    |
@@ -394,3 +398,10 @@ scan inputs, so the first stage cannot act there, which was checked by reading
 only. No other port holds a transfer across its reset, because the core
 domain's ports take none in reset and the core synchronizer's first stage
 feeds only its second.
+
+The directed bench was run again on the changed control port, without its
+forced split (X3), which the change removes. ahb_hreadyout was high at every
+edge from the second edge of a reset, a write at the first edge after release
+ended at once with no effect, writes and reads at the second edge were held
+and completed, and the cases of a reset that falls again, one edge long or
+between two edges gave the same results as before.

@@ -38,7 +38,9 @@ core_rst_n and fab_rst_n are active low and may be asserted asynchronously.
 Each passes a synchronizer inside the block. core_rst_n is the ARESETn of both
 the AXI4-Stream and the AXI4 interface, so the CXL controller's stream source
 and the memory controller's port must reset with it. A core reset that leaves
-them running strands their transfers. fab_rst_n can be the AHB bus reset.
+them running strands their transfers. fab_rst_n can be the AHB bus reset. It
+must then be released by a flop on fab_clk, as HRESETn is, so that the block
+takes the master's first transfer (Interface Specification, Section 7.2).
 
 Either domain can be reset alone. A core reset empties the free list and the
 bucket tables and clears the core copy of STORE_BASE, while the fabric
@@ -53,8 +55,9 @@ Each reset must be held low for at least 20 ns (17 core cycles, 8 fabric
 cycles). After core_rst_n rises, every slice writes its 256 bucket rows empty
 before the block takes data, so s_axis_tready and STATUS.core_ready rise within
 300 core cycles. The chip should budget about 373 ns from the assertion of
-core_rst_n to a ready core. After fab_rst_n rises, an AHB access in the first
-two cycles is held with HREADYOUT low and completes normally.
+core_rst_n to a ready core. After fab_rst_n rises, an AHB access at the second
+fab_clk edge is held with HREADYOUT low and completes normally. One at the
+first edge ends at once with OKAY and has no effect.
 
 4 Store port
 ============

@@ -621,10 +621,11 @@ edge is captured. Its data phase waits with ahb_hreadyout low and completes
 normally afterwards. An address phase at the first edge at which fab_rst_n is
 high is taken as during the reset, because the engine can tell it apart only by
 sampling the asynchronous input at that edge. It ends at once with OKAY, reads
-0 and has no effect. A master whose own reset is fab_rst_n, released after a
-fab_clk edge, presents its first address phase at the second edge at the
-earliest. When fab_rst_n rises within a flop's recovery time of an edge, that
-edge can count as low, and the window moves one edge later.
+0 and has no effect. When fab_rst_n rises within a flop's recovery time of an
+edge, that edge can count as low, and the window moves one edge later. A master
+whose own reset is fab_rst_n must therefore see it released by a flop on
+fab_clk, as AHB-Lite's HRESETn is. It then presents its first address phase at
+the second edge at the earliest, which the block takes.
 
 A core event during the fabric reset or in the four fabric cycles after it is
 not recorded in STATUS.

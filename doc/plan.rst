@@ -919,7 +919,9 @@ issued a cycle and a shared-store line is inserted every 4 cycles, so 250
 cycles of responses hold about 213 writes and 63 acknowledges, within the 256
 write tags and 64 acknowledge tags. A header waits about 250 cycles for its
 responses while a page takes 128, so two headers wait at once (Section 8.2).
-Slower responses stall the writes once the acknowledge tags run out.
+An acknowledge tag is held 2 cycles longer than its response takes, so the 64
+tags hold the rate up to responses of about 254 cycles. Slower responses stall
+the writes once the acknowledge tags run out.
 
 A page of one repeated line sends every line to one slice, and after the first
 every line waits on the first line's way. The plan estimated one line per 3 to

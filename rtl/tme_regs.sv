@@ -6,7 +6,6 @@ module tme_regs (
   // fabric domain
   input  logic        fab_clk,
   input  logic        fab_rst_n,
-  input  logic        fab_release,
   input  logic        ahb_hsel,
   input  logic [7:0]  ahb_haddr,
   input  logic        ahb_htrans,
@@ -66,8 +65,8 @@ module tme_regs (
   bus_state_t  bus_state;
   logic        accept;
   logic        address_invalid;
-  logic        reset_held;
-  logic        reset_capture;
+  logic        ready_q;
+  logic        fab_reset_q;
   logic [2:0]  index_q;
   logic        invalid_q;
   logic        write_q;
@@ -132,6 +131,7 @@ module tme_regs (
   // These flops take no reset because an address phase must be captured while
   // the fabric reset synchronizer is still releasing.
   always_ff @(posedge fab_clk) begin
+    fab_reset_q <= !fab_rst_n;
     if (accept) begin
       index_q   <= ahb_haddr[4:2];
       invalid_q <= address_invalid;
@@ -171,33 +171,31 @@ module tme_regs (
                   || ((bus_state == BUS_HANDSHAKE) && source_done && source_answer[32])
                   || command_cancel;
 
-  // In reset, a transfer is taken only once the reset synchronizer's first
-  // stage has seen fab_rst_n high, which is the release window, and is held
-  // while the window lasts. Any other transfer in reset ends at once, since
-  // HREADYOUT stays high during reset.
-  assign reset_capture = fab_release && (accept || reset_held);
+  // In reset every address phase is taken as if the reset were about to
+  // end, and HREADYOUT is forced high from the second reset edge, so the
+  // master sees it end at once. Only the one taken at the last reset edge
+  // keeps its wait states, which the state machine then completes.
+  assign ahb_hreadyout = ready_q | (fab_reset_q & !fab_rst_n);
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      ahb_hresp  <= 1'b0;
-      reset_held <= reset_capture;
-      if (reset_capture) begin
-        bus_state     <= BUS_DECODE;
-        ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
+      if (accept) begin
+        bus_state <= BUS_DECODE;
+        ready_q   <= 1'b0;
       end else begin
-        bus_state     <= BUS_IDLE;
-        ahb_hreadyout <= 1'b1;
+        bus_state <= BUS_IDLE;
+        ready_q   <= 1'b1;
       end
     end else begin
-      reset_held <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
           ahb_hresp <= 1'b0;
           if (accept) begin
             bus_state     <= BUS_DECODE;
-            ahb_hreadyout <= 1'b0;
+            ready_q       <= 1'b0;
           end else begin
-            ahb_hreadyout <= 1'b1;
+            ready_q       <= 1'b1;
           end
         end
         BUS_DECODE: begin
@@ -209,14 +207,14 @@ module tme_regs (
             ahb_hresp <= 1'b1;
           end else if (local_done || command_ok) begin
             bus_state     <= BUS_IDLE;
-            ahb_hreadyout <= 1'b1;
+            ready_q       <= 1'b1;
           end else if (command_start) begin
             bus_state <= BUS_HANDSHAKE;
           end
         end
         default: begin
           bus_state     <= BUS_IDLE;
-          ahb_hreadyout <= 1'b1;
+          ready_q       <= 1'b1;
         end
       endcase
     end

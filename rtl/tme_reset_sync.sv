@@ -8,8 +8,7 @@ module tme_reset_sync (
   input  logic scan_mode,
   input  logic scan_en,
   input  logic scan_in,
-  output logic rst_n_out,
-  output logic release_seen
+  output logic rst_n_out
 );
 
   logic clear_n;
@@ -34,10 +33,6 @@ module tme_reset_sync (
   );
 
   assign stage1 = ~stage1_qn;
-
-  // The first stage may go metastable only at the edge where the reset input
-  // rises, so it is settled at the next edge, where the second stage samples it.
-  assign release_seen = stage1;
 
   DFFASRHQNx1_ASAP7_75t_R u_stage2 (
     .CLK    (clk),

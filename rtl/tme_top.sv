@@ -68,7 +68,6 @@ module tme_top
   logic fab_clock;
   logic core_reset_n;
   logic fab_reset_n;
-  logic fab_release_seen;
 
   tme_clock_mux u_core_clock_mux (
     .clk_func (core_clk),
@@ -85,23 +84,21 @@ module tme_top
   );
 
   tme_reset_sync u_core_reset_sync (
-    .clk          (core_clock),
-    .rst_n_in     (core_rst_n),
-    .scan_mode    (scan_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[16]),
-    .rst_n_out    (core_reset_n),
-    .release_seen ()
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[16]),
+    .rst_n_out (core_reset_n)
   );
 
   tme_reset_sync u_fab_reset_sync (
-    .clk          (fab_clock),
-    .rst_n_in     (fab_rst_n),
-    .scan_mode    (scan_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in[19]),
-    .rst_n_out    (fab_reset_n),
-    .release_seen (fab_release_seen)
+    .clk       (fab_clock),
+    .rst_n_in  (fab_rst_n),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[19]),
+    .rst_n_out (fab_reset_n)
   );
 
   // the top's own chains are stitched after synthesis
@@ -721,7 +718,6 @@ module tme_top
   tme_regs u_regs (
     .fab_clk       (fab_clock),
     .fab_rst_n     (fab_reset_n),
-    .fab_release   (fab_release_seen),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
