@@ -95,7 +95,12 @@ if {$level eq "tme_top"} {
     [llength $cells] [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
 }
 
-global_placement -skip_initial_place -density $place_density {*}$modes
+if {$level eq "tme_top"} {
+  set density $top_place_density
+} else {
+  set density $place_density
+}
+global_placement -skip_initial_place -density $density {*}$modes
 
 # Repair and the tree place their buffers freely.
 if {$level eq "tme_top"} {

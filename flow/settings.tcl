@@ -296,11 +296,17 @@ set routing_adjustment 0.25
 # Placement
 # ----------------------------------------------------------------------------
 
-# Both levels place at 0.60. A top placed at 0.42 spread its cells over the
+# The slice places at 0.60, as does the top's placement that orders its
+# scan chains. A top placed at 0.42 spread its cells over the
 # whole strip, which raised the wire demand of its global route from 3.27
 # to 3.81 million and its overflow from 20,831 to 51,937, and moved the
-# mean register clock arrival from 720 to 858 ps (runs/r08).
-set place_density 0.60
+# mean register clock arrival from 720 to 858 ps (runs/r08). At 0.60 the
+# top's cells west of the compressor's region stood at up to 68% of a 10 um
+# bin, and at up to 82% after the tree and repair (runs/r29), where its
+# detailed route did not converge. At 0.50 they stand at 57% at most, for
+# 5% more wire (runs/r30).
+set place_density     0.60
+set top_place_density 0.50
 
 # Legalization window, in microns as detailed_placement reads them. The
 # narrow one serves where the rows have room; the wide one (2,000 sites by
