@@ -105,7 +105,7 @@ proc top_register_mean {} {
 }
 
 # Single-load buffers and delay cells in front of a pin, nearest first,
-# that the tree stage put there (its chains, pin stages, aim stages)
+# that the tree stage or this aim put there
 proc pin_stages {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -118,20 +118,56 @@ proc pin_stages {iterm} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {![regexp {^(slice_delay_|aim_stage_)} [$inst getName]]} break
+    if {![regexp {^(slice_delay_|aim_stage_|slice_aim_)} [$inst getName]]} break
     lappend found $inst
     set net [[$inst findITerm A] getNet]
   }
   return $found
 }
 
+# A stage in front of the pin, driven from the pin's net
+proc add_pin_stage {iterm master} {
+  global slice_stage_index
+  set block [ord::get_db_block]
+  set name slice_aim_${slice_stage_index}
+  incr slice_stage_index
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$iterm getAvgXY] ok x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  $stage setSourceType TIMING
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  [$stage findITerm A] connect $source
+  [$stage findITerm Y] connect $output
+  $iterm connect $output
+}
+
+proc remove_pin_stage {iterm stage} {
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+  $iterm connect $input
+}
+
+# A removed stage can leave the upstream driver on the pin's long wire, and
+# an added one can weigh more than its estimate, so a step that leaves the
+# pin further from its target than before is undone, and that slice is not
+# aimed again.
 if {$level eq "tme_top"} {
   set block [ord::get_db_block]
   set slice_insertion [slice_view_insertion]
   set slice_tolerance 15.0
   set slice_stage_master BUFx12f_ASAP7_75t_L
   set slice_stage_index 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  array set last_miss {}
+  array set last_step {}
+  array set settled {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
     set target [expr {[top_register_mean] - $slice_insertion}]
     set edits 0
     global_route -start_incremental -allow_congestion
@@ -142,44 +178,49 @@ if {$level eq "tme_top"} {
       set arrival [pin_arrival $name/clk]
       set late [expr {$arrival - $target}]
       set action ""
-      if {$late > $slice_tolerance} {
+      if {[info exists last_step($name)] && abs($late) > abs($last_miss($name))} {
+        lassign $last_step($name) removed added
+        foreach stage [lrange [pin_stages $iterm] 0 [expr {$added - 1}]] {
+          remove_pin_stage $iterm $stage
+        }
+        foreach master $removed {
+          add_pin_stage $iterm $master
+        }
+        set settled($name) 1
+        unset last_step($name)
+        lappend action "undone"
+      } elseif {[info exists settled($name)]} {
+        lappend action "settled"
+      } elseif {$late > $slice_tolerance} {
         set left $late
+        set removed {}
         foreach stage [pin_stages $iterm] {
           set delay [expr {[pin_arrival [$stage getName]/Y] - [pin_arrival [$stage getName]/A]}]
           if {$delay > $left + $slice_tolerance / 2} break
-          set input [[$stage findITerm A] getNet]
-          set output [[$stage findITerm Y] getNet]
-          $iterm disconnect
-          odb::dbInst_destroy $stage
-          odb::dbNet_destroy $output
-          $iterm connect $input
+          set removed [linsert $removed 0 [[$stage getMaster] getName]]
+          remove_pin_stage $iterm $stage
           set left [expr {$left - $delay}]
           lappend action "-[format %.1f $delay]"
+        }
+        if {[llength $removed]} {
+          set last_step($name) [list $removed 0]
+          set last_miss($name) $late
         }
       } elseif {$late < -$slice_tolerance} {
         set stage_delay 20.0
         set stages [expr {min(8, int(round(-$late / $stage_delay)))}]
         for {set i 0} {$i < $stages} {incr i} {
-          set stage_name slice_aim_${slice_stage_index}
-          incr slice_stage_index
-          set stage [odb::dbInst_create $block [[ord::get_db] findMaster $slice_stage_master] $stage_name]
-          lassign [$iterm getAvgXY] ok x y
-          $stage setLocation $x $y
-          $stage setPlacementStatus PLACED
-          $stage setSourceType TIMING
-          set output [odb::dbNet_create $block ${stage_name}_net]
-          $output setSigType CLOCK
-          set source [$iterm getNet]
-          $iterm disconnect
-          [$stage findITerm A] connect $source
-          [$stage findITerm Y] connect $output
-          $iterm connect $output
+          add_pin_stage $iterm $slice_stage_master
           lappend action "+stage"
         }
+        set last_step($name) [list {} $stages]
+        set last_miss($name) $late
+      } else {
+        unset -nocomplain last_step($name)
       }
       puts [format "slice aim pass %d: %-10s clock pin %6.1f ps for %6.1f ps (%+.1f) %s" \
         $pass $name $arrival $target $late [join $action " "]]
-      if {[llength $action]} { incr edits }
+      if {[llength $action] && [lindex $action 0] ne "settled"} { incr edits }
     }
     legalize
     global_connect
