@@ -156,6 +156,24 @@ each of these registers beside its mutated twin showed no difference at any
 read in the eleven runs, so no port shows them (shown on the earlier RTL,
 where the same mutants were numbered 6, 95 and 99).
 
+The mutant check on the RTL and bench of commit fdc7e31 leaves survivor 25,
+which holds the chip enable of slice 2's high staging macro at 1. The macro
+then reads the addressed slot in every cycle. Writes are unchanged, because
+the write enable is asserted only in cycles that already enable the macro.
+After a disabled cycle the macro model drives unknown read data, and the
+mutant gives the addressed word instead. The slice takes the high macro's data
+only on the store bus in the cycle after a retire read and in the byte compare
+in the cycle after a compare read of the high half, and both of those reads
+enable the macro. A copy of the RTL that runs a second macro with its chip
+enable tied high beside each staging macro, and passes its data through the
+store and compare paths, showed no difference at any use in the eleven runs.
+In slice 2 the high read data differed in 204,156 of 218,637 cycles, and none
+of them carried one of the 5,753 store beats or 2,892 compare reads that used
+that macro. The other slices and the low macros gave the same result. The
+extra reads cost only macro power, which the specification fixes per macro
+(Section 17). The check sets such unused reads aside when its own analysis
+finishes, and at the top it kept this one as a survivor.
+
 At the slice R20b's sign-off run caught 29 of 30 mutants over all modules
 and 19 of 20 in control logic. Survivor 1 forced one bit of a way's LRU rank
 in the bucket's rank compare. It had been caught by chance before the slices'
