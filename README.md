@@ -139,15 +139,16 @@ Open (figures and causes in signoff/pending and the run records):
 
 ### Surviving mutants and bench weaknesses
 
-At the top the benches catch 29 of 30 mutants over all modules and 18 of 20
-in control logic (the mutant check on the RTL of commit 8f2943e, which
-draws from the new compressor and store port). Survivor 9 makes the page
+At the top the benches catch 28 of 30 mutants over all modules and 19 of 20
+in control logic (the mutant check on the RTL and bench of commit fdc7e31,
+`make mutants`; on commit 8f2943e they caught 29 of 30 and 18 of 20, with
+survivors 9, 95 and 100). Survivor 9 makes the page
 buffer issue the second beat of a
 row one cycle later when it holds a single row. This changes timing only, and
 the specification bounds the buffer's drain from above (Section 7.3) but sets
 no minimum rate. With it the workload run still gives the same records at
-2.00 cycles a line. Survivors 95 and 100 change registers that are loaded
-again before any read. In slice 3 purge_high_next is loaded in every cycle except
+2.00 cycles a line. Survivor 95, and survivor 100 of the earlier draw, change
+registers that are loaded again before any read. In slice 3 purge_high_next is loaded in every cycle except
 the purge's first, and the pointer bus holds the purge base until every slice
 has swept, so the value is correct before the first purge row is compared.
 drain_count leaves reset at 2 instead of 0 and is loaded when the page header
@@ -171,8 +172,7 @@ In slice 2 the high read data differed in 204,156 of 218,637 cycles, and none
 of them carried one of the 5,753 store beats or 2,892 compare reads that used
 that macro. The other slices and the low macros gave the same result. The
 extra reads cost only macro power, which the specification fixes per macro
-(Section 17). The check sets such unused reads aside when its own analysis
-finishes, and at the top it kept this one as a survivor.
+(Section 17).
 
 At the slice R20b's sign-off run caught 29 of 30 mutants over all modules
 and 19 of 20 in control logic. Survivor 1 forced one bit of a way's LRU rank
