@@ -166,6 +166,7 @@ if {$level eq "tme_top"} {
   set slice_stage_index 0
   array set last_miss {}
   array set last_step {}
+  array set last_target {}
   array set settled {}
   for {set pass 1} {$pass <= 4} {incr pass} {
     set target [expr {[top_register_mean] - $slice_insertion}]
@@ -178,7 +179,9 @@ if {$level eq "tme_top"} {
       set arrival [pin_arrival $name/clk]
       set late [expr {$arrival - $target}]
       set action ""
-      if {[info exists last_step($name)] && abs($late) > abs($last_miss($name))} {
+      # judged against the target of the step, since the top's own mean
+      # moves with each incremental route
+      if {[info exists last_step($name)] && abs($arrival - $last_target($name)) > abs($last_miss($name))} {
         lassign $last_step($name) removed added
         foreach stage [lrange [pin_stages $iterm] 0 [expr {$added - 1}]] {
           remove_pin_stage $iterm $stage
@@ -205,6 +208,7 @@ if {$level eq "tme_top"} {
         if {[llength $removed]} {
           set last_step($name) [list $removed 0]
           set last_miss($name) $late
+          set last_target($name) $target
         }
       } elseif {$late < -$slice_tolerance} {
         set stage_delay 20.0
@@ -215,6 +219,7 @@ if {$level eq "tme_top"} {
         }
         set last_step($name) [list {} $stages]
         set last_miss($name) $late
+        set last_target($name) $target
       } else {
         unset -nocomplain last_step($name)
       }
