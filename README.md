@@ -17,37 +17,30 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The design is not signed off. The slice reaches SIGNOFF PASS (R24, whole
-run with --record); the top does not. The figures below name their run, and
-each run's record names the commit of its scripts; this text describes main
-at the commit that holds it. R20 was built
-from the slice's floorplan with the scripts of commit 88766c0, and R21 from
-the top's synthesis with the same scripts, on R20's slice; R21c is its
-detailed route, final stage and sign-off. R23 runs the slice's stages after
-its first detailed route again with the scripts of commit 77d6400 (the repair
-on extracted parasitics, and the fix stage that routes only what it changes),
-and R24 runs the fix stage again with the scripts of commit 5c7edce, which
-route every net that the stage makes. The top was laid out on R24's slice
-and the RTL of commit a02ae11 only to its global route: R25 and R27 with
-the scripts of commit 5c7edce, and R28 with a taller strip, a placement
-region for the compressor and a clear channel mouth (commits f5ad61b,
-94c2158 and e7199cc; R28f ran the scripts of e7199cc in a scratch checkout).
-R29 continues R28f's tree in the main build from the global route on, with
-the scripts of commit fce90c0 (the slices' clock pins aimed on the route,
-setup repaired there); its detailed route (commit 78aa8cc) was stopped in
-its third pass.
+The design is not signed off. The slice reaches SIGNOFF PASS (R30a, whole
+run, rebuilt from synthesis on this machine; R24 before it); the top does
+not. The figures below name their run, and each run's record names the
+commit of its scripts; this text describes main at the commit that holds it.
+R30a is the slice from synthesis to its views with the scripts of commit
+0a42e18 (the later commits change only the top's placement and global
+route). R30 lays the top out again on R30a's slice from its synthesis, on
+the RTL of commit fdc7e31, with the scripts of commit 67551d4, to its global
+route. R21c (the RTL before commit 2a2a003, on R20's slice) is still the
+last top that was routed, finalized and signed off whole.
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
-reset now leaves a register of the top beside its rst_n pin, so the slices
-enter and leave reset one core cycle after the top (the plan, Sections 11
-and 16.3; commit 387dbe8), and synthesis keeps every RTL register apart and
-under its own name (commit 5a93a6e). In R25 the compressor's dictionary
-match became two-stage with a circular input FIFO (commit c4f8de6, the plan,
-Section 7.2), and the store port's read request path from the slices'
-cand_valid was cut from 16 gate levels to 6 with the latency unchanged
-(commit a02ae11). The bench, coverage and the mutant check pass on this RTL;
-its gate-level simulation waits for a laid-out netlist. The RTL is frozen
-again as at commit a02ae11.
+reset leaves a register of the top beside its rst_n pin (the plan, Sections
+11 and 16.3), synthesis keeps every RTL register apart and under its own
+name, the compressor's dictionary match is two-stage with a circular input
+FIFO (the plan, Section 7.2), and the store port's read request path from
+the slices' cand_valid has 6 gate levels instead of 16 (R25). In R30 the
+store port lets two page headers wait for their write responses at once and
+holds 256 write tags and 64 acknowledge tags, so the rate holds with write
+responses as slow as the 250-cycle reads (commit 935a42c; the plan, Sections
+8.2 and 13), and the control port ends every transfer during a fabric reset
+at once, holding only one at the second edge after fab_rst_n rises (commit
+fdc7e31; Interface Specification, Section 7.2). Both ECO patches apply to
+this RTL. Its gate-level simulation waits for a laid-out netlist.
 
 Closed:
 - the specification, interface, integration notes and design review,
@@ -56,21 +49,26 @@ Closed:
   path (cases W1 to W6);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels;
-- the self-checking testbench: 11 runs pass at 2.00 cycles a line and a
+- the self-checking testbench: 11 runs pass, the workload at 2.00 cycles a
+  line with candidate reads and write responses both in 250 cycles, and a
   decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
-  top, 99.8% and 99.7% at the slice; mutants 29 of 30 and 18 of 20 at the
-  top, 30 of 30 and 19 of 20 at the slice (mutant check on the bench of
-  commit 8f2943e), with the survivors listed
-  below; the retire order queue is filled (256 lines), a fabric reset is
+  top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 19 of 20 at the
+  top (commit fdc7e31), 30 of 30 and 19 of 20 at the slice (R30a), with the
+  survivors listed below; a master outside the reset presents transfers in
+  the middle of fabric resets, and accesses at the first and second edges
+  after fab_rst_n rises are checked; the retire order queue is filled (256
+  lines), a fabric reset is
   swept over every cycle of a FREE_PUSH, a copy's bucket read is swept over
   its owner's write response in each slice, and every slot owns a way while
   its copy arrives; the saturation run (65,535 duplicates) runs in `make
   signoff`;
-- the slice, signed off (R24, SIGNOFF PASS, 28 checks, whole run with
-  --record): setup +2.7 ps at SS and hold +4.3 ps at FF in both modes, no pin
-  over the slew limit, clock pin slew 50.4 ps at TT, port skew 34.9 ps,
-  routing, LVS and DRC clean with every net wired, equivalence, rtl,
-  crossings, power, IR drop (0.39%) and gate-level simulation;
+- the slice, signed off (R30a, SIGNOFF PASS, 29 checks, whole run; the
+  record check passes against R24's recorded figures): setup +11.2 ps at SS
+  and hold +2.9 ps at FF in both modes, no pin over the slew limit, clock
+  pin slew 50.6 ps at TT, port skew 35.9 ps, routing, LVS and DRC clean
+  with every net wired, equivalence, rtl, crossings, power, IR drop (0.39%),
+  mutants and gate-level simulation (R24, the run before it on another
+  machine, read +2.7 ps and +4.3 ps);
 - the slice's same-bucket update: +135.0 ps at SS with its registers on the
   routed slice (R24, flow's extraction), above the 60 ps that ECO 1 needs;
 - the top's rtl check on its final netlist (R21c, 7 of 7 items), and its
@@ -79,32 +77,30 @@ Closed:
   sign-off run with --record;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's from R24, of the ECO revision's slice from R26b, the top's last from R09;
+  slice's from R24, of the ECO revision's slice from R26b, the top's last
+  from R09 (not rebuilt from R30a and R30b);
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
-  12 of 12 runs;
-- ECO 1 on R24, signed off (R26b, SIGNOFF PASS tme_slice-eco, 28 checks,
-  whole run with --record from the ECO root): 30 cells added, 18 spares
-  used, 87 nets rerouted to no marker; equivalent to the patched RTL, frozen
-  holds; the same-bucket update keeps +113.2 ps at SS (flow).
+  12 of 12 runs on the RTL of commit fdc7e31;
+- ECO 1 on R30a, signed off (R30b, SIGNOFF PASS tme_slice-eco, 29 checks,
+  whole run from the ECO root): 30 cells added, 18 spares used, 87 nets
+  touched, no router or DRC marker, setup +11.2 ps at SS and hold +2.9 ps
+  at FF; equivalent to the patched RTL, frozen holds; on R24 (R26b) the
+  same-bucket update kept +113.2 ps at SS (flow), which R30b did not
+  measure.
 
 Open (figures and causes in signoff/pending and the run records):
-- top, new RTL (R28f and R29, on R24's slice, not routed): with the strip
-  at 66 um (outer channels and end margins narrowed, die 700.0 x 188.2 um),
-  the compressor held to a region west of the page buffer during global
-  placement and the middle channel's mouth kept clear, the global route
-  before repair overflows 90 times, none over two tracks on an edge (R25c
-  on the 59 um strip: 6,021; R28a with the taller strip alone: 1,837).
-  With the slices' clock pins aimed on that route and setup repaired there
-  (R29), setup is -48.1 ps at SS after the repair (-13.9 ps read again from
-  the saved route; R28f: -479.0 ps before repair), still on slice 3's
-  cand_valid to the read address registers, and hold -21.0 ps at FF. The
-  detailed route does not converge: its first two passes leave 283,730 and
-  205,951 violations (R29, stopped), where the cells stand at up to 82% of
-  a 10 um bin in x 180 to 620 um and the strip west of x 180 um is nearly
-  empty. Placed at a density of 0.48 with the compressor's region at 260
-  um, no bin is over 58%, but the global route then overflows 29,984 times
-  (504 at 0.48 alone; scratch runs, R29 Section 5). The final stage and
-  sign-off were not run on the new RTL;
+- top, new RTL (R30, on R30a's slice, laid out to its global route only):
+  placed at a density of 0.50 (0.60 before), no bin of 10 um outside the
+  compressor's region holds over 57% of cells at placement (R29's placement:
+  68%, and 82% after its tree and repair, where its detailed route's first
+  two passes left 283,730 and 205,951 violations). The global route
+  overflows 55 times before repair (R29: 90). Setup is -407.8 ps at SS
+  after the slices' aim and before repair, and hold -104.0 ps at FF
+  (the repair after the global route had not ended when these figures were read). The aim left three slices' clock pins 45 to 51 ps late,
+  against a tolerance of 15 ps, because it judged its steps against a target
+  that moved; commit 2a0a531 corrects that and was not run. The detailed
+  route, final stage and sign-off were not run on the new RTL, so its
+  routability is still unknown;
 - top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
   detailed route passes end with 70,715
   router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
@@ -120,9 +116,9 @@ Open (figures and causes in signoff/pending and the run records):
   hold -43.6 ps at FF in shift mode); scan shift, four-state and targets
   were not run on R21c;
 - top size: 73,102 logic cells against at most 48,000 (R21c); 75,648 in
-  the synthesis of the new RTL (R25), since the two-stage match adds about
-  2,800 cells; the dictionary match at 8 words a cycle is most of the
-  compressor;
+  the synthesis of R25's RTL, since the two-stage match adds about 2,800
+  cells, and 79,336 in R30's, with the store port's larger tags and header
+  queue; the dictionary match at 8 words a cycle is most of the compressor;
 - ECO 2 (R13c) was last laid out on an older top, and the own checks do not
   run on the ECO revision; the ECO revision's sign-off runs from its own
   root, where the lock check has no limits to compare (not applicable);
@@ -225,19 +221,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +2.7 ps (sign-off); top routed: -581.6 ps (sign-off) | R24, R21c |
-| hold | no violation at FF | slice +4.3 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R24, R21c |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +11.2 ps (sign-off); top routed: -581.6 ps (sign-off) | R30a, R21c |
+| hold | no violation at FF | slice +2.9 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R30a, R21c |
 | same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +113.2 ps on R24 | R24, R26b |
-| rate | at most 2.0 cycles a line at 250-cycle reads | 2.00 | bench, +test=workload |
+| rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | 2.00 with candidate reads and write responses both in 250 cycles | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 43,287 per routed slice; 99,814 at the top routed, taps and fill apart | R24, R21c |
+| cells | about 116,000 placed | 43,300 per routed slice; 99,814 at the top routed, taps and fill apart | R30a, R21c |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 700.0 x 188.2 um (131,733 um2) | R14b, R28 |
 | SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R24, R21c |
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R24, R21 |
-| clock | insertion and skew across levels | slice register mean insertion 329.4 ps at SS, port skew 34.9 ps, clock pin slew 50.4 ps at TT (sign-off, R24); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R24, R21c |
-| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R24, R21c |
-| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, no open net (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R24, R21c |
+| clock | insertion and skew across levels | slice register mean insertion 334.5 ps at SS, port skew 35.9 ps, clock pin slew 50.6 ps at TT (sign-off, R30a); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R30a, R21c |
+| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R30a, R21c |
+| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, no open net (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R30a, R21c |
 
 ## Tools
 
