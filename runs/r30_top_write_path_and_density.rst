@@ -154,6 +154,11 @@ over.
 
 .. image:: img/tme_top_r30_congestion.png
 
+The layout picture of the same route shows the cells spread west to about x
+100 um along the slice row, where R29's stopped at x 180 um.
+
+.. image:: img/tme_top_r30_grouted.png
+
 6 Not run
 =========
 
