@@ -145,9 +145,12 @@ The repair, from the stage's log:
     repair_timing -hold: 1,651 endpoints, worst -104.0 ps at
                    u_retire.capture[1159] (SI)
 
-The hold repair had run for over 40 minutes when this record was written
-(R29's took 65), so the figures after repair, the overflow of the repair's
-incremental route and the saved route were not read. The congestion map of
+The hold repair was stopped after 88 minutes, in which it printed no line
+past its first iteration (R29's ended in 65), so there are no figures after
+repair and no saved route (grouted.odb); the route before repair is saved
+(groute_unrepaired.odb). The hold repair at the global route needs a cheaper
+form before the next run, for instance a larger margin of buffers per
+iteration or the scan links repaired apart. The congestion map of
 the route before repair follows. The band of high use runs from x 180 to
 620 um along the whole strip, as in R29, with no edge more than two tracks
 over.
@@ -171,4 +174,5 @@ The layout picture of the same route shows the cells spread west to about x
   not run.
 - The sign-off run of the top was not made, so its crossings check has not
   seen the control port's new HREADYOUT gate.
-- The bin density after the tree and the repair was not read.
+- The bin density after the tree and the repair was not read, and the
+  repair after the global route did not end (Section 5).

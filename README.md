@@ -96,7 +96,7 @@ Open (figures and causes in signoff/pending and the run records):
   two passes left 283,730 and 205,951 violations). The global route
   overflows 55 times before repair (R29: 90). Setup is -407.8 ps at SS
   after the slices' aim and before repair, and hold -104.0 ps at FF
-  (the repair after the global route had not ended when these figures were read). The aim left three slices' clock pins 45 to 51 ps late,
+  (its hold repair at the global route was stopped after 88 minutes without progress, so there are no figures after repair). The aim left three slices' clock pins 45 to 51 ps late,
   against a tolerance of 15 ps, because it judged its steps against a target
   that moved; commit 2a0a531 corrects that and was not run. The detailed
   route, final stage and sign-off were not run on the new RTL, so its
