@@ -259,6 +259,105 @@ if {$level eq "tme_top"} {
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Hold padding of the top. Its repair_timing -hold found 1,651 endpoints
+# under the margin on R30's route and printed nothing past its first
+# iteration in 88 minutes (R29's ended in 65 with 10 buffers), since it
+# times the whole design again for each endpoint. The misses are clock skew
+# in the core tree: the retire capture registers' gated leaves come up to
+# 170 ps after the compressor's registers at FF, and their scan links and
+# the slices' store data into them lie short, with setup slack of 700 ps
+# and more. Each endpoint under the margin gets a chain of delay cells in
+# front of its pin, sized from its own hold miss, as long as its setup
+# slack keeps guard_ps after the chain at the slow estimate; the timing is
+# read once a round, and later rounds take up what the estimates leave.
+# A padded pin that then misses setup gives back the stage next to it.
+# What no round can pad within its setup room is left as it stands.
+proc pad_hold_endpoints {margin guard_ps} {
+  global hold_pad_index
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  # A delay cell's delay at FF and at SS (ps), from R30's tree, where
+  # HB4xp67 stages took 31 to 40 ps at FF
+  set stage_fast 30.0
+  set stage_slow 80.0
+  set total 0
+  array unset ::hold_pad_undone
+  for {set round 1} {$round <= 4} {incr round} {
+    global_route -start_incremental -allow_congestion
+    set padded 0
+    set added 0
+    set short 0
+    set undone 0
+    # A padded pin that misses setup gives back the stage next to it, and
+    # is not padded again.
+    foreach pin [all_registers -data_pins] {
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup >= 0.0} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set net [$iterm getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match hold_pad_* [[$driver getInst] getName]]} continue
+      if {[llength [$net getITerms]] != 2} continue
+      set stage [$driver getInst]
+      set input [[$stage findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      $iterm connect $input
+      set ::hold_pad_undone([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) 1
+      incr undone
+    }
+    foreach pin [all_registers -data_pins] {
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold >= $margin} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup]} continue
+      set stages [expr {int(ceil(($margin - $hold) / $stage_fast))}]
+      set room [expr {int(floor(($setup - $guard_ps) / $stage_slow))}]
+      if {$room < $stages} {
+        incr short
+        set stages $room
+      }
+      if {$stages <= 0} continue
+      set stages [expr {min($stages, 6)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "hold padding: no database pin for [get_full_name $pin]"
+      }
+      if {[info exists ::hold_pad_undone([[$iterm getInst] getName]/[[$iterm getMTerm] getName])]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+      for {set i 0} {$i < $stages} {incr i} {
+        set cell_name hold_pad_${hold_pad_index}
+        incr hold_pad_index
+        set stage [odb::dbInst_create $block $master $cell_name]
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        $stage setSourceType TIMING
+        set output [odb::dbNet_create $block ${cell_name}_net]
+        set source [$iterm getNet]
+        $iterm disconnect
+        [$stage findITerm A] connect $source
+        [$stage findITerm Y] connect $output
+        $iterm connect $output
+      }
+      incr padded
+      incr added $stages
+    }
+    legalize
+    global_connect
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    incr total $added
+    puts [format "hold padding round %d: %d endpoints, %d delay cells, %d short of setup room, %d stages given back for setup; hold WNS %.1f ps at FF, setup WNS %.1f ps at SS" \
+      $round $padded $added $short $undone [worst_slack -min -corner FF] [worst_slack -max -corner SS]]
+    if {!$padded && !$undone} break
+  }
+  puts "hold padding: $total delay cells"
+}
+set hold_pad_index 0
+
 # GROUTE_REPAIR=0 leaves the repair to the stage on extracted parasitics,
 # for a level whose repair here makes no progress. 2 repairs slew, load and
 # hold but not setup: on the top's old RTL setup repair here made no
@@ -284,16 +383,32 @@ if {$::env(GROUTE_REPAIR)} {
       repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     }
   }
-  # Hold buffers may be the kit's delay cells, which the platform otherwise
-  # keeps out; a chain link between neighbouring flops needs one each.
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  set_dont_use $dont_use
+  if {$level eq "tme_top"} {
+    # The top pads its hold misses with delay cells (above) once the
+    # repair's buffers are placed and routed. No resizer repair follows in
+    # this session: after an incremental route has ended here, the next
+    # repair stops on EST-0104 (inconsistent parasitics state), as it did
+    # after the slices' aim.
+    legalize
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    pad_hold_endpoints [expr {$hold_margin + 4.0}] 20.0
+    global_route -start_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+  } else {
+    # Hold buffers may be the kit's delay cells, which the platform
+    # otherwise keeps out; a chain link between neighbouring flops needs
+    # one each.
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $dont_use
 
-  # Wire repeaters in crowded rows may need the wide window of placement.
-  legalize
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+    # Wire repeaters in crowded rows may need the wide window of placement.
+    legalize
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+  }
 } else {
   puts "repair on global-route parasitics left to the repair on extracted ones"
 }
