@@ -32,17 +32,17 @@ tme_slice-eco,timed_endpoints,37918
 tme_slice-eco,wire_length_um,494485
 tme_top-base,bench_cycles_per_line,2
 tme_top-base,bench_decision_cycles,8
-tme_top-base,bench_repeated_cycles_per_line,5.551
-tme_top-base,cell_area_um2,15173.5
-tme_top-base,core_area_um2,130440
-tme_top-base,die_area_um2,131417
-tme_top-base,excepted_endpoints,14876
+tme_top-base,bench_repeated_cycles_per_line,5.535
+tme_top-base,cell_area_um2,16020.6
+tme_top-base,core_area_um2,130775
+tme_top-base,die_area_um2,131733
+tme_top-base,excepted_endpoints,16447
 tme_top-base,exceptions,11
-tme_top-base,hold_slack_ns,-0.04464
+tme_top-base,hold_slack_ns,-0.073246
 tme_top-base,max_delays_ns,1.176
 tme_top-base,period_ns,1.176
-tme_top-base,power_mw,201.649
-tme_top-base,setup_slack_ns,-0.581576
-tme_top-base,synth_cells,80138
-tme_top-base,timed_endpoints,50962
-tme_top-base,wire_length_um,1.61206e+06
+tme_top-base,power_mw,203.519
+tme_top-base,setup_slack_ns,-0.179368
+tme_top-base,synth_cells,87663
+tme_top-base,timed_endpoints,55677
+tme_top-base,wire_length_um,1.76545e+06

@@ -8,7 +8,7 @@ and writes each page record through one 256-bit AXI4 master. Control is a
 32-bit AHB-Lite slave on the fabric clock. It is built in ASAP7 for 850 MHz at
 the slow corner.
 
-![Routed top, R21c](runs/img/tme_top_r21_routed.png)
+![Routed top, R31](runs/img/tme_top_r31_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,15 +18,17 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 ## Status
 
 The design is not signed off. The slice reaches SIGNOFF PASS (R30a, whole
-run, rebuilt from synthesis on this machine; R24 before it); the top does
-not. The figures below name their run, and each run's record names the
-commit of its scripts; this text describes main at the commit that holds it.
-R30a is the slice from synthesis to its views with the scripts of commit
-0a42e18 (the later commits change only the top's placement and global
-route). R30 lays the top out again on R30a's slice from its synthesis, on
-the RTL of commit fdc7e31, with the scripts of commit 67551d4, to its global
-route. R21c (the RTL before commit 2a2a003, on R20's slice) is still the
-last top that was routed, finalized and signed off whole.
+run, rebuilt from synthesis on this machine, and passed again in a whole run
+on the same layout beside R31; R24 before it); the top does not. The figures
+below name their run, and each run's record names the commit of its
+scripts; this text describes main at the commit that holds it. R30a is the
+slice from synthesis to its views with the scripts of commit 0a42e18 (the
+later commits change only the top's stages). R30 lays the top out again on
+R30a's slice from its synthesis, on the RTL of commit fdc7e31, with the
+scripts of commit 67551d4, to its global route; R31 repairs that route with
+the hold padding of commit 0ac8ba6 and routes, finalizes and signs off the
+top with the scripts of commit 0def739 (whole run with --record: SIGNOFF
+FAIL, Section "Open" below).
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset leaves a register of the top beside its rst_n pin (the plan, Sections
@@ -40,7 +42,8 @@ responses as slow as the 250-cycle reads (commit 935a42c; the plan, Sections
 8.2 and 13), and the control port ends every transfer during a fabric reset
 at once, holding only one at the second edge after fab_rst_n rises (commit
 fdc7e31; Interface Specification, Section 7.2). Both ECO patches apply to
-this RTL. Its gate-level simulation waits for a laid-out netlist.
+this RTL. Its gate-level simulation passes on the final netlist of R31 (22
+of 22, in the sign-off run).
 
 Closed:
 - the specification, interface, integration notes and design review,
@@ -71,14 +74,14 @@ Closed:
   machine, read +2.7 ps and +4.3 ps);
 - the slice's same-bucket update: +135.0 ps at SS with its registers on the
   routed slice (R24, flow's extraction), above the 60 ps that ECO 1 needs;
-- the top's rtl check on its final netlist (R21c, 7 of 7 items), and its
-  bench, coverage, mutants, gate-level simulation (22 of 22 on the final
-  netlist), equivalence, crossings and IR drop (1.95%) in the same whole
-  sign-off run with --record;
+- the top's bench (16 of 16), coverage, mutants, gate-level simulation (22
+  of 22 on the final netlist), equivalence of the final netlist to the
+  synthesized one, crossings (10 of 10), structure, grid, power, corners,
+  parasitics and IR drop in the whole sign-off run of R31 with --record;
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
-  slice's from R24, of the ECO revision's slice from R26b, the top's last
-  from R09 (not rebuilt from R30a and R30b);
+  slice's from R30a and the ECO revision's slice from R30b (rebuilt, every
+  read-back check passes), the top's last from R09 (not rebuilt from R31);
 - both ECOs as patches and scripted stages: the ECO revision's bench passes
   12 of 12 runs on the RTL of commit fdc7e31;
 - ECO 1 on R30a, signed off (R30b, SIGNOFF PASS tme_slice-eco, 29 checks,
@@ -89,32 +92,37 @@ Closed:
   measure.
 
 Open (figures and causes in signoff/pending and the run records):
-- top, new RTL (R30, on R30a's slice, laid out to its global route only):
-  placed at a density of 0.50 (0.60 before), no bin of 10 um outside the
-  compressor's region holds over 57% of cells at placement (R29's placement:
-  68%, and 82% after its tree and repair, where its detailed route's first
-  two passes left 283,730 and 205,951 violations). The global route
-  overflows 55 times before repair (R29: 90). Setup is -407.8 ps at SS
-  after the slices' aim and before repair, and hold -104.0 ps at FF
-  (its hold repair at the global route was stopped after 88 minutes without progress, so there are no figures after repair). The aim left three slices' clock pins 45 to 51 ps late,
-  against a tolerance of 15 ps, because it judged its steps against a target
-  that moved; commit 2a0a531 corrects that and was not run. The detailed
-  route, final stage and sign-off were not run on the new RTL, so its
-  routability is still unknown;
-- top (R21c, on R20's slice, the last routed top, on the earlier RTL): four
-  detailed route passes end with 70,715
-  router violations, most in x 450 to 550 um and y 0 to 100 um of the strip,
-  where the compressor's match logic sits (37,971 rule violations, 19,070
-  shorts in the routing check, 607 LVS shorts, 8,150 judged DRC markers on
-  278 of 1,387 windows). Setup is -581.6 ps at SS, worst from slice 3's
-  cand_valid, which has no capture register beside its pin and reaches
-  m_axi_araddr through the store port's read arbitration, then from the
-  compressor's match entries; hold -39.4 ps at FF; 635 slew pins at SS;
-  clock slew 200.3 ps at TT on 16 pins and port register skew 72.2 ps
-  against 58.8. The top's levels check fails, since R21c was laid out on
-  R20's slice, which was not signed off. Flat timing with R20's slices fails alike (setup -586.1 ps at SS,
-  hold -43.6 ps at FF in shift mode); scan shift, four-state and targets
-  were not run on R21c;
+- top, new RTL (R31, on R30a's slice, placed at a density of 0.50, routed,
+  finalized and signed off whole: SIGNOFF FAIL). Hold at the global route
+  is padded with 2,422 delay cells in three rounds of about a minute (the
+  resizer's hold repair had run 88 minutes without progress in R30); 39
+  endpoints without setup room keep up to -20.1 ps there. The compressor's
+  region then holds cells at up to 81% of a 10 um bin, and two detailed
+  route passes end with 273,279 and 198,566 violations along x 100 to 600
+  um of the strip (R29: 283,730 and 205,951 on the denser placement), so
+  the strip does not route this netlist. Sign-off: setup -179.4 ps at SS
+  (771 endpoints; R21c -581.6 ps), worst from the retire capture registers
+  into the store port's stored write data; hold -52.2 ps at FF (363
+  endpoints), worst from the core reset synchronizer, which the tree hangs
+  200 ps early, into the store port's order registers; 337 slew pins at SS;
+  1,526 LVS shorts; 140,911 violations and 64,939 shorts in the routing
+  check; 20,334 judged DRC markers on 270 of 1,349 windows; clock slew
+  136.1 ps at TT on 21 pins (port register skew now passes); IR drop
+  1.92%. The levels check failed in that run only because its pending
+  row stood with nothing under it; with the row removed it passes (`--only
+  levels`). The rtl check fails on the
+  final netlist: 1,272 of 15,836 registers' next states differ from the
+  RTL, all in the compressor's match (entry_full and entry_upper of word 1
+  and others), and 888 RTL registers, among them the compressor's
+  s1_index, are not matched; since the final netlist is proved equal to the
+  synthesized one, the difference lies between the RTL and its synthesis,
+  and its cause was not looked for. The bench passes on both netlists. The
+  aim of commit 2a0a531 was not run (R31 repaired R30's saved route).
+  Flat timing with R30a's slices (`scripts/flat_timing.sh`, after it failed
+  on its planted fault) fails alike: setup -179.4 ps at SS and hold -52.2 ps
+  at FF in the functional mode; the shift mode meets setup and hold (+5.5
+  ps at FF) but fails on 4 drivers with unannotated nets. Scan shift,
+  four-state and targets were not run on R31;
 - top size: 73,102 logic cells against at most 48,000 (R21c); 75,648 in
   the synthesis of R25's RTL, since the two-stage match adds about 2,800
   cells, and 79,336 in R30's, with the store port's larger tags and header
@@ -221,19 +229,19 @@ measured, with the run that made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +11.2 ps (sign-off); top routed: -581.6 ps (sign-off) | R30a, R21c |
-| hold | no violation at FF | slice +2.9 ps (sign-off); top -39.4 ps on 285 endpoints (sign-off) | R30a, R21c |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +11.2 ps (sign-off); top routed: -179.4 ps on 771 endpoints (sign-off) | R30a, R31 |
+| hold | no violation at FF | slice +2.9 ps (sign-off); top -52.2 ps on 363 endpoints (sign-off) | R30a, R31 |
 | same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +113.2 ps on R24 | R24, R26b |
 | rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | 2.00 with candidate reads and write responses both in 250 cycles | bench, +test=workload |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
-| cells | about 116,000 placed | 43,300 per routed slice; 99,814 at the top routed, taps and fill apart | R30a, R21c |
+| cells | about 116,000 placed | 43,300 per routed slice; 103,645 at the top routed, taps and fill apart | R30a, R31 |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
 | outline | about 4:1; slice at most 20,000 um2, top at most 132,000 um2 | slice 167.3 x 117.2 um (19,610 um2); top 700.0 x 188.2 um (131,733 um2) | R14b, R28 |
-| SLVT share | at most 35% of cells | 11.9% slice routed; 8.7% top routed | R24, R21c |
+| SLVT share | at most 35% of cells | 11.9% slice routed; 9.4% top routed | R24, R31 |
 | scan | every flop on a chain | 8,818 of 8,818 in the slice; 14,698 of 14,698 at the top after the tree | R24, R21 |
-| clock | insertion and skew across levels | slice register mean insertion 334.5 ps at SS, port skew 35.9 ps, clock pin slew 50.6 ps at TT (sign-off, R30a); top register mean insertion 796.6 ps at SS, port register skew 72.2 ps at SS against 58.8, clock slew 200.3 ps at TT on 16 pins (sign-off) | R30a, R21c |
-| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.95% (the targets script was not run on these two) | R30a, R21c |
-| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, no open net (LVS and routing checks); top 8,150 judged markers, 607 shorts, 70,715 router violations | R30a, R21c |
+| clock | insertion and skew across levels | slice register mean insertion 334.5 ps at SS, port skew 35.9 ps, clock pin slew 50.6 ps at TT (sign-off, R30a); top register mean insertion 827.8 ps at SS, port register skew 40.0 ps at SS against 58.8, clock slew 136.1 ps at TT on 21 pins (sign-off) | R30a, R31 |
+| IR drop | at most 3% for slice and top together | slice 0.39%; top 1.92% (the targets script was not run on these two) | R30a, R31 |
+| DRC, LVS | clean | slice 0 judged DRC markers, 0 router markers, no short, no open net (LVS and routing checks); top 20,334 judged markers on 270 of 1,349 windows, 1,526 LVS shorts, 198,566 router violations | R30a, R31 |
 
 ## Tools
 
