@@ -145,8 +145,9 @@ Open (figures and causes in signoff/pending and the run records):
 
 At the top the benches catch 28 of 30 mutants over all modules and 19 of 20
 in control logic (the mutant check on the RTL and bench of commit fdc7e31,
-`make mutants`; on commit 8f2943e they caught 29 of 30 and 18 of 20, with
-survivors 9, 95 and 100). Survivor 9 makes the page
+`make mutants`, and again in R31's whole sign-off run with the same
+survivors 9, 25 and 95; on commit 8f2943e they caught 29 of 30 and 18 of
+20, with survivors 9, 95 and 100). Survivor 9 makes the page
 buffer issue the second beat of a
 row one cycle later when it holds a single row. This changes timing only, and
 the specification bounds the buffer's drain from above (Section 7.3) but sets
