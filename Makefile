@@ -38,6 +38,22 @@ saturate:
 	  grep "BENCH" $(SATURATE_OUT)/saturate.log; echo "saturation run failed, see $(SATURATE_OUT)/saturate.log"; exit 1; fi
 	@grep "^saturate:" $(SATURATE_OUT)/saturate.log
 
+# The workload's rate against the write response latency, eight seeds of 40
+# randomly arranged pages at each latency, on the bench that signoff builds.
+RATE_OUT          ?= build/signoff/rate
+RATE_SEEDS        ?= 8
+RATE_WRITE_CYCLES ?= 8 50 100 150 200 250 300
+
+.PHONY: rate
+rate:
+	signoff run signoff/tme_top.toml --only bench --out $(RATE_OUT)
+	@rm -f $(RATE_OUT)/rate_*.log
+	@for cycles in $(RATE_WRITE_CYCLES); do \
+	  $(RATE_OUT)/bench/obj/bench +verilator+seed+1 +test=workload +seeds=$(RATE_SEEDS) +write_cycles=$$cycles \
+	    +period_ns=1.176 > $(RATE_OUT)/rate_$$cycles.log 2>&1 & \
+	done; wait
+	python3 scripts/rate_table.py $(RATE_OUT) $(RATE_SEEDS) | tee $(RATE_OUT)/rate.txt
+
 # ----------------------------------------------------------------------------
 # Early sign-off of each level and the project's own placement checks
 # ----------------------------------------------------------------------------

@@ -254,6 +254,9 @@ module tme_tb;
   localparam logic [7:0] REG_PAGES      = 8'h14;
   localparam logic [7:0] REG_PUSHES     = 8'h18;
 
+  // write response latency of the workload run
+  localparam int WORKLOAD_WRITE_CYCLES = 250;
+
   localparam int RESP_OKAY  = 0;
   localparam int RESP_ERROR = 1;
   localparam int RESP_ABORT = 2;
@@ -1537,31 +1540,54 @@ module tme_tb;
   // Runs
   // ==========================================================================
 
-  // workload: sustained mix at 250-cycle candidate reads and write responses
+  // workload: random mix at 250-cycle candidate reads, one segment a seed
   task automatic test_workload();
-    int     pages [$];
-    int     warm;
-    int     measured;
-    longint cycles;
-    watchdog(40000.0);
+    int          write_cycles;
+    int          seeds;
+    int unsigned seed;
+    int          pages [$];
+    longint      cycles;
+    real         rate;
+    real         worst;
+    if (!$value$plusargs("write_cycles=%d", write_cycles))
+      write_cycles = WORKLOAD_WRITE_CYCLES;
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 4;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    watchdog(12000.0 + 12000.0 * seeds);
     axi_read_min  = 250;
     axi_read_max  = 250;
-    axi_write_min = 250;
-    axi_write_max = 250;
+    axi_write_min = write_cycles;
+    axi_write_max = write_cycles;
     run_vectors("workload", 4000);
 
-    warm     = 8;
-    measured = 24;
-    push_extents(vector_extents, 16, 255);
-    core_cycles(64);
-    for (int p = 0; p < warm + measured; p++)
-      pages.push_back(stimulus::workload_page());
-    foreach (pages[i])
-      send(pages[i]);
-    wait_records(4000, "workload pages");
+    // Each segment reseeds the stimulus from a value of its own, so that no
+    // segment repeats the lines of the bring-up or of another segment.
+    worst = 0.0;
+    for (int s = 0; s < seeds; s++) begin
+      seed_all(32'h5EED_0000 + 64 * seed + s);
+      push_extents(vector_extents + 8 * s, 8, 255);
+      core_cycles(64);
+      pages.delete();
+      for (int p = 0; p < 6; p++)
+        pages.push_back(stimulus::unique_page());
+      for (int p = 0; p < 40; p++)
+        pages.push_back(stimulus::mixed_page());
+      foreach (pages[i])
+        send(pages[i]);
+      wait_records(4000, "workload pages");
 
-    cycles = page_last_cycle[pages[warm + measured - 1]] - page_first_cycle[pages[warm]] + 1;
-    $display("FIGURE cycles_per_line %0.3f", real'(cycles) / real'(64 * measured));
+      // the first 4 mixed pages fill the queues
+      cycles = page_last_cycle[pages[45]] - page_first_cycle[pages[10]] + 1;
+      rate   = real'(cycles) / real'(64 * 36);
+      $display("workload: seed %0d, write responses in %0d cycles, %0.3f cycles a line",
+               64 * seed + s, write_cycles, rate);
+      if (rate > worst)
+        worst = rate;
+    end
+
+    $display("FIGURE cycles_per_line %0.3f", worst);
     reg_expect(REG_PAGES, epoch_records, '1, "PAGES after the workload");
     expect_pushes("PUSHES after the workload");
   endtask

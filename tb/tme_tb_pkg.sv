@@ -380,6 +380,27 @@ package tme_tb_pkg;
       return page;
     endfunction
 
+    // each line drawn on its own, in the workload's proportions
+    static function automatic int mixed_page();
+      int page;
+      int kind;
+      page = new_page();
+      for (int i = 0; i < 64; i++) begin
+        kind = stim_range(0, 3);
+        if (kind == 1 && unique_history.size() < 32)
+          kind = 2;
+        case (kind)
+          0: page_line[64 * page + i] = add_line('0);
+          1: page_line[64 * page + i] = unique_history[stim_range(unique_history.size() - 32, unique_history.size() - 1)];
+          default: begin
+            page_line[64 * page + i] = add_line(codable_line());
+            unique_history.push_back(page_line[64 * page + i]);
+          end
+        endcase
+      end
+      return page;
+    endfunction
+
     static function automatic int random_page();
       int page;
       page = new_page();
