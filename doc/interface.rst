@@ -149,9 +149,9 @@ Section 6.5). It also sets STATUS.axi_error.
 ----------
 
 Every write is a single beat with ID 0. The AW and W of a write are loaded
-together. When one channel is accepted and the other waits, the accepted
-channel can present the next write, so either channel runs at most one write
-ahead of the other, as AXI4 allows. W beats follow the order of their AW. The
+together. A channel presents write n only after the other channel has
+completed write n - 2, so either channel can complete up to two writes ahead of
+the other. W beats follow the order of their AW. The
 writes are listed below, with B the record base of the page and p the pointer
 of an inserted line.
 

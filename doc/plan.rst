@@ -628,8 +628,8 @@ sources are shared-store line writes (2 beats), record rows from the page buffer
 (2 beats), descriptor beats and headers. A tag FIFO in issue order tells which
 write each response completes. It holds 256 write tags, and 64 acknowledge tags
 name the slice and slot of the shared-store lines among them. No write is issued
-while the write tags are full, and no shared-store line while the acknowledge
-tags are full. The response to the second beat of a shared-store write sends
+while the write tags are full, and no beat 1 of a shared-store line while the
+acknowledge tags are full. The response to the second beat of a shared-store write sends
 retire_ack to its slice and slot. m_axi_bready is high whenever the core domain
 is out of reset. The address and data of a write leave their own output
 registers, in the same cycle when both readies allow.
