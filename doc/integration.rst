@@ -66,11 +66,13 @@ The store port is one AXI4 master with 256-bit data, a 40-bit address (bits
 [39:5] as ports) and 8-bit read IDs. Every write uses ID 0, so the write ID
 port is left out and write responses must return in issue order. A read ID is
 {slice, entry}, and read data of different IDs may interleave. m_axi_bready is
-high whenever the core domain is out of reset. On the workload mix the block
-keeps its full rate while candidate reads and write responses return within
-250 cycles. The testbench's workload run, with both at 250 cycles, measures
-2.00 cycles a line (Cottontail-TME Specification, Section 13). The signals below are not
-ports, and the interconnect ties them as shown.
+high whenever the core domain is out of reset. On a randomly arranged workload
+mix with candidate reads and write responses in 250 cycles, the block runs at
+2.01 to 2.12 cycles a line, not the specified 2.0. No write response latency
+holds 2.00 on every such mix: with responses in 8 cycles the block runs at 2.00
+to 2.04, and in 300 cycles at 2.32 to 2.47 (Cottontail-TME Specification,
+Section 13). The signals below are not ports, and the interconnect ties them as
+shown.
 
 ===============================  ==================  =========================
 Signal                           Tie-off             Note

@@ -183,11 +183,11 @@ pages may be issued while the header waits. The testbench checks this order.
 -------------------
 
 m_axi_bready is a flop that is high whenever the core domain is out of reset.
-Responses return in issue order, because every write has ID 0. The full rate
-needs write responses within 250 cycles (Cottontail-TME Specification,
-Section 13), and slower responses make writes wait. The response of beat 1 of a
-shared-store write is the write's acknowledge, which releases the line's slot in
-its slice. A BRESP other than OKAY sets STATUS.axi_error, and the write still
+Responses return in issue order, because every write has ID 0. Slow write
+responses lower the rate, because they hold the staging slots and the
+acknowledge tags (Cottontail-TME Specification, Section 13). The response of
+beat 1 of a shared-store write is the write's acknowledge, which releases the
+line's slot in its slice. A BRESP other than OKAY sets STATUS.axi_error, and the write still
 counts as complete. The engine does not retry a write.
 
 3.4 Signals left out

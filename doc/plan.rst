@@ -865,10 +865,11 @@ AHB access refused        ERROR response, no effect (Interface Specification,
 ==============
 
 The rate is one line per two cycles, set by the ingest (two beats a line). It
-holds on the workload mix while candidate reads return within 250 cycles and
-each slice meets the following condition. In any window as long as the read
-latency, the slice's hits number at most VERIFY_ENTRIES. Waiters count as hits,
-because a waiter also takes a verify entry.
+needs candidate reads within 250 cycles and each slice to meet the following
+condition. In any window as long as the read latency, the slice's hits number
+at most VERIFY_ENTRIES. Waiters count as hits, because a waiter also takes a
+verify entry. On a randomly arranged workload mix the staging slots do not hold
+it (see below).
 
 At full rate a slice receives a line every 8 cycles, so the 24 entries cover
 192 cycles of an entry's life even when every line hits. An entry lives about
@@ -913,15 +914,48 @@ The limit in the second row is u = (2 - 0.27) / 2.875 = 0.60. A random line
 codes to 16 literals (68 bytes) and is stored raw. On the workload the read
 channel carries 2 beats per remote verify, about 0.25 beats a cycle.
 
-The write path holds the full rate while write responses return within 250
-cycles, as slow as the candidate reads. At full rate about 0.85 write beats are
-issued a cycle and a shared-store line is inserted every 4 cycles, so 250
-cycles of responses hold about 213 writes and 63 acknowledges, within the 256
-write tags and 64 acknowledge tags. A header waits about 250 cycles for its
-responses while a page takes 128, so two headers wait at once (Section 8.2).
-An acknowledge tag is held 2 cycles longer than its response takes, so the 64
-tags hold the rate up to responses of about 254 cycles. Slower responses stall
-the writes once the acknowledge tags run out.
+At full rate about 0.85 write beats are issued a cycle and a shared-store line
+is inserted every 4 cycles, so 250 cycles of write responses hold about 213
+writes and 63 acknowledges, within the 256 write tags and 64 acknowledge tags.
+A header waits about 250 cycles for its responses while a page takes 128, so
+two headers wait at once (Section 8.2). An acknowledge tag is held 2 cycles
+longer than its response takes, so beyond about 254 cycles the writes stall
+once the acknowledge tags run out.
+
+The staging slots set the rate on a randomly arranged mix. A slot is held from
+the line's write through its candidate read, its retire in page order and, for
+an inserted line, the response to its shared-store write. A copy whose owner
+still holds its slot waits on that slot, and the owner's slot is released only
+after every waiter has compared with its staged copy (Section 6.2). Where many
+copies of recent lines gather on one slice, its 64 slots run out and the
+dispatch waits for a slot credit. The ingest cannot make up the lost cycles. A probe in a copy of the testbench found
+every lost cycle of the workload run to be such a wait, with write responses in
+8 and in 250 cycles. At 8 cycles the pages that ran slow held 19 or 20 copies
+of lines of the same or the previous page, against 15.7 on average. Longer
+write responses hold the slots longer, so the loss grows with them.
+
+The table below gives the rate of the workload mix with each line drawn on its
+own (a quarter zero, a quarter copies of the last 32 unique lines, half unique
+small integer lines) and candidate reads in 250 cycles. Each seed sends 6
+unique pages and 40 mixed pages, and the rate is taken over the last 36 (`make
+rate`, 8 seeds at each latency, commit e514d01). No write response latency
+holds 2.00 cycles a line on every seed.
+
+====================  ======  ======  =======  ==================
+Write response        Lowest  Mean    Highest  Seeds at 2.00
+latency (cycles)
+====================  ======  ======  =======  ==================
+8                     2.000   2.010   2.043    5 of 8
+50                    2.000   2.012   2.059    4 of 8
+100                   2.003   2.026   2.086    0 of 8
+150                   2.007   2.046   2.107    0 of 8
+200                   2.000   2.028   2.071    1 of 8
+250                   2.008   2.081   2.121    0 of 8
+300                   2.316   2.411   2.471    0 of 8
+====================  ======  ======  =======  ==================
+
+The testbench's workload run sends the first 4 seeds of the table with write
+responses in 250 cycles and reports the highest of them (2.121).
 
 A page of one repeated line sends every line to one slice, and after the first
 every line waits on the first line's way. The plan estimated one line per 3 to
@@ -935,15 +969,7 @@ staging reads, and they pass the slice's one compare path one a cycle
 (Section 6.5). A lookup also holds the bucket port for two cycles, because
 every bucket read keeps the next cycle for its write (Section 6.6).
 
-The measured rates below come from the testbench's workload and repeated runs.
-
-========  ============================================  ===============
-Run       Condition                                     Cycles per line
-========  ============================================  ===============
-workload  workload mix, candidate reads and write       2.00
-          responses in 250 cycles
-repeated  one repeated line per page                    5.54
-========  ============================================  ===============
+The testbench's repeated run measures 5.54 cycles a line on such a page.
 
 14 Latency plan
 ===============

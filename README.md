@@ -37,9 +37,8 @@ name, the compressor's dictionary match is two-stage with a circular input
 FIFO (the plan, Section 7.2), and the store port's read request path from
 the slices' cand_valid has 6 gate levels instead of 16 (R25). In R30 the
 store port lets two page headers wait for their write responses at once and
-holds 256 write tags and 64 acknowledge tags, so the rate holds with write
-responses as slow as the 250-cycle reads (commit 935a42c; the plan, Sections
-8.2 and 13), and the control port ends every transfer during a fabric reset
+holds 256 write tags and 64 acknowledge tags (commit 935a42c; the plan,
+Section 8.2), and the control port ends every transfer during a fabric reset
 at once, holding only one at the second edge after fab_rst_n rises (commit
 fdc7e31; Interface Specification, Section 7.2). Both ECO patches apply to
 this RTL. Its gate-level simulation passes on the final netlist of R31 (22
@@ -52,9 +51,7 @@ Closed:
   path (cases W1 to W6);
 - the reference model with its tests, and six generated vector sets;
 - the full-size RTL of every unit, synthesized at both levels;
-- the self-checking testbench: 11 runs pass, the workload at 2.00 cycles a
-  line with candidate reads and write responses both in 250 cycles, and a
-  decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
+- the self-checking testbench: 11 runs pass, with a decision in 8 cycles; coverage 99.8% of lines and 99.6% of branches at the
   top, 99.8% and 99.7% at the slice; mutants 28 of 30 and 19 of 20 at the
   top (commit fdc7e31), 30 of 30 and 19 of 20 at the slice (R30a), with the
   survivors listed below; a master outside the reset presents transfers in
@@ -127,6 +124,14 @@ Open (figures and causes in signoff/pending and the run records):
   the synthesis of R25's RTL, since the two-stage match adds about 2,800
   cells, and 79,336 in R30's, with the store port's larger tags and header
   queue; the dictionary match at 8 words a cycle is most of the compressor;
+- rate: a randomly arranged workload mix misses one line per two cycles.
+  With candidate reads and write responses in 250 cycles, 8 seeds run at
+  2.008 to 2.121 cycles a line, and with write responses in 8 cycles at
+  2.000 to 2.043 (`make rate` at commit e514d01). The workload run reports
+  2.121, so the top's goals check fails on bench_cycles_per_line. Every
+  lost cycle is a wait for a slice's slot credit where copies of recent
+  lines gather on one slice (the plan, Section 13); the design was not
+  changed for it;
 - ECO 2 (R13c) was last laid out on an older top, and the own checks do not
   run on the ECO revision; the ECO revision's sign-off runs from its own
   root, where the lock check has no limits to compare (not applicable);
@@ -233,7 +238,7 @@ measured, with the run that made it.
 | core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +11.2 ps (sign-off); top routed: -179.4 ps on 771 endpoints (sign-off) | R30a, R31 |
 | hold | no violation at FF | slice +2.9 ps (sign-off); top -52.2 ps on 363 endpoints (sign-off) | R30a, R31 |
 | same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +113.2 ps on R24 | R24, R26b |
-| rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | 2.00 with candidate reads and write responses both in 250 cycles | bench, +test=workload |
+| rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | missed: 2.008 to 2.121 on a randomly arranged workload mix with candidate reads and write responses in 250 cycles (8 seeds; the workload run reports 2.121, the highest of its 4); 2.000 to 2.043 with write responses in 8 cycles | `make rate` at commit e514d01 |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,300 per routed slice; 103,645 at the top routed, taps and fill apart | R30a, R31 |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
@@ -294,6 +299,7 @@ where it must fail, then on the placed slice).
 | `make own-checks` | flat timing, targets, scan shift and four-state simulation, each after its planted fault |
 | `make bench`, `make mutants` | function checks of sign-off |
 | `make saturate` | the saturation run (65,535 duplicates), outside the bench's time limit |
+| `make rate` | the workload's rate at write response latencies of 8 to 300 cycles, 8 seeds each |
 | `make views`, `make views-eco`, `make views-check` | hand-off views of a revision from its routed databases, and their read-back checks |
 | `make eco-src`, `make eco-slice`, `make eco-top` | the ECO revision's patched copy, and the ECO stages on the routed base databases |
 | `make early`, `make checks` | early sign-off and the floorplan and scan check |
