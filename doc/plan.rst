@@ -938,7 +938,7 @@ The table below gives the rate of the workload mix with each line drawn on its
 own (a quarter zero, a quarter copies of the last 32 unique lines, half unique
 small integer lines) and candidate reads in 250 cycles. Each seed sends 6
 unique pages and 40 mixed pages, and the rate is taken over the last 36 (`make
-rate`, 8 seeds at each latency, commit e514d01). No write response latency
+rate`, 8 seeds at each latency, commit 9defa57). No write response latency
 holds 2.00 cycles a line on every seed.
 
 ====================  ======  ======  =======  ==================

@@ -127,7 +127,7 @@ Open (figures and causes in signoff/pending and the run records):
 - rate: a randomly arranged workload mix misses one line per two cycles.
   With candidate reads and write responses in 250 cycles, 8 seeds run at
   2.008 to 2.121 cycles a line, and with write responses in 8 cycles at
-  2.000 to 2.043 (`make rate` at commit e514d01). The workload run reports
+  2.000 to 2.043 (`make rate` at commit 9defa57). The workload run reports
   2.121, so the top's goals check fails on bench_cycles_per_line. Every
   lost cycle is a wait for a slice's slot credit where copies of recent
   lines gather on one slice (the plan, Section 13); the design was not
@@ -238,7 +238,7 @@ measured, with the run that made it.
 | core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV | slice routed: setup WNS +11.2 ps (sign-off); top routed: -179.4 ps on 771 endpoints (sign-off) | R30a, R31 |
 | hold | no violation at FF | slice +2.9 ps (sign-off); top -52.2 ps on 363 endpoints (sign-off) | R30a, R31 |
 | same-bucket update slack | at least 60 ps at SS | +135.0 ps routed with the bucket registers (flow's extraction); ECO 1 +113.2 ps on R24 | R24, R26b |
-| rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | missed: 2.008 to 2.121 on a randomly arranged workload mix with candidate reads and write responses in 250 cycles (8 seeds; the workload run reports 2.121, the highest of its 4); 2.000 to 2.043 with write responses in 8 cycles | `make rate` at commit e514d01 |
+| rate | at most 2.0 cycles a line while candidate reads return within 250 cycles | missed: 2.008 to 2.121 on a randomly arranged workload mix with candidate reads and write responses in 250 cycles (8 seeds; the workload run reports 2.121, the highest of its 4); 2.000 to 2.043 with write responses in 8 cycles | `make rate` at commit 9defa57 |
 | decision latency | at most 8 cycles | 8 | bench, +test=latency |
 | cells | about 116,000 placed | 43,300 per routed slice; 103,645 at the top routed, taps and fill apart | R30a, R31 |
 | slice utilization | 46% | 46.3% placed (floorplan check in the CI rehearsal at fd29f9a, before the pin order of R20), 52.7% routed (flow) | R24 |
