@@ -28,7 +28,10 @@ R30a's slice from its synthesis, on the RTL of commit fdc7e31, with the
 scripts of commit 67551d4, to its global route; R31 repairs that route with
 the hold padding of commit 0ac8ba6 and routes, finalizes and signs off the
 top with the scripts of commit 0def739 (whole run with --record: SIGNOFF
-FAIL, Section "Open" below).
+FAIL, Section "Open" below). R32 measures the workload's rate on a randomly
+arranged mix with the testbench of commit 9defa57, which misses one line per
+two cycles, and runs the function checks of the top and the slice's whole
+sign-off again on that testbench.
 
 The top's RTL changed after the second freeze (commit 2a2a003). Each slice's
 reset leaves a register of the top beside its rst_n pin (the plan, Sections
@@ -75,6 +78,10 @@ Closed:
   of 22 on the final netlist), equivalence of the final netlist to the
   synthesized one, crossings (10 of 10), structure, grid, power, corners,
   parasitics and IR drop in the whole sign-off run of R31 with --record;
+  on the testbench of commit 9defa57 the bench (16 of 16), coverage
+  (99.8% of lines, 99.6% of branches), mutants, gate-level simulation (22
+  of 22 on R31's final netlist) and power (204.7 mW) pass again (R32,
+  `--only`);
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
   slice's from R30a and the ECO revision's slice from R30b (rebuilt, every
@@ -150,14 +157,15 @@ Open (figures and causes in signoff/pending and the run records):
 
 At the top the benches catch 28 of 30 mutants over all modules and 19 of 20
 in control logic (the mutant check on the RTL and bench of commit fdc7e31,
-`make mutants`, and again in R31's whole sign-off run with the same
-survivors 9, 25 and 95; on commit 8f2943e they caught 29 of 30 and 18 of
+`make mutants`, again in R31's whole sign-off run and on the testbench of
+commit 9defa57 in R32, each with the survivors 9, 25 and 95; on commit 8f2943e they caught 29 of 30 and 18 of
 20, with survivors 9, 95 and 100). Survivor 9 makes the page
 buffer issue the second beat of a
 row one cycle later when it holds a single row. This changes timing only, and
 the specification bounds the buffer's drain from above (Section 7.3) but sets
-no minimum rate. With it the workload run still gives the same records at
-2.00 cycles a line. Survivor 95, and survivor 100 of the earlier draw, change
+no minimum rate. With it the workload run still passes with the same
+records, at 2.071 to 2.122 cycles a line on its four seeds against 2.072 to
+2.121 without it. Survivor 95, and survivor 100 of the earlier draw, change
 registers that are loaded again before any read. In slice 3 purge_high_next is loaded in every cycle except
 the purge's first, and the pointer bus holds the purge base until every slice
 has swept, so the value is correct before the first purge row is compared.
