@@ -930,7 +930,7 @@ after every waiter has compared with its staged copy (Section 6.2). Where many
 copies of recent lines gather on one slice, its 64 slots run out and the
 dispatch waits for a slot credit. The ingest cannot make up the lost cycles. A probe in a copy of the testbench found
 every lost cycle of the workload run to be such a wait, with write responses in
-8 and in 250 cycles. At 8 cycles the pages that ran slow held 19 or 20 copies
+8 and in 250 cycles. At 8 cycles the three slowest pages held 18 to 20 copies
 of lines of the same or the previous page, against 15.7 on average. Longer
 write responses hold the slots longer, so the loss grows with them.
 

@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
 sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
-R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's, R23d's and R24's (whole runs of the slice), R21c's and R31's (whole runs of the top), R30a's and R30b's (whole runs of the slice and its ECO revision) and R09's (whole runs of both levels), with the top's hold
+R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's, R23d's and R24's (whole runs of the slice), R21c's and R31's (whole runs of the top), R30a's and R30b's (whole runs of the slice and its ECO revision), R32's (a whole run of the slice and `--only` checks of the top) and R09's (whole runs of both levels), with the top's hold
 from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
@@ -83,9 +83,11 @@ R30a   tme_slice   fix        +11.2       --         +2.9      --        0      
 R30b   tme_slice   eco        +11.2       --         +2.9      --        0        6,995.1          ECO 1 on R30a; SIGNOFF PASS
 R30    tme_top     groute     -407.8      --         -104.0    55        --       --               new write path and reset window; density 0.50
 R31    tme_top     routed     -179.4      -30,630    -52.2     --        198,566  16,235.5         hold padded; two passes; sign-off whole, recorded
+R32    both        bench      --          --         --        --        --       --               random mix misses the rate; slice recorded
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
 level. It is written by ``signoff run signoff/tme_slice.toml --record`` (and
 the same for tme_top), and the check record compares every later run with
-it. The slice's rows come from R24, the top's from R31.
+it. The slice's rows come from R32 (R30a's layout on the testbench of
+commit 9defa57), the top's from R31 and the ECO revision's from R26b.

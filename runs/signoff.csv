@@ -1,19 +1,19 @@
 name,figure,value
-tme_slice-base,bench_cycles_per_line,2
+tme_slice-base,bench_cycles_per_line,2.121
 tme_slice-base,bench_decision_cycles,8
 tme_slice-base,bench_repeated_cycles_per_line,5.535
-tme_slice-base,cell_area_um2,6989.89
+tme_slice-base,cell_area_um2,6991.96
 tme_slice-base,core_area_um2,19303.5
 tme_slice-base,die_area_um2,19609.6
 tme_slice-base,excepted_endpoints,0
 tme_slice-base,exceptions,2
-tme_slice-base,hold_slack_ns,0.004311
+tme_slice-base,hold_slack_ns,0.002891
 tme_slice-base,period_ns,1.176
-tme_slice-base,power_mw,38.6932
-tme_slice-base,setup_slack_ns,0.002685
+tme_slice-base,power_mw,38.6459
+tme_slice-base,setup_slack_ns,0.011229
 tme_slice-base,synth_cells,35810
 tme_slice-base,timed_endpoints,37918
-tme_slice-base,wire_length_um,494240
+tme_slice-base,wire_length_um,494449
 tme_slice-eco,bench_cycles_per_line,2
 tme_slice-eco,bench_decision_cycles,8
 tme_slice-eco,bench_repeated_cycles_per_line,5.535

@@ -18,8 +18,9 @@ in [doc/interface.rst](doc/interface.rst), integration notes in
 ## Status
 
 The design is not signed off. The slice reaches SIGNOFF PASS (R30a, whole
-run, rebuilt from synthesis on this machine, and passed again in a whole run
-on the same layout beside R31; R24 before it); the top does not. The figures
+run, rebuilt from synthesis on this machine, passed again in a whole run on
+the same layout beside R31 and, with --record, on the testbench of commit
+9defa57 in R32; R24 before it); the top does not. The figures
 below name their run, and each run's record names the commit of its
 scripts; this text describes main at the commit that holds it. R30a is the
 slice from synthesis to its views with the scripts of commit 0a42e18 (the
@@ -65,8 +66,10 @@ Closed:
   its owner's write response in each slice, and every slot owns a way while
   its copy arrives; the saturation run (65,535 duplicates) runs in `make
   signoff`;
-- the slice, signed off (R30a, SIGNOFF PASS, 29 checks, whole run; the
-  record check passes against R24's recorded figures): setup +11.2 ps at SS
+- the slice, signed off (R30a, SIGNOFF PASS, 29 checks, whole run; in R32,
+  on the testbench of commit 9defa57, a whole run fails only the record
+  check on the new workload figure, and a whole run with --record passes
+  28 checks and renews the slice's recorded figures): setup +11.2 ps at SS
   and hold +2.9 ps at FF in both modes, no pin over the slew limit, clock
   pin slew 50.6 ps at TT, port skew 35.9 ps, routing, LVS and DRC clean
   with every net wired, equivalence, rtl, crossings, power, IR drop (0.39%),
@@ -80,8 +83,8 @@ Closed:
   parasitics and IR drop in the whole sign-off run of R31 with --record;
   on the testbench of commit 9defa57 the bench (16 of 16), coverage
   (99.8% of lines, 99.6% of branches), mutants, gate-level simulation (22
-  of 22 on R31's final netlist) and power (204.7 mW) pass again (R32,
-  `--only`);
+  of 22 on R31's final netlist) and power (204.7 mW, 29.2 mW of it logic)
+  pass again (R32, `--only`);
 - the hand-off views (`make views`): GDS, LEF, per-corner Liberty,
   netlists, SPEF and stand-alone SDC of each level, each read back; the
   slice's from R30a and the ECO revision's slice from R30b (rebuilt, every
@@ -118,9 +121,12 @@ Open (figures and causes in signoff/pending and the run records):
   final netlist: 1,272 of 15,836 registers' next states differ from the
   RTL, all in the compressor's match (entry_full and entry_upper of word 1
   and others), and 888 RTL registers, among them the compressor's
-  s1_index, are not matched; since the final netlist is proved equal to the
-  synthesized one, the difference lies between the RTL and its synthesis,
-  and its cause was not looked for. The bench passes on both netlists. The
+  s1_index, are not matched. The same check proves all 375 outputs and
+  every register's clock and reset equal to the RTL, and the synthesized
+  netlist names each of the match's 8 x 16-bit resolve arrays as one
+  128-bit vector (entry_full[0][0] to entry_full[0][127]), so the register
+  names do not line up with the RTL's; whether that accounts for every
+  difference was not checked. The bench passes on both netlists. The
   aim of commit 2a0a531 was not run (R31 repaired R30's saved route).
   Flat timing with R30a's slices (`scripts/flat_timing.sh`, after it failed
   on its planted fault) fails alike: setup -179.4 ps at SS and hold -52.2 ps
@@ -131,14 +137,11 @@ Open (figures and causes in signoff/pending and the run records):
   the synthesis of R25's RTL, since the two-stage match adds about 2,800
   cells, and 79,336 in R30's, with the store port's larger tags and header
   queue; the dictionary match at 8 words a cycle is most of the compressor;
-- rate: a randomly arranged workload mix misses one line per two cycles.
-  With candidate reads and write responses in 250 cycles, 8 seeds run at
-  2.008 to 2.121 cycles a line, and with write responses in 8 cycles at
-  2.000 to 2.043 (`make rate` at commit 9defa57). The workload run reports
-  2.121, so the top's goals check fails on bench_cycles_per_line. Every
-  lost cycle is a wait for a slice's slot credit where copies of recent
-  lines gather on one slice (the plan, Section 13); the design was not
-  changed for it;
+- rate: a randomly arranged workload mix misses one line per two cycles at
+  every write response latency (the target table below), so the top's
+  goals check fails on bench_cycles_per_line. Every lost cycle is a wait
+  for a slice's slot credit where copies of recent lines gather on one
+  slice (the plan, Section 13, and R32); the design was not changed for it;
 - ECO 2 (R13c) was last laid out on an older top, and the own checks do not
   run on the ECO revision; the ECO revision's sign-off runs from its own
   root, where the lock check has no limits to compare (not applicable);
@@ -224,10 +227,11 @@ page 24 core cycles after the previous page's last write response, and it
 expects every slot of that page to be released by the time the copies are
 looked up. The specification lists the conditions of a release (Section 6.2)
 but gives no bound in cycles. The RTL also passes with that wait cut to 8
-cycles. The test adds about 2 s to the latency run, so the eleven runs take
-29.4 s together and the twelve runs of the ECO revision 39.3 s, close to the
-40 s that sign-off allows for a bench that the mutant and gate-level checks
-repeat.
+cycles. The test adds about 2 s to the latency run. The eleven runs take
+35.4 s together and the twelve runs of the ECO revision 55.4 s (R32, one
+after another on an idle machine), so the ECO revision's bench is over the
+40 s that sign-off advises for a bench that the mutant and gate-level
+checks repeat (its two reset runs take 10.7 and 10.6 s).
 
 The top's mutant figures come from the mutant check run on the RTL and
 bench of commit 8f2943e (`signoff run signoff/tme_top.toml --only
