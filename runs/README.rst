@@ -10,7 +10,7 @@ Each run that decided something has a record beside this table. Figures are
 read at SS in the functional mode; WNS and TNS are setup, hold is with ideal
 clocks until the clock tree is built and at FF after it. R05d's figures are
 sign-off's own (`signoff run signoff/tme_slice.toml`), as are R07d's,
-R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's, R23d's and R24's (whole runs of the slice), R21c's and R31's (whole runs of the top), R30a's and R30b's (whole runs of the slice and its ECO revision), R32's (a whole run of the slice and `--only` checks of the top) and R09's (whole runs of both levels), with the top's hold
+R08d's, R17c's and R18a's (`--only`), R18b's, R20b's, R23a's, R23d's and R24's (whole runs of the slice), R21c's and R31's (whole runs of the top), R30a's and R30b's (whole runs of the slice and its ECO revision), R32's (whole runs of the slice and its ECO revision, `--only` checks of the top) and R09's (whole runs of both levels), with the top's hold
 from the shift mode; the others are the flow's. A dash means that the stage was not reached.
 
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
@@ -90,4 +90,5 @@ runs/signoff.csv holds the figures of the last whole sign-off run of each
 level. It is written by ``signoff run signoff/tme_slice.toml --record`` (and
 the same for tme_top), and the check record compares every later run with
 it. The slice's rows come from R32 (R30a's layout on the testbench of
-commit 9defa57), the top's from R31 and the ECO revision's from R26b.
+commit 9defa57), the top's from R31 and the ECO revision's from R32 (R30b's
+layout on the same testbench).

@@ -122,9 +122,19 @@ signoff/tme_slice.toml`), which writes the slice's rows of runs/signoff.csv:
     figures: bench_cycles_per_line=2.121 setup_slack_ns=0.011229 hold_slack_ns=0.002891 power_mw=38.646
 
 Its mutants are 30 of 30 and 19 of 20 (survivor 106, as before), coverage
-99.8% of lines and 99.7% of branches. The top's rows of runs/signoff.csv
-stay those of R31 (bench_cycles_per_line 2), and the ECO revision's those
-of R26b.
+99.8% of lines and 99.7% of branches. The ECO revision's sign-off ran whole
+with --record too, on R30b's layout, from the ECO root patched by hand with
+the commands of `make eco-src` (make would have rebuilt stages whose stamps
+name settings changed after R30a): `signoff run -j 8 --record -D
+variant=eco signoff/tme_slice_eco.toml`.
+
+::
+
+    SIGNOFF PASS tme_slice-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    figures: bench_cycles_per_line=2.121 setup_slack_ns=0.011229 hold_slack_ns=0.002891 eco_cells=30
+
+Its rows of runs/signoff.csv are renewed from that run. The top's rows stay
+those of R31 (bench_cycles_per_line 2).
 
 5 Not checked
 =============
@@ -136,7 +146,7 @@ filled run is not kept. The ECO revision's bench passes its 12 runs on the
 new testbench (`--only bench`, run from a patched copy). Its runs took 55.4
 s one after another on an idle machine (the workload 5.4 s, each reset run
 about 10.7 s), over the 40 s that sign-off advises, against 35.4 s for the
-base revision's eleven. The ECO revision's whole sign-off was not run
-again, and its record check would now fail on bench_cycles_per_line as the
-slice's did. CI (`.ci/run` on a clean
+base revision's eleven. The top's record check would now fail on
+bench_cycles_per_line, since its rows come from R31; the top's whole
+sign-off was not run again. CI (`.ci/run` on a clean
 clone) passed at commit cdf74c9 in 30 minutes.

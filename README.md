@@ -96,7 +96,9 @@ Closed:
   touched, no router or DRC marker, setup +11.2 ps at SS and hold +2.9 ps
   at FF; equivalent to the patched RTL, frozen holds; on R24 (R26b) the
   same-bucket update kept +113.2 ps at SS (flow), which R30b did not
-  measure.
+  measure. On the testbench of commit 9defa57 the ECO revision passes again
+  (R32, SIGNOFF PASS tme_slice-eco, 28 checks, whole run with --record from
+  the ECO root, patched by hand as `make eco-src` patches it).
 
 Open (figures and causes in signoff/pending and the run records):
 - top, new RTL (R31, on R30a's slice, placed at a density of 0.50, routed,
