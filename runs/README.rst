@@ -83,7 +83,7 @@ R30a   tme_slice   fix        +11.2       --         +2.9      --        0      
 R30b   tme_slice   eco        +11.2       --         +2.9      --        0        6,995.1          ECO 1 on R30a; SIGNOFF PASS
 R30    tme_top     groute     -407.8      --         -104.0    55        --       --               new write path and reset window; density 0.50
 R31    tme_top     routed     -179.4      -30,630    -52.2     --        198,566  16,235.5         hold padded; two passes; sign-off whole, recorded
-R32    both        bench      --          --         --        --        --       --               random mix misses the rate; slice recorded
+R32    both        bench      --          --         --        --        --       --               random mix misses the rate; slice and ECO recorded
 =====  ==========  =========  ==========  =========  ========  ========  =======  ===============  ==========================================
 
 runs/signoff.csv holds the figures of the last whole sign-off run of each
